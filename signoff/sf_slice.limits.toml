@@ -1,0 +1,36 @@
+# Cluster snoop filter, slice partition: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the slice's own estimate of 24,000
+
+[limits]
+ir_drop_pct = 0.5                  # 3% per rail, shared between the levels: 2.5% top, 0.5% slice
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "bench_slice_lookups_per_cycle"
+min = 0.5
+
+[[goal]]
+figure = "bench_max_slice_req_to_probe_cycles"   # worst over the runs that print it
+max = 6
