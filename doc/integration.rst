@@ -1,0 +1,205 @@
+=========================================
+Cluster Snoop Filter Integration Notes
+=========================================
+
+You receive the snoop filter as one hardened block, ``snoop_filter``,
+which contains four placed copies of the hardened slice
+``sf_slice``. It sits between the cluster interconnect on its west edge and
+the probe and home-agent neighbours on its east edge. Two revisions are
+delivered. The first stepping ships as built. The second stepping is the
+same block after a timing and pin ECO for the next stepping of the cluster
+interconnect (see `Second stepping`_).
+
+The ports, flits, credits and registers are specified in the *Cluster Snoop
+Filter Interface*. The design itself is described in the *Cluster Snoop
+Filter Specification*.
+
+Views
+=====
+
+``make views`` builds all views of both levels and both revisions from a
+clean checkout. Each level is built from its database, and the top uses
+the slice's views as a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``sf_slice``
+     - ``snoop_filter``
+     - Use
+   * - GDS
+     - yes
+     - yes, slices included
+     - Layout for chip assembly
+   * - LEF
+     - yes
+     - yes
+     - Abstract for chip floorplan and routing
+   * - Liberty
+     - slow and fast
+     - slow and fast
+     - Timing model at SS 0.63 V 100 C and at FF
+   * - Netlist
+     - yes
+     - yes, slices as instances
+     - Verilog for gate-level simulation and equivalence
+   * - SPEF
+     - yes
+     - yes
+     - Parasitics of the routed level
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+     - Constraints per mode
+
+The kit's SRAM macros (``fakeram_256x64`` and ``fakeregfile_64x64``) have an
+abstract and a typical-only Liberty view and no layout. The GDS therefore
+holds them as empty cells, and timing through them is an estimate that rests
+on the typical view with a 10% derate. In the second stepping all views of
+the top change, and the slice views stay the same.
+
+Clocks and resets
+=================
+
+You provide ``clk`` at 0.9 GHz (1.111 ns) and ``pclk`` at 100 MHz, with no
+phase relation between them. In scan shift both run at 100 MHz. Each clock
+enters on the north edge and drives a tree inside the block. The
+Liberty view gives the insertion delay, and the port budgets count from the
+mean clock arrival at the port registers, so your clock tree must be
+balanced to that arrival.
+
+``rst_n`` and ``presetn`` are active low and may change at any time, because
+each is synchronized inside. Their minimum pulse and the behaviour of the
+ports around a reset are in the *Cluster Snoop Filter Interface*, section
+Resets. The request-link, probe and home-agent neighbours must reset their
+credit state with ``rst_n``.
+
+Port timing
+===========
+
+Each budget is an input or output delay counted from the mean clock arrival
+at the port registers. A channel's budget also applies to its credit ports,
+because the credits go to the same neighbour. The minimum delays are 0 for
+the hold check. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each
+output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - First stepping
+     - Second stepping
+   * - Request links
+     - ``req0_*``, ``req1_*``
+     - 500 ps in and out
+     - 610 ps in, 500 ps out
+   * - Probe channels
+     - ``probe0_*``, ``probe1_*``
+     - 500 ps in and out
+     - 500 ps in, 560 ps out
+   * - Home-agent channel
+     - ``ha_*``
+     - 400 ps in and out
+     - 400 ps in and out
+   * - APB
+     - ``apb_*``
+     - 50% of the ``pclk`` period
+     - 50% of the ``pclk`` period
+   * - All ports in ``shift``
+     - all
+     - 50% of the 10 ns period
+     - 50% of the 10 ns period
+
+The home-agent budget is smaller because that neighbour is adjacent.
+``rst_n``, ``presetn``, ``scan_en`` and ``test_mode`` carry no functional
+budget. ``scan_en`` and ``test_mode`` are held at 0 in ``func``.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Position
+   * - Request links 0 and 1
+     - West
+     - Middle
+   * - Probe channel 0 (slices 0 and 1)
+     - East
+     - South quarter
+   * - Probe channel 1 (slices 2 and 3)
+     - East
+     - North quarter
+   * - Home-agent channel
+     - East
+     - Middle, moved south in the second stepping
+   * - APB, ``pclk``, ``presetn``
+     - North
+     -
+   * - ``clk``, ``rst_n``, test ports
+     - North
+     -
+
+Signals route up to M7 inside the block, and M8 and M9 carry its supply.
+Keep chip routing over the block off M1 to M7.
+
+Supply
+======
+
+The block has one supply, ``VDD`` at 0.63 V at the slow corner, and its
+ground ``VSS``. Its M9 straps must be fed from the pads of the chip's upper
+grid as stated in the *Cluster Snoop Filter Specification*, section Power
+grid. The static drop within the block then stays within 3% per rail. The
+drop in the chip grid down to the pads is not part of that budget. The block's
+power is reported by sign-off on the testbench workload.
+
+Scan and test
+=============
+
+All flip-flops are scan flip-flops on ``TOP_SCAN_CHAINS`` (8) chains
+from ``scan_in`` to ``scan_out``. The slices' chains are joined into
+these inside the block, so you see only the top's chains. Clock gates are
+opened by ``scan_en``, and the SRAM enables are held low while it is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Functional operation
+   * - ``shift``
+     - 1
+     - 1
+     - Scan load and unload at 100 MHz on both clocks
+
+``test_mode`` passes ``rst_n`` and ``presetn`` straight to the logic,
+bypassing the synchronizers, so a tester controls the resets directly. The
+chain lengths are fixed by scan insertion and are recorded with each run.
+
+Second stepping
+===============
+
+The next stepping of the cluster interconnect needs three changes:
+
+* The request input delay rises as listed in `Port timing`_.
+* The probe output delay rises in the same way.
+* The home-agent channel moves 70 um south along the east edge, into the
+  stretch of edge that the first stepping keeps free of pins.
+
+The change is a script run on the routed top database of the first stepping.
+The clock tree is frozen, so no clock cell is added, moved or resized. The
+slices are not touched. At the top at most 300 cells are added and at most
+1,000 are moved or resized. No register is added, so the latency is
+unchanged. The result is proved equivalent to the frozen RTL and signed off
+again against the same limits. The first stepping already holds the slack
+that the new budgets take, as derived in the *Cluster Snoop Filter
+Specification*, section Floorplan.

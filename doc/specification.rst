@@ -1,0 +1,1130 @@
+=====================================
+Cluster Snoop Filter Specification
+=====================================
+
+Design
+======
+
+The cluster snoop filter keeps an exact record of the lines that the eight
+cores of one cluster hold. For each line it knows which cores hold it, which
+core owns or forwards it, and whether it may be dirty. The server processor
+carries twelve clusters and one filter in each.
+
+The cluster interconnect sends each coherent request to the filter on one of
+two request links. The filter hashes the line address to one of four slices,
+looks the line up in that slice's directory and updates the entry. It then
+answers with a probe to the cores, when a core can supply the data or must
+give up its copy, or with a result to the home agent, when memory must supply
+or accept the data. The filter never carries line data itself.
+
+Each slice holds 256 sets of ``WAYS`` ways, so with eight ways the filter
+tracks 8,192 lines. When a read misses and its set is full, the filter
+displaces a victim and back-invalidates the victim's sharers. The block is
+built in ASAP7 for a 0.9 GHz clock.
+
+Normal operation is a stream of reads, evictions and write-backs. A read that
+hits a line held by another core sends one forward probe, a read that misses
+sends one ``READ`` result, and an eviction or a write-back updates the entry
+and, if dirty, sends one ``WRITEBACK`` result.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - Top
+     - ``snoop_filter``
+     - 1
+     - 15,000
+     - 2 ``fakeregfile_64x64`` (back-invalidation queues)
+   * - Partition
+     - ``sf_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 24,000
+     - ``WAYS`` ``fakeram_256x64`` (one per way)
+
+The slice is hardened once and placed four times, with ``u_slice0`` at the
+south. It is instantiated without parameter overrides, so all sizes live in
+the package ``sf_pkg`` (``rtl/sf_pkg.sv``). ``WAYS`` may be set to 6 or 7 once
+synthesis has counted cells, and the RTL works for all three values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``WAYS``
+     - 8
+     - Ways per set, one SRAM each
+   * - ``CORES``
+     - 8
+     - Cores of the cluster
+   * - ``SETS``
+     - 256
+     - Sets per slice
+   * - ``TAG_W``
+     - 30
+     - Tag width
+   * - ``LINE_W``
+     - 40
+     - Line address width
+   * - ``REQ_CREDITS``
+     - 6
+     - Request-class credits of each link
+   * - ``RSP_CREDITS``
+     - 2
+     - Probe-response credits of each link
+   * - ``PROBE_FIFO_DEPTH``
+     - 6
+     - Forward probes buffered per slice at T2
+   * - ``RESULT_FIFO_DEPTH``
+     - 10
+     - Home-agent results buffered per slice at T2
+   * - ``BIQ_DEPTH``
+     - 64
+     - Entries of each back-invalidation queue
+   * - ``TOP_SCAN_CHAINS``
+     - 8
+     - Scan chains at the top ports
+   * - ``SLICE_SCAN_CHAINS``
+     - 4
+     - Scan chains of each slice
+
+The top is divided into units by pipeline stage. Each unit is one module in
+a file of the same name under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Place
+   * - T0
+     - ``sf_ingress`` (one per link)
+     - West strip
+   * - T1
+     - ``sf_steer`` (one per slice), ``sf_victim_copy``
+     - West strip
+   * - T2
+     - ``sf_collect`` (one per slice)
+     - East strip
+   * - Back-invalidation queue
+     - ``sf_biq`` on ``sf_regfile_64x64`` (one per slice pair)
+     - East strip
+   * - T3
+     - ``sf_probe_arb`` (one per slice pair), ``sf_ha_arb``
+     - East strip
+   * - Registers
+     - ``sf_apb_regs``, ``sf_config_sync``, ``sf_status_sync``
+     - North strip
+   * - Shared
+     - ``sf_fifo``, ``sf_sync2``, ``sf_reset_sync``, ``sf_clock_gate``
+     - Where used
+
+Slice ports
+-----------
+
+All slice outputs come from flip-flops. Requests and configuration enter
+on the west side, and all lookup outputs leave on the east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Synchronous reset, a registered copy of the top's synchronized reset
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable and clock-gate test enable. SRAM chip enables are
+       held low while it is 1.
+   * - ``scan_in``
+     - in
+     - ``SLICE_SCAN_CHAINS``
+     - west
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - ``SLICE_SCAN_CHAINS``
+     - west
+     - Chain outputs, tied low in the RTL and stitched after synthesis
+   * - ``req_valid``
+     - in
+     - 1
+     - west
+     - The T1 register holds a request
+   * - ``req_opcode``
+     - in
+     - 3
+     - west
+     - Opcode
+   * - ``req_core``
+     - in
+     - 3
+     - west
+     - Requesting core
+   * - ``req_txn``
+     - in
+     - 8
+     - west
+     - Transaction tag
+   * - ``req_set``
+     - in
+     - 8
+     - west
+     - Set index
+   * - ``req_tag``
+     - in
+     - 30
+     - west
+     - Tag
+   * - ``req_miss_core``
+     - in
+     - 3
+     - west
+     - Missed core of a probe miss
+   * - ``cfg_way_mask``
+     - in
+     - ``WAYS``
+     - west
+     - 1 keeps a way out of allocation (bit 0 is ignored)
+   * - ``cfg_inject``
+     - in
+     - 1
+     - west
+     - One-cycle pulse that arms one error injection
+   * - ``cfg_inject_mask``
+     - in
+     - 64
+     - west
+     - Bits to flip in the next lookup write word
+   * - ``init_done``
+     - out
+     - 1
+     - west
+     - Initialization has finished
+   * - ``scrub_hold``
+     - out
+     - 1
+     - west
+     - T1 must not issue to this slice
+   * - ``err_corrected``
+     - out
+     - 1
+     - west
+     - Pulse, one correctable error taken
+   * - ``err_uncorrected``
+     - out
+     - 1
+     - west
+     - Pulse, one uncorrectable error taken
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - A lookup has finished (one pulse for each request taken)
+   * - ``out_class_rsp``
+     - out
+     - 1
+     - east
+     - That lookup was of the probe-response class
+   * - ``probe_valid``
+     - out
+     - 1
+     - east
+     - Forward probe
+   * - ``probe_type``
+     - out
+     - 2
+     - east
+     - ``FWD_S`` or ``FWD_U``
+   * - ``probe_targets``
+     - out
+     - 8
+     - east
+     - Target vector
+   * - ``probe_forwarder``
+     - out
+     - 3
+     - east
+     - Forwarder
+   * - ``result_valid``
+     - out
+     - 1
+     - east
+     - Main result
+   * - ``result_type``
+     - out
+     - 3
+     - east
+     - ``READ`` or ``WRITEBACK``
+   * - ``out_core``
+     - out
+     - 3
+     - east
+     - Requester of the lookup
+   * - ``out_txn``
+     - out
+     - 8
+     - east
+     - Transaction tag of the lookup
+   * - ``out_set``
+     - out
+     - 8
+     - east
+     - Set of the lookup (also the victim's and the error's set)
+   * - ``out_tag``
+     - out
+     - 30
+     - east
+     - Tag of the lookup
+   * - ``victim_valid``
+     - out
+     - 1
+     - east
+     - A victim was displaced
+   * - ``victim_tag``
+     - out
+     - 30
+     - east
+     - Victim tag
+   * - ``victim_sharers``
+     - out
+     - 8
+     - east
+     - Victim sharer vector
+   * - ``victim_owner``
+     - out
+     - 3
+     - east
+     - Victim owner or forwarder
+   * - ``victim_dirty``
+     - out
+     - 1
+     - east
+     - Victim state was ``UD`` or ``SD``
+   * - ``error_valid``
+     - out
+     - 1
+     - east
+     - An uncorrectable error was taken (``ERROR`` result)
+   * - ``error_way``
+     - out
+     - 3
+     - east
+     - Way of that error
+
+The status outputs go west because T1 and the error counters use them.
+
+Addresses and slices
+====================
+
+The line address ``L`` is 40 bits, physical address bits 45:6. The slice
+number is a 2-bit XOR fold of the whole line address, including its two
+lowest bits.
+
+.. code-block:: text
+
+   slice(L) = XOR over k = 0..19 of L[2k+1:2k]
+   set      = L[9:2]
+   tag      = L[39:10]
+   L[1:0]   = slice(L) XOR (XOR over k = 1..19 of L[2k+1:2k])
+
+A slice therefore works on tag and set only. T2 rebuilds bits 1:0 of a
+victim's line address from the slice number with the last line above.
+
+Directory
+=========
+
+Entry and word
+--------------
+
+An entry is 44 bits. The invalid entry is all zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 29:0
+     - Tag
+   * - 32:30
+     - State
+   * - 35:33
+     - Owner, or forwarder in state ``SC``
+   * - 43:36
+     - Sharer vector, one bit per core
+
+Each SRAM word holds one way's entry of one set. Bits 43:0 hold the entry and
+bits 50:44 hold seven check bits of a systematic extended Hamming code
+(SEC-DED). Bits 63:51 are written as zero and ignored on read, so an error in
+them is neither detected nor counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+     - Sharers
+   * - 0
+     - ``I``
+     - Invalid
+     - Zero
+   * - 1
+     - ``UD``
+     - Unique dirty
+     - Only the owner
+   * - 2
+     - ``UC``
+     - Unique clean
+     - Only the owner
+   * - 3
+     - ``SD``
+     - Shared with a dirty owner
+     - Include the owner
+   * - 4
+     - ``SC``
+     - Shared clean, the owner field names the forwarder
+     - Include the forwarder
+
+Codes 5 to 7 read as invalid. An entry is valid when its state is 1 to 4 and
+its word has no uncorrectable error. A valid entry always has at least one
+sharer.
+
+Hand-off
+--------
+
+Two functions define the hand-off of the owner role. ``next(c, v)`` is the
+lowest-numbered set bit of vector ``v`` above core ``c``, wrapping round to 0,
+with ``c`` itself excluded. ``remove(m)`` takes core ``m`` out of an entry:
+
+1. Bit ``m`` of the sharers is cleared.
+2. If no sharer is left, the entry becomes the invalid entry.
+3. Otherwise, if ``m`` was the owner, the owner becomes
+   ``next(m, sharers)`` and ``SD`` becomes ``SC``.
+4. Any other state is unchanged.
+
+When the forwarder reports a clean eviction, the role therefore passes to the
+next sharer. When a dirty owner evicts, its data goes to memory and the line
+becomes shared clean.
+
+Lookup
+------
+
+A request with opcode ``op``, core ``c``, transaction tag ``t`` and line ``L``
+is looked up in set ``L[9:2]`` of slice ``slice(L)``. It hits when a way holds
+a valid entry with the tag ``L[39:10]``. The table gives the outcome. A probe
+always carries ``c`` as its requester and ``t`` as its transaction tag, and a
+result carries ``c``, ``t`` and ``L`` unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 34 24
+
+   * - Op
+     - Hit, ``c`` is not the owner
+     - Hit, ``c`` is the owner
+     - Miss
+   * - ``RDS``
+     - Probe ``FWD_S`` to the owner as forwarder. ``c`` joins the sharers.
+       ``UC`` and ``SC`` become ``SC`` with ``c`` as forwarder. ``UD`` and
+       ``SD`` become ``SD`` with the owner unchanged.
+     - No change. If another core is a sharer, probe ``FWD_S`` to
+       ``s = next(c, sharers)`` as forwarder and sole target. Otherwise
+       result ``READ``.
+     - Allocate ``UC`` with owner ``c`` and sharers ``{c}``. Result
+       ``READ``.
+   * - ``RDU``
+     - Probe ``FWD_U`` with the owner as forwarder and targets
+       ``sharers & ~c``. The entry becomes ``UD`` with owner ``c`` and
+       sharers ``{c}``.
+     - The entry becomes ``UD`` with owner ``c`` and sharers ``{c}``. If
+       ``sharers & ~c`` is not zero, probe ``FWD_U`` with forwarder
+       ``next(c, sharers)`` and those targets. Otherwise result ``READ``.
+     - Allocate ``UD`` with owner ``c`` and sharers ``{c}``. Result
+       ``READ``.
+   * - ``EVC``
+     - ``remove(c)`` if ``c`` is a sharer. No output.
+     - ``remove(c)``. No output.
+     - No output.
+   * - ``EVD``
+     - ``remove(c)`` if ``c`` is a sharer. Result ``WRITEBACK``.
+     - ``remove(c)``. Result ``WRITEBACK``.
+     - Result ``WRITEBACK``.
+   * - ``WB``
+     - No change. Result ``WRITEBACK``.
+     - ``UD`` becomes ``UC`` and ``SD`` becomes ``SC``, with owner ``c``.
+       Result ``WRITEBACK``.
+     - Result ``WRITEBACK``.
+   * - ``PMISS``
+     - ``remove(m)`` for the missed core ``m``, whether or not ``m`` is the
+       owner. Result ``READ`` for ``c`` and ``t``.
+     - As in the column to the left.
+     - Result ``READ`` for ``c`` and ``t``.
+   * - ``PWB``
+     - No change. Result ``WRITEBACK``.
+     - No change. Result ``WRITEBACK``.
+     - Result ``WRITEBACK``.
+   * - 7
+     - No change, no output.
+     - No change, no output.
+     - No output.
+
+A requester that is itself the recorded owner or forwarder has dropped its
+clean copy silently. It gets no probe and keeps its sharer bit, and its read
+goes to another sharer as forwarder or else to the home agent. Without this
+rule the filter would probe the requester, which would answer ``PMISS`` and
+lose its sharer bit while it caches the line again.
+
+Only ``RDS`` and ``RDU`` misses allocate. The probe-response class
+(``PMISS`` and ``PWB``) never allocates.
+
+A lookup writes its set when it hits with any opcode except ``PWB`` and 7, or
+when it allocates. It writes one way, the hit way or the allocated way, even
+when the entry does not change. An ``RDS`` or ``RDU`` hit touches the
+pseudo-LRU tree with the hit way, and an allocation touches it with the
+allocated way. Nothing else changes the tree.
+
+Allocation and pseudo-LRU
+-------------------------
+
+The candidate ways are those whose ``WAY_MASK`` bit is 0. Bit 0 of the mask
+always reads 0, so way 0 is always a candidate. A masked way still hits and is
+still updated, and the mask only keeps it out of allocation. If a candidate
+way holds no valid entry (state ``I``, a code from 5 to 7, or an uncorrectable
+error), the lowest-numbered such way is allocated and there is no victim.
+Otherwise the pseudo-LRU tree chooses the way among the candidates, and the
+entry it holds becomes the victim.
+
+Each set has a tree of ``WAYS`` - 1 bits, defined recursively. A node
+``node(lo, n)`` covers ``n`` ways from way ``lo``. With ``n`` > 1 it has one
+bit, a left child ``node(lo, ceil(n/2))`` and a right child
+``node(lo + ceil(n/2), floor(n/2))``. The root is ``node(0, WAYS)``. Bits are
+numbered in pre-order, that is the root first, then the whole left subtree,
+then the right subtree. A bit of 0 points to the left, and a bit of 1 to the
+right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - ``WAYS`` = 8
+     - ``WAYS`` = 7
+     - ``WAYS`` = 6
+   * - 0
+     - ways 0-3 / 4-7
+     - ways 0-3 / 4-6
+     - ways 0-2 / 3-5
+   * - 1
+     - ways 0-1 / 2-3
+     - ways 0-1 / 2-3
+     - ways 0-1 / 2
+   * - 2
+     - way 0 / way 1
+     - way 0 / way 1
+     - way 0 / way 1
+   * - 3
+     - way 2 / way 3
+     - way 2 / way 3
+     - ways 3-4 / 5
+   * - 4
+     - ways 4-5 / 6-7
+     - ways 4-5 / 6
+     - way 3 / way 4
+   * - 5
+     - way 4 / way 5
+     - way 4 / way 5
+     -
+   * - 6
+     - way 6 / way 7
+     -
+     -
+
+The victim walk starts at the root. At each node it goes to the side that the
+bit points to, unless that side holds no candidate, and then it goes to the
+other side. ``touch(w)`` sets the bits on the path to way ``w`` so that it
+points away from ``w``. Initialization clears all bits to 0.
+
+Victims and back-invalidation
+-----------------------------
+
+A victim always has live sharers, because an entry with no sharer is invalid.
+Each victim therefore produces a ``BINV`` probe with the victim's sharers as
+targets, its owner in the forwarder field, and the dirty bit set when its
+state was ``UD`` or ``SD``. The probe waits in the back-invalidation queue of
+the slice pair (queue 0 for slices 0 and 1, queue 1 for slices 2 and 3).
+
+A victim that may be dirty (``UD`` or ``SD``) also produces a ``BINV`` result
+for the home agent with its owner, sharers and line address. This result is
+formed in S4 and leaves through the slice's result FIFO right behind the
+lookup's main result, so it reaches the home agent ahead of any later result
+for that line.
+
+Two rules keep a queued ``BINV`` probe ahead of later probes for its line:
+
+1. Beside T1, a copy of each queued victim holds its slice bit, set and tag
+   bits 5:0. A request of the request class that matches a valid copy is held
+   at T1 until that ``BINV`` probe has left the probe port register. The
+   round-robin pointer then moves, so the other link's request can go. A
+   false match (equal low tag bits) only delays a request. Probe responses are
+   never held.
+2. The copy is loaded through a register a few cycles after the victim is
+   formed, so requests issued in that window are not held. T2 therefore keeps
+   the slice's last four victims (set, tag and queue slot). A forward probe
+   whose line matches one of them while that slot is still queued waits at T3
+   until the slot has left.
+
+A non-empty queue takes every fourth cycle of its probe channel, every second
+cycle when more than 48 entries are in use, and any cycle that neither slice
+wants.
+
+Slice pipeline
+==============
+
+Each slice alternates read slots and update slots. A read slot reads one set
+from all ways, and the update slot three cycles later writes at most one way
+of that set. The slice therefore takes at most one request every two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0 accept
+     - The request crosses from the T1 register into the slice input
+       register. If the next cycle is an update slot, the request waits there
+       one cycle.
+   * - S1 read
+     - The input register drives the set index to all SRAMs (chip enable 1,
+       write enable 0). The pseudo-LRU bits of the set are read.
+   * - S2 correct
+     - Each way's word is corrected and checked by its own SEC-DED decoder,
+       and the results are registered.
+   * - S3 match
+     - The write of the previous cycle is forwarded into the matching way, and
+       errors are selected after that. Tags are compared and the hit or victim
+       way is chosen.
+   * - S4 update
+     - The next entry is computed, encoded and written. The pseudo-LRU bits
+       are updated. Probe, results and victim are loaded into the output
+       register at the east side.
+
+Each SRAM has a separate chip enable and write enable. In an update slot all
+SRAMs receive one write word, and only the selected way writes.
+
+A read and the write of the same lookup are three cycles apart, so the next
+read of the same set, two cycles later, still returns the old word. S3 then
+takes the entry from the write register (set, way, the 44-bit entry before
+encoding, and the pseudo-LRU bits written). A way that is forwarded carries
+no error. Because the forwarded entry is the one before encoding, bits flipped
+by ``ERR_INJECT`` reach only the SRAM. A scrub write is forwarded in the same
+way.
+
+A request on the slice input in cycle ``k`` gives its outputs on the slice
+output register in cycle ``k`` + 5, or ``k`` + 6 after a slot wait. T1 does
+not need to know the slot phase.
+
+After reset each slice initializes itself. It writes the encoded invalid
+entry into all ways of one set in each update slot and clears that set's
+pseudo-LRU bits. The 256 sets take 512 cycles, and ``init_done`` rises at the
+end.
+
+Top pipeline
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Stage
+     - pins, T0
+     - T1
+     - S0
+     - S1
+     - S2
+     - S3
+     - S4
+     - T2
+     - T3
+     - probe on pins
+
+A request flit on the input pins in cycle 0 puts its probe on the output
+pins in cycle 9, or in cycle 10 after a slot wait. Four of these cycles are
+the top's (T0, T1, T2, T3) and five or six are the slice's. A home-agent
+result leaves on the same schedule.
+
+T0 ingress
+   Each link has a port register that is loaded every cycle. In cycle 1 the
+   flit is hashed to its slice and written into the queue for its slice and
+   class, unless T1 takes it straight from the port register in that cycle.
+   T1 does so when the queue is empty. Each link has four request queues of
+   ``REQ_CREDITS`` entries and four probe-response queues of ``RSP_CREDITS``
+   entries. A link's credits cover its four queues of a class together, so a
+   request for a busy slice does not block one for an idle slice.
+
+T1 steer
+   Each slice has one request register, loaded by an arbiter over four
+   candidates (two links, two classes). Probe responses go first, round robin
+   between the links, then requests, round robin between the links. T1
+   issues to a slice at most once in two cycles, not while the slice
+   asserts ``scrub_hold``, and holds requests that match a queued victim.
+   T1 also needs internal credits (see `Buffering and credits`_). Its output
+   runs to the slice through buffers only.
+
+T2 collect
+   One ``sf_collect`` per slice sits in the east strip. The slice output lands
+   at the end of cycle 7 in a probe FIFO and a result FIFO. The result FIFO
+   takes the main result and then the ``BINV`` or ``ERROR`` result. The
+   victim's ``BINV`` probe goes towards the pair's queue. T2 completes bits
+   1:0 of the victim's line address and keeps the victim history.
+
+T3 output
+   For each slice pair, ``sf_probe_arb`` chooses among the two slices' probe
+   FIFOs (round robin) and the pair's queue. ``sf_ha_arb`` serves the four
+   result FIFOs round robin. Both need a credit of their channel, and both
+   load the port registers.
+
+Anything that crosses between the west strip and the east strip goes through
+registers, including the internal credits that return from T2 to T1.
+
+Errors and scrub
+================
+
+S2 corrects and checks each way's word. In S3, after forwarding, let ``e`` be
+the lowest-numbered way whose word had a single-bit (correctable) or
+double-bit (uncorrectable) error. Masked ways count too. An uncorrectable
+word is treated as an invalid entry, and a corrected word is used as valid.
+
+Error ``e`` is taken in two cases:
+
+* ``e`` is the way that this lookup writes.
+* The scrub register is empty, and the error is correctable or the lookup
+  has no victim.
+
+A lookup therefore never produces both a ``BINV`` result and an ``ERROR``
+result. Taking an error has these effects:
+
+1. It is counted once, in ``ERR_CORRECTED`` or ``ERR_UNCORRECTED``. Both
+   counters are 32 bits, saturate, and count over all slices.
+2. An uncorrectable error produces an ``ERROR`` result after the lookup's main
+   result.
+3. If ``e`` is not the way written by this lookup, the scrub register is
+   loaded with the set, the way ``e`` and the corrected entry, or the invalid
+   entry for an uncorrectable word.
+
+An error that is not taken is left for a later read. The scrub register
+writes in the next update slot that has no lookup write, and its write is
+forwarded like a lookup write. A lookup that writes the set and way held in
+the scrub register cancels the scrub. Note that such a lookup takes that
+way's error again, because it writes the way, so the error is counted a
+second time. Any other lookup of that set leaves the pending error alone.
+
+After the scrub register has waited 16 cycles, the slice asserts
+``scrub_hold``. T1 then issues nothing to that slice, which frees the next
+update slot, and the hold drops once the scrub has written.
+
+``ERR_INJECT`` flips the chosen bits of the next lookup write word (the
+64-bit encoded word) of the chosen slice, once for each arming.
+Initialization and scrub writes are not affected. A flip in bits 50:0 is
+detected at the next read of that way, and a flip in bits 63:51 is not.
+
+Buffering and credits
+=====================
+
+No slice ever stalls. Once T1 has issued a request, the slice finishes it in
+five or six cycles and its outputs always find room at T2. T1 ensures this by
+internal credits, which it holds for each slice and each queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Issued item
+     - Probe FIFO
+     - Result FIFO
+     - Queue
+   * - Request
+     - 1 reserved
+     - 3 free needed, 2 reserved
+     - 1 reserved
+   * - Probe response
+     - none
+     - 2 reserved
+     - none
+
+A request reserves room for a forward probe, two results (the main result and
+a ``BINV`` or ``ERROR`` result) and one ``BINV`` probe. It also needs a third
+free result entry that it does not take, which stays free for a probe
+response. T2 returns the reservations that the lookup did not use. The queue
+credits are shared by the two slices of a pair, and there are somewhat fewer
+than 64 because writes into the queue are staged.
+
+When an output channel stalls, its FIFOs fill and T1 runs out of the
+matching credits. T1 then stops issuing to that slice and the link queues
+fill. T0 returns a request credit only when T1 takes a flit, so the request
+credits stop next and the sender stops. A stall therefore stops the issue at
+T1 and then the request credits, and never a slice pipeline.
+
+Probe responses keep moving through such a stall. With a single class the
+block could deadlock. In the failing case probe channel 0 has all its credits
+held by forward probes to cores that must answer ``PMISS``, the request
+queues fill with requests for slice 0, T1 stops, no request credit returns,
+and no ``PMISS`` can be sent. Here probe responses are a second class on
+each link, with separate
+queues and credits, and T1 serves them first. Their credits do not depend on
+``CTRL.ENABLE``. A probe response needs no probe FIFO entry and no queue
+entry, only result FIFO entries, and those drain to the home agent, which
+is assumed to accept results without waiting for the filter. Requests do not
+take the last free result entry, so a waiting probe response is next to issue
+once two entries are free. The cores can then answer their forward probes and
+return probe credits, and the forward probes behind them move again.
+
+Throughput and latency
+======================
+
+Each slice takes one request every two cycles, so the four slices sustain
+two lookups per cycle. The home-agent channel carries one result per cycle,
+and a miss always needs one. The block therefore sustains two lookups per
+cycle while at most one lookup per cycle needs a result. A stream of misses
+alone runs at one lookup per cycle at most, and at less when victims that may
+be dirty add ``BINV`` results.
+
+Without contention a request takes nine cycles from the input pins to its
+probe or result on the output pins, or ten after a slot wait, as the cycle
+table in `Top pipeline`_ shows.
+
+The throughput figure is measured on the following workload. Both links send a
+request in each cycle in which they hold a credit. Link 0 sends to slices 0,
+1, 2, 3, 0 and so on, and link 1 to slices 2, 3, 0, 1. Half of the requests
+are ``RDS`` hits to lines held by another core (one probe each), a quarter are
+``EVC`` of held lines (no output) and a quarter are ``WB`` (one result). The
+mix allocates nothing, so there are no victims. The testbench prints these
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured on
+     - Limit
+   * - ``lookups_per_cycle``
+     - The workload, accepted flits per cycle over the window
+     - At least 2.0
+   * - ``slice_lookups_per_cycle``
+     - The workload, lowest rate of any slice
+     - At least 0.5
+   * - ``req_to_probe_cycles``
+     - Isolated ``RDS`` hits in both slot phases, worst case
+     - At most 10
+   * - ``slice_req_to_probe_cycles``
+     - The same, less the four top cycles
+     - At most 6
+   * - ``miss_lookups_per_cycle``
+     - A stream of ``RDS`` and ``RDU`` misses with victims
+     - Reported
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size
+     - Ports
+   * - ``fakeram_256x64``
+     - One way of 256 sets
+     - ``WAYS`` per slice
+     - 16.72 x 42 um
+     - One read-write port
+   * - ``fakeregfile_64x64``
+     - Back-invalidation queue
+     - 2 at the top
+     - 8.36 x 28 um
+     - One read port, one write port
+
+Each SRAM sits behind a wrapper (``sf_sram_256x64``, ``sf_regfile_64x64``)
+that holds its enables low while ``scan_en`` is 1. The kit's Liberty views
+are typical only (218 ps clock to output and 50 ps setup for
+``fakeram_256x64``), so their timing carries a 10% derate. The project uses
+its simulation models under ``models/``. The kit's model of
+``fakeram_256x64`` ORs each write into the old word, which after
+initialization would leave every zero bit unknown, and its model of
+``fakeregfile_64x64`` has other ports than its LEF.
+
+A queue word holds one ``BINV`` probe: the line address (40 bits), targets
+(8), owner (3) and dirty bit (1).
+
+Clocks, resets and modes
+========================
+
+``clk`` drives the slices and most of the top. ``pclk``, asynchronous to
+``clk``, drives the APB registers only. The configuration
+(``CTRL``, ``WAY_MASK``, the ``ERR_INJECT`` fields, an arm toggle and
+clear-counter toggles) crosses to ``clk`` as one word by a request and
+acknowledge handshake. A transfer starts after each APB write to a
+configuration register and whenever the ``clk`` side asks for one. The error
+counts and ``STATUS`` cross back by a continuous snapshot handshake. Each
+synchronizing flop pair is an ``sf_sync2``.
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each passes
+through a two-flop synchronizer in its domain and is then used as a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
+reset. The slices receive a registered copy of the ``clk`` reset.
+``test_mode`` makes both synchronizers pass the raw pin.
+
+A reset of one domain alone leaves the other running:
+
+``clk`` reset alone
+   All ``clk`` state is lost, including queued and in-flight
+   requests, credits, counters, and the directory, which is initialized
+   again. The APB registers keep their values. When the ``clk`` side leaves
+   reset it asks for a transfer of the whole configuration, so the
+   configuration in use equals what the registers read back. It returns no
+   request credit until the slices have initialized and the configuration
+   has arrived.
+
+``pclk`` reset alone
+   The registers return to their reset values. After the reset the ``pclk``
+   side transfers that default configuration, and the ``clk`` side uses it
+   from then on. Traffic continues and the directory is kept.
+
+What the ports show during and after each reset is specified in the
+*Cluster Snoop Filter Interface*, section Resets.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``sf_clock_gate``. Their
+test enable is ``scan_en``, so every flip-flop shifts. Full scan is inserted
+after synthesis, and each slice brings its chains to its scan ports,
+which the top joins into its chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.111 ns, ``pclk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - Both 10 ns
+
+Floorplan
+=========
+
+Top
+---
+
+The top is about 380 x 410 um. A column of the four slices stands in the
+middle, ``u_slice0`` at the south and ``u_slice3`` at the north, with plain
+channels of at most 12 um between them. Each slice is placed R0 or MX, and
+both keep requests on the west and outputs on the east.
+
+A west strip of about 100 um holds T0, the T1 registers and the victim copy.
+An east strip of about 100 um holds T2, the arbiters, the port registers and
+the two queue SRAMs, with queue 0 beside slices 0 and 1 and queue 1 beside
+slices 2 and 3. A north strip above the column holds the APB registers, the
+synchronizers and the test logic. The strips' unused area is filled with
+decap cells, which the IR budget needs.
+
+The request links enter in the middle of the west edge. Probe channel 0
+leaves in the south quarter of the east edge, next to slices 0 and 1, and
+probe channel 1 in the north quarter. The home-agent channel leaves in the
+middle of the east edge, and the 70 um of edge south of it is kept free of
+other pins for the second stepping. APB, test, clocks and resets use the
+north edge. Each slice is then one hop from the ingress and from the egress.
+
+Four slices of about 2:1 stacked without wide strips would give a top of
+about 1:2. A 2 x 2 grid would be 2:1 the other way and would make half of the
+requests and probes cross a slice. The column with wide strips keeps both the
+square outline and the data flow.
+
+Slice
+-----
+
+The slice is 175 x 88 um. Its SRAMs stand in one row along the north edge as
+four mirrored pairs, each placed MY then R0. The macros have all their pins
+on the left edge (M4), so the two macros of a pair face one pin channel.
+Pin channels are kept free of standard cells by placement blockages, because
+rows narrower than 14 um beside a macro get no taps. The logic lies in one
+band below the row. The request pins and S0 sit at its west end, the
+correction, match and update cone under the middle of the row, and the
+output register at its east end.
+
+Derived sizes
+-------------
+
+SRAM row
+   The eight macros are 8 x 16.72 = 133.8 um wide. Neighbouring pairs stand
+   back to back, because the macros carry no pins on their right edges. With
+   a core margin of about 1 um the core is 173 um wide, and the remaining
+   39 um is shared by the four pin channels, about 9.8 um each. A channel
+   then offers about 270 M3 tracks and 200 M5 tracks for the 278 pins of its
+   pair. The row
+   is 44 um tall with its lower halo, which leaves a logic band about 42 um
+   high.
+
+Slice area
+   The slice's cells are estimated at about 4,000 um2. The requirement of 53%
+   utilization of the area left after macros and halos makes that area
+   4,000 / 0.53 = 7,550 um2. Eight macros with 2 um halos take
+   8 x 20.72 x 46 = 7,625 um2, so the slice needs about 15,200 um2.
+   175 x 88 um gives 15,400 um2 at 2:1, and at that size the cells may grow
+   to 53% of 7,775 um2, that is 4,120 um2. Note that the pin channels count
+   in that area but take no cells, so the logic band itself is filled to
+   about 56%.
+
+Top outline
+   The width is 100 + 175 + 100 um plus the edge margins, about 380 um. The
+   column is 4 x 88 um plus three channels of 10 um, 382 um, and the north
+   strip of about 25 um brings the height to about 410 um.
+
+T1 to slice wire
+   The slices stand 98 um apart along the column, so the farthest slice's
+   request pins lie 1.5 slice pitches (about 150 um) north or south of the T1
+   registers at the middle of the west strip. With about 100 um across the
+   strip and 30 um into the slice, the longest T1 to S0 wire is about 280 um.
+   At the platform's estimate for M5 (19.3 ohm/um and 0.17 fF/um) this wire
+   has 5.4 kOhm and 48 fF, an unrepeated delay of about
+   0.38 x 5.4 kOhm x 48 fF = 100 ps. With a few repeaters the path fits in
+   the top's share of the cycle (see `Timing budgets`_). The wire from a
+   slice's output register to T2 is shorter.
+
+IR split
+   The static drop limit is 3% per rail, and the drops of the two levels add
+   at a slice cell. The slice's current flows at most about 90 um along its
+   M5 straps from the top's connections, and its own drop is expected
+   near 0.2%. The top carries the whole current from the pads across M9 and
+   M8 down to M6. The slice therefore holds 0.5% (3.2 mV at 0.63 V) and the
+   top 2.5% (15.8 mV).
+
+Second stepping margins
+   The second stepping raises the request input delay by 110 ps and the
+   probe output delay by 60 ps. Every port is registered at the edge, so a
+   port path is a flop, a buffer and a short wire, and already has several
+   hundred picoseconds of slack. Sign-off of the first stepping must show at
+   least 110 ps of setup slack on the request inputs and 60 ps on the probe
+   outputs, so that the ECO changes no logic for them. Moving the home-agent
+   pins 70 um south adds 70 um of wire to each of its paths (1.4 kOhm and
+   12 fF), a few picoseconds, which re-buffering absorbs within the ECO's
+   cell limits.
+
+Power grid
+==========
+
+The SRAMs draw 3 mW each and the queue SRAMs 1.5 mW, so each slice's SRAMs
+draw 24 mW and the block's 99 mW. Over a slice this concentrates in the
+SRAM row along its north edge.
+
+The slice routes signals on M1 to M5 and carries its supply up to M5. Its
+cells get M1 and M2 rails, joined by horizontal M4 straps in the logic band.
+Vertical M5 straps run across the whole slice, join the SRAMs' M4 supply
+bars over the row, and are the slice's supply pins.
+
+The top routes signals up to M7 and keeps M8 and M9 for a supply mesh. Its
+cells get M1 and M2 rails under straps on M5, M6 and M7, and the M8 and M9
+mesh above them carries the supply pins. The top joins the slices' M5 straps
+from M6, and gives each queue SRAM M5 straps over its M4 supply bars. The
+channels between slices carry no cells, only straps and wires.
+
+The top is fed at the pads of the chip's upper grid, 16 um square and 50 um
+apart for each rail. Each feed point covers the M9 strap area under its pad,
+and the grid is not fed from all straps. IR drop is judged at the
+workload's power with these feed points.
+
+Timing budgets
+==============
+
+Both levels close at SS 0.63 V 100 C for setup and at FF for hold, with 5%
+derates on cells and nets early and late, a setup uncertainty of 33 ps and a
+hold uncertainty of 8 ps on each clock. No slack may be negative. At most
+25% of the cells of each level are SLVT, and LVT is unrestricted.
+
+The top port budgets of both steppings, and their drivers and loads, are in
+the *Cluster Snoop Filter Integration Notes*, section Port timing. Inside the
+block the budgets are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - T1 register to slice input register (S0)
+     - The top owns 60% of the cycle, for the T1 register and the wire to the
+       slice pin. The slice owns the remaining 40%, from its pin to the input
+       register through buffers only.
+   * - Slice output register to T2
+     - The slice owns 40%, from its output register to its pin. The top owns
+       60% for the wire and the FIFO write.
+   * - SRAM read (S1 to S2)
+     - The derated clock to output is 240 ps, so about 840 ps remain for
+       the wire to the decoders, the decode and the register setup.
+   * - SRAM write (S4)
+     - The write word must reach all SRAMs of the slice 55 ps (derated
+       setup) before the clock.
+   * - ``pclk`` and ``clk`` crossings
+     - Data and handshake paths are bounded to one ``clk`` period by
+       ``set_max_delay``, and have no hold check.
+   * - ``rst_n``, ``presetn``
+     - Asynchronous inputs into their synchronizers, bounded in the same
+       way.
+
+The slice's input and output delays are therefore 60% of the period in
+``func``. In ``shift`` all ports of both levels is held to 50% of the 10 ns
+period.
+
+Protocol models
+===============
+
+Two Murphi models check the protocol at the smallest size at which requests
+collide, and ``make model`` runs them with rumur. Both check single
+ownership, data, order and deadlock.
+
+The message model has three cores on the two links and two lines that share
+a directory set of one way, so every allocation of one line displaces the
+other. It holds one slice with the lookup table above, the probe FIFO, the
+result FIFO, the back-invalidation queue with its copy at T1, both request
+classes with separate queues, the probe channel and the home agent. The
+cores may drop clean lines silently and behave as stated in the *Cluster
+Snoop Filter Interface*, section Core behaviour. A message that a state does
+not expect is an error. The model leaves out the second slice pair, the
+second probe channel, errors and the register settings.
+
+The pipeline model follows one slice cycle by cycle, with the read and update
+slots, the slot wait and the forwarding in S3.
