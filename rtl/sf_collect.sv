@@ -1,0 +1,212 @@
+// Slice output collection
+
+module sf_collect
+  import sf_pkg::*;
+#(
+  parameter int SLICE = 0,
+  localparam int SLOT_W = $clog2(BIQ_DEPTH),
+  localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 1 + SLOT_W,
+  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W + 2 + WAY_W
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                out_valid,
+  input  logic                out_class_rsp,
+  input  logic                probe_valid,
+  input  logic [1:0]          probe_type,
+  input  logic [CORES-1:0]    probe_targets,
+  input  logic [CORE_W-1:0]   probe_forwarder,
+  input  logic                result_valid,
+  input  logic [2:0]          result_type,
+  input  logic [CORE_W-1:0]   out_core,
+  input  logic [TXN_W-1:0]    out_txn,
+  input  logic [SET_W-1:0]    out_set,
+  input  logic [TAG_W-1:0]    out_tag,
+  input  logic                victim_valid,
+  input  logic [TAG_W-1:0]    victim_tag,
+  input  logic [CORES-1:0]    victim_sharers,
+  input  logic [CORE_W-1:0]   victim_owner,
+  input  logic                victim_dirty,
+  input  logic                error_valid,
+  input  logic [WAY_W-1:0]    error_way,
+  input  logic [SLOT_W-1:0]   victim_slot,
+  input  logic                leave,
+  input  logic [SLOT_W-1:0]   leave_slot,
+  output logic                probe_ready,
+  output logic [PROBE_W-1:0]  probe_head,
+  input  logic                probe_pop,
+  output logic                result_ready,
+  output logic [RESULT_W-1:0] result_head,
+  input  logic                result_pop,
+  output logic [1:0]          probe_return,
+  output logic [1:0]          result_return,
+  output logic                queue_return
+);
+
+  localparam int HISTORY = 4;
+
+  logic                            probe_empty;
+  logic                            result_empty;
+  logic [HISTORY-1:0]              history_valid;
+  logic [HISTORY-1:0]              history_kept;
+  logic [HISTORY-1:0][SET_W-1:0]   history_set;
+  logic [HISTORY-1:0][5:0]         history_tag;
+  logic [HISTORY-1:0][SLOT_W-1:0]  history_slot;
+  logic                            history_clk;
+  logic [HISTORY-1:0]              history_match;
+  logic                            probe_wait;
+  logic [SLOT_W-1:0]               probe_wait_slot;
+  logic [PROBE_W-1:0]              probe_entry;
+  logic                            second_valid;
+  logic [RESULT_W-1:0]             main_entry;
+  logic [RESULT_W-1:0]             binv_entry;
+  logic [RESULT_W-1:0]             error_entry;
+  logic [RESULT_W-1:0]             second_entry;
+  logic                            result_push;
+  logic [RESULT_W-1:0]             result_push_data;
+  logic                            second_pending;
+  logic                            second_clk;
+  logic [RESULT_W-1:0]             second_held;
+  logic [1:0]                      result_count;
+  logic                            probe_unused;
+  logic [1:0]                      result_unused;
+
+  // Match forward probes against recent victims
+  // A lookup issued before its line's victim reached the victim copy can still
+  // be behind that victim's back-invalidation. The probe is marked with the
+  // newest matching queue slot and waits at T3 while that slot is queued. The
+  // match uses the victim copy's key (set and tag bits 5:0), so a false match
+  // only delays the probe.
+  always_comb begin
+    probe_wait = 1'b0;
+    probe_wait_slot = '0;
+    for (int i = HISTORY - 1; i >= 0; i--) begin
+      history_match[i] = history_valid[i] && (history_set[i] == out_set) && (history_tag[i] == out_tag[5:0]);
+      if (history_match[i]) begin
+        probe_wait = 1'b1;
+        probe_wait_slot = history_slot[i];
+      end
+    end
+  end
+
+  // Drop history entries whose victim has left the queue
+  always_comb begin
+    for (int i = 0; i < HISTORY; i++) begin
+      history_kept[i] = history_valid[i] && !(leave && (history_slot[i] == leave_slot));
+    end
+  end
+
+  // Victim history, newest in entry 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else if (victim_valid) begin
+      history_valid <= {history_kept[HISTORY-2:0], 1'b1};
+    end else begin
+      history_valid <= history_kept;
+    end
+  end
+
+  sf_clock_gate u_history_gate (
+    .clk      (clk),
+    .enable   (victim_valid),
+    .scan_en  (scan_en),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history_set <= {history_set[HISTORY-2:0], out_set};
+    history_tag <= {history_tag[HISTORY-2:0], victim_tag[5:0]};
+    history_slot <= {history_slot[HISTORY-2:0], victim_slot};
+  end
+
+  // Probe FIFO
+  assign probe_entry = {probe_wait_slot, probe_wait, out_txn, out_core, out_tag, out_set,
+                        probe_forwarder, probe_targets, probe_type};
+
+  sf_fifo #(
+    .WIDTH(PROBE_W),
+    .DEPTH(PROBE_FIFO_DEPTH)
+  ) u_probe_fifo (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (probe_valid),
+    .push_data(probe_entry),
+    .pop      (probe_pop),
+    .empty    (probe_empty),
+    .head     (probe_head)
+  );
+
+  assign probe_ready = !probe_empty;
+
+  // Result entries
+  // An error result keeps the set in the line field's low bits, so its set is
+  // stored shifted, with the slice above it and the two low bits apart.
+  assign main_entry = {WAY_W'(0), 2'b00, out_tag, out_set, out_txn, out_core, result_type};
+  assign binv_entry = {WAY_W'(0), 2'b00, victim_tag, out_set, victim_sharers, victim_owner, RESULT_BINV};
+  assign error_entry = {error_way, out_set[1:0], TAG_W'(0), 2'(SLICE), out_set[SET_W-1:2], out_txn, out_core,
+                        RESULT_ERROR};
+  assign second_valid = (victim_valid && victim_dirty) || error_valid;
+  assign second_entry = error_valid ? error_entry : binv_entry;
+
+  // Result FIFO, main result first
+  // A lookup with two results writes the second one in the next cycle, which
+  // is always free because a slice lands at most every other cycle.
+  assign result_push = (result_valid || second_valid) || second_pending;
+  assign result_push_data = second_pending ? second_held : (result_valid ? main_entry : second_entry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_pending <= 1'b0;
+    end else begin
+      second_pending <= result_valid && second_valid;
+    end
+  end
+
+  sf_clock_gate u_second_gate (
+    .clk      (clk),
+    .enable   (result_valid && second_valid),
+    .scan_en  (scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_held <= second_entry;
+  end
+
+  sf_fifo #(
+    .WIDTH(RESULT_W),
+    .DEPTH(RESULT_FIFO_DEPTH)
+  ) u_result_fifo (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (result_push),
+    .push_data(result_push_data),
+    .pop      (result_pop),
+    .empty    (result_empty),
+    .head     (result_head)
+  );
+
+  assign result_ready = !result_empty;
+
+  // Return unused reservations and freed entries to T1
+  assign result_count = 2'(result_valid) + 2'(second_valid);
+  assign probe_unused = out_valid && !out_class_rsp && !probe_valid;
+  assign result_unused = out_valid ? 2'd2 - result_count : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_return <= '0;
+      result_return <= '0;
+      queue_return <= 1'b0;
+    end else begin
+      probe_return <= 2'(probe_unused) + 2'(probe_pop);
+      result_return <= result_unused + 2'(result_pop);
+      queue_return <= out_valid && !out_class_rsp && !victim_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,107 @@
+// Configuration transfer from pclk to clk
+
+module sf_config_sync #(
+  parameter int WIDTH = 8,
+  parameter int EVENTS = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic              pclk,
+  input  logic              presetn,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [WIDTH-1:0]  config_in,
+  input  logic              config_write,
+  input  logic [EVENTS-1:0] events_in,
+  output logic [WIDTH-1:0]  config_out,
+  output logic [EVENTS-1:0] events_out,
+  output logic              received
+);
+
+  logic                     request;
+  logic                     pending;
+  logic [EVENTS-1:0]        events_pending;
+  logic                     acknowledge_synced;
+  logic                     received_synced;
+  logic                     start;
+  logic                     hold_clk;
+  logic [EVENTS+WIDTH-1:0]  hold;
+  logic                     request_synced;
+  logic                     acknowledge;
+  logic                     capture;
+
+  // Start a transfer after a write, or while the clk side has no configuration
+  // Events travel as one-shot bits of a single transfer, so a reset on either
+  // side can lose an event but never repeats one.
+  assign start = presetn && !request && !acknowledge_synced && (pending || !received_synced);
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      request <= 1'b0;
+      pending <= 1'b1;
+      events_pending <= '0;
+    end else begin
+      pending <= config_write || (pending && !start);
+      events_pending <= events_in | (start ? '0 : events_pending);
+      if (start) begin
+        request <= 1'b1;
+      end else if (acknowledge_synced) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  // Held word, stable while the request is high
+  // It has no reset, so a pclk reset in mid-transfer cannot change it under the capture.
+  sf_clock_gate u_hold_gate (
+    .clk      (pclk),
+    .enable   (start),
+    .scan_en  (scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= {events_pending, config_in};
+  end
+
+  sf_sync2 u_acknowledge_sync (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (acknowledge),
+    .q    (acknowledge_synced)
+  );
+
+  sf_sync2 u_received_sync (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (received),
+    .q    (received_synced)
+  );
+
+  // Capture on clk
+  sf_sync2 u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (request),
+    .q    (request_synced)
+  );
+
+  assign capture = request_synced && !acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+      received <= 1'b0;
+      config_out <= RESET_VALUE;
+      events_out <= '0;
+    end else begin
+      acknowledge <= request_synced;
+      events_out <= capture ? hold[EVENTS+WIDTH-1:WIDTH] : '0;
+      if (capture) begin
+        received <= 1'b1;
+        config_out <= hold[WIDTH-1:0];
+      end
+    end
+  end
+
+endmodule

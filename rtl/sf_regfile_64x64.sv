@@ -1,0 +1,27 @@
+// Queue register file wrapper
+
+module sf_regfile_64x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // Keep the macro quiet during scan shift
+  fakeregfile_64x64 u_macro (
+    .rdata_out(read_data),
+    .raddr_in (read_address),
+    .ren_in   (read_enable & ~scan_en),
+    .rclk     (clk),
+    .wdata_in (write_data),
+    .waddr_in (write_address),
+    .wen_in   (write_enable & ~scan_en),
+    .wmask_in ({64{1'b1}}),
+    .wclk     (clk)
+  );
+
+endmodule

@@ -1,0 +1,90 @@
+// Status transfer from clk to pclk
+
+module sf_status_sync #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             pclk,
+  input  logic             presetn,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] status_in,
+  output logic [WIDTH-1:0] status_out
+);
+
+  logic             request;
+  logic             running;
+  logic             acknowledge_synced;
+  logic             start;
+  logic             hold_clk;
+  logic [WIDTH-1:0] hold;
+  logic             request_synced;
+  logic             running_synced;
+  logic             acknowledge;
+
+  // Take a new snapshot as soon as the previous one is acknowledged
+  assign start = rst_n && !request && !acknowledge_synced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (start) begin
+        request <= 1'b1;
+      end else if (acknowledge_synced) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  sf_clock_gate u_hold_gate (
+    .clk      (clk),
+    .enable   (start),
+    .scan_en  (scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= status_in;
+  end
+
+  sf_sync2 u_acknowledge_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_synced)
+  );
+
+  // Capture on pclk
+  // The copy reads zero while the clk side is in reset, because its counts and status are lost there.
+  sf_sync2 u_request_sync (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (request),
+    .q    (request_synced)
+  );
+
+  sf_sync2 u_running_sync (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (running),
+    .q    (running_synced)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      acknowledge <= 1'b0;
+      status_out <= '0;
+    end else begin
+      acknowledge <= request_synced;
+      if (!running_synced) begin
+        status_out <= '0;
+      end else if (request_synced && !acknowledge) begin
+        status_out <= hold;
+      end
+    end
+  end
+
+endmodule
