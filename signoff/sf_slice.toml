@@ -1,0 +1,28 @@
+# Slice partition sign-off configuration
+include = "signoff/sf_slice.limits.toml"
+design = "designs/sf_slice.json"
+
+[files]
+synth = "build/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
+odb = "build/sf_slice/results/asap7/sf_slice/base/6_final.odb"
+gds = "build/sf_slice/results/asap7/sf_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
