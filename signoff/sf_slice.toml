@@ -17,6 +17,24 @@ name = "shift"
 sdc = ["constraints/sf_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Partition port budgets: the top's repeated wires from T1 and to T2 take 60% of the cycle on each side
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.666]
+output_ns = [0.0, 0.666]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]

@@ -1,0 +1,11 @@
+# Repair after the clock tree
+
+# Read the port budgets again against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# Repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
