@@ -25,7 +25,7 @@ package sf_pkg;
   localparam int BIQ_DEPTH = 64;
 
   // Scan chains
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 9;
   localparam int SLICE_SCAN_CHAINS = 4;
 
   // Request link opcodes

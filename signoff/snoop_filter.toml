@@ -27,9 +27,9 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "sf_slice"
-lef = "build/sf_slice/views/sf_slice.lef"
+lef = "build/snoop_filter/slice/sf_slice.lef"
 gds = "build/sf_slice/results/asap7/sf_slice/base/6_final.gds"
-lib = { slow = "build/sf_slice/views/sf_slice_slow.lib", fast = "build/sf_slice/views/sf_slice_fast.lib", typical = "build/sf_slice/views/sf_slice_typical.lib" }
+lib = { slow = "build/snoop_filter/slice/sf_slice_slow.lib", fast = "build/snoop_filter/slice/sf_slice_fast.lib", typical = "build/snoop_filter/slice/sf_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
