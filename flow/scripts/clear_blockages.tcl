@@ -26,3 +26,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "clear_blockages: $moved cells moved off placement blockages"
+
+# Join the placer's new buffers to the supply nets
+# The flow runs global_connect only in its final report, so cells added by
+# timing-driven placement would otherwise stay unpowered until then.
+global_connect

@@ -272,6 +272,26 @@ if {[llength $unchained] > 0} {
 }
 puts "check: [dict size $scan_flops] scan flops"
 
+# Check that every supply pin is on its net
+puts "check: supply connections"
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unpowered
+      if {$unpowered <= 5} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$unpowered > 5} {
+  fail "[expr {$unpowered - 5}] more supply pins are not on their nets"
+}
+
 # Report the verdict
 if {$failures > 0} {
   puts "check: FAIL, $failures problems"

@@ -256,3 +256,7 @@ if {$chained != $flop_count} {
   error "scan_chains: $chained of $flop_count scan flops chained"
 }
 puts "scan_chains: $flop_count flops and [llength $segments] slice chains in $top_chains chains"
+
+# Join the placer's and the stitcher's new buffers to the supply nets
+# The flow runs global_connect only in its final report.
+global_connect

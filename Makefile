@@ -1,0 +1,48 @@
+# Cluster snoop filter: build, test and sign-off entry points
+
+SHELL := /bin/bash
+NUM_CORES ?= 8
+SLICE_FLOW = $(MAKE) --no-print-directory -f flow/sf_slice/Makefile NUM_CORES=$(NUM_CORES)
+SLICE_RESULTS = build/sf_slice/results/asap7/sf_slice/base
+TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
+
+.PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean
+
+help:
+	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
+	@echo "make bench        the twelve testbench runs with Verilator, outside signoff"
+	@echo "make model        the Murphi protocol models (outside CI)"
+	@echo "make function     signoff lock, design, bench and mutants at both levels"
+	@echo "make slice-place  the slice flow through global placement, then its floorplan check"
+	@echo "make top-place    the top flow through global placement, then its floorplan check"
+
+ci:
+	bash ci/checks.sh
+
+bench:
+	bash tb/run_local.sh
+
+model:
+	$(MAKE) -C model
+
+function:
+	signoff run signoff/sf_slice.toml --only lock,design,bench,mutants --out build/signoff-function/sf_slice
+	signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants --out build/signoff-function/snoop_filter
+
+slice-place:
+	$(SLICE_FLOW) flow check
+
+slice-check:
+	$(SLICE_FLOW) check
+
+slice-early:
+	signoff run signoff/sf_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff-early/sf_slice
+
+top-place:
+	bash flow/snoop_filter/run.sh 3_3_place_gp
+
+top-early:
+	signoff run signoff/snoop_filter.toml --early $(TOP_RESULTS)/3_3_place_gp.odb --out build/signoff-early/snoop_filter
+
+clean:
+	rm -rf build/sf_slice build/snoop_filter build/signoff-function build/signoff-early build/bench build/model

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one check and record its verdict
+run_check() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name: pass in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name: FAIL in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Function checks at both levels
+run_check slice-function signoff run signoff/sf_slice.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/sf_slice-function
+run_check top-function signoff run signoff/snoop_filter.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/snoop_filter-function
+
+# Slice flow through global placement, then its floorplan and scan targets
+run_check slice-place make --no-print-directory -f flow/sf_slice/Makefile NUM_CORES="$jobs" flow
+run_check slice-floorplan make --no-print-directory -f flow/sf_slice/Makefile NUM_CORES="$jobs" check
+run_check slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/results/asap7/sf_slice/base/3_3_place_gp.odb --out build/ci/sf_slice-early
+
+# Top synthesis on the placed slice's views, then its constraints
+run_check top-synth bash flow/snoop_filter/run.sh 1_synth
+run_check top-early signoff run signoff/snoop_filter.toml --early build/snoop_filter/results/asap7/snoop_filter/base/1_2_yosys.v --out build/ci/snoop_filter-early
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed checks: ${failures[*]}"
+  exit 1
+fi
