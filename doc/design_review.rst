@@ -106,10 +106,10 @@ Plan review
      - A top of 210 x 400 um is not about square, and its 35 um strips
        cannot hold a queue SRAM with halos, pin escape and tap-legal rows.
      - serious
-     - The strips widen to about 100 um each, for a top of about 380 x 410
-       um, and their unused area takes decap. The longest T1 to slice wire
-       becomes about 280 um and still fits in one cycle.
-     - top floorplan check, timing at sign-off
+     - The strips widen to 100 um each. With the measured slice the top is
+       365 x 335 um, and the strips' unused area takes decap. The longest T1
+       to slice wire becomes about 260 um and still fits in one cycle.
+     - top floorplan check, timing at sign-off (not yet run)
    * - R11
      - The latency table could be read with S0 as a cycle after the slice
        input register is loaded, which gives 10 cycles, or 11 with a slot
@@ -146,15 +146,141 @@ Plan review
      - minor
      - The slice holds 0.5% and the top 2.5%, and each feed point covers
        the strap area under its pad.
-     - IR drop at sign-off, both levels
+     - IR drop at sign-off, both levels (not yet run)
 
 Specification review
 ====================
 
-Later work that changes the architecture is reviewed in the same way, and its
-findings are kept here.
+The specification was reviewed in the same way, and the fixes below are now
+in it. S14 was found while the slice RTL was written. Findings of the
+protocol models are added to this table, each with the test made from its
+counterexample.
 
-=========  ============  ========  ===  ==========
-Finding    Failing case  Severity  Fix  Covered by
-=========  ============  ========  ===  ==========
-=========  ============  ========  ===  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Core f, the recorded forwarder of L, drops it and reads it again. The
+       read of core c is looked up first and forwarded to f, and the read of
+       f is then forwarded to c. f holds c's probe until its own fill comes,
+       and each core waits for its fill from the other.
+     - serious
+     - Every forward probe also targets its requester as an order marker,
+       and a read that gets a ``READ`` result gets an ``ORDER`` probe. A
+       forwarder whose own read is not yet ordered answers ``PMISS`` at once
+       with the reading flag set, and that ``PMISS`` does not remove it.
+     - probe_miss (stale forwarder re-request, both orders), the message
+       model
+   * - S2
+     - Core o silently drops a line that it read unique. The entry, still
+       ``UD`` for o, is displaced, so the home agent holds later ``READ``
+       results of the line until o's ``WRITEBACK``. o reads the line unique
+       again, and the queued ``BINV`` is applied to that fill, which never
+       comes. o has no dirty copy to write back.
+     - serious
+     - A core ignores a ``BINV`` for a line that it does not hold while its
+       own read of the line is unordered, because the probe predates the
+       request. Cores never drop a line obtained unique silently.
+     - binv, the message model
+   * - S3
+     - An ``SD`` owner whose other sharers have evicted sends ``RDU`` to
+       write the line. The self read gets a ``READ`` result, and memory is
+       stale because the dirty data was never written back.
+     - serious
+     - Assumed core behaviour: a core never requests a line that it holds.
+       To write a line it holds shared, it evicts it first (``EVD`` when
+       dirty).
+     - the message model
+   * - S4
+     - A core holding a line in ``UC`` after ``RDS`` writes it without a
+       request. The entry still says clean, so when the line is displaced
+       no ``BINV`` result is sent and the home agent reads stale memory.
+     - serious
+     - Assumed core behaviour: only lines obtained by ``RDU`` are written,
+       and ``WB`` leaves a read-only copy.
+     - the message model
+   * - S5
+     - Way 2 has a correctable error and way 5, the way that the lookup
+       writes, an uncorrectable one, while the scrub register is busy. Way 2
+       is selected and not taken, and the write replaces way 5's word, so
+       its error is never counted or reported.
+     - serious
+     - If the written way had an error, that way is selected. Otherwise the
+       lowest-numbered way with an error is.
+     - errors, the pipeline model
+   * - S6
+     - A forward probe for victim V waits in the probe FIFO while the slice
+       displaces four more victims. When it reaches T3 the history no longer
+       holds V, and the probe overtakes V's queued ``BINV``.
+     - serious
+     - The probe is checked when it enters T2, and the victim's queue slot
+       is stored with it. A victim's copy takes effect at T1 eight to ten
+       cycles after its lookup was issued, so at most four later lookups
+       pass unchecked and four entries cover them. A ``BINV`` probe also leaves
+       only after the older probes of its slice.
+     - binv, the message model
+   * - S7
+     - Fed only at its edges, the slice carries its current along the whole
+       68.85 um of its 0.12 um M5 straps, and its drop is many times its
+       0.5% share.
+     - serious
+     - The slice's M5 straps are its supply pins along their whole length,
+       and the top joins them from M6 straps across every slice.
+     - slice floorplan check, IR drop at sign-off (not yet run)
+   * - S8
+     - The arm and clear toggles reset on the ``pclk`` side only. After a
+       ``presetn`` reset the toggles differ from their ``clk`` copies, so
+       the next transfer clears a counter or arms an injection.
+     - serious
+     - Configuration events travel as one-shot bits of a transfer, so a
+       reset on either side can lose an event but never create one.
+     - reset_pclk
+   * - S9
+     - Arming slice 0 and then slice 2 before either injection is used
+       gives an injection in each slice, while the interface promised one.
+     - minor
+     - Stated: each arming arms the slice that it names, and arming two
+       slices gives one injection in each.
+     - errors
+   * - S10
+     - An injected error is not seen at the next read of the same set,
+       because that read takes the way from the write register.
+     - minor
+     - Stated: the error is seen at the first SRAM read of that way that is
+       not forwarded, unless the way has been written again.
+     - errors
+   * - S11
+     - A scrub write is forwarded like a lookup write, which can be read as
+       also forwarding pseudo-LRU bits that the scrub does not write.
+     - minor
+     - Stated: a scrub forwards only the entry.
+     - the pipeline model
+   * - S12
+     - For the placed slice, utilization over the core, over the core less
+       the bare macros, and over the core less the macros with halos gives
+       20%, 42% and 52%.
+     - minor
+     - Stated once: placed standard-cell area over the core area less the
+       macros with their 2 um halos. The blocked pin channels count as free
+       area, as the plan did.
+     - slice floorplan check
+   * - S13
+     - The floorplan gave decap cells as part of the IR budget, but decap
+       does not reduce a static drop.
+     - minor
+     - The claim is removed. Decap fill is for supply noise only.
+     - IR drop at sign-off (not yet run)
+   * - S14
+     - The scrub register holds set s, way 3 with an error. A lookup of s
+       that writes way 3 takes the error again, so it is counted twice, and
+       an uncorrectable one is reported twice.
+     - minor
+     - A set and way held in the scrub register is never taken again, even
+       when the lookup writes that way. The write still cancels the scrub.
+     - errors, the pipeline model

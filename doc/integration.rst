@@ -144,8 +144,9 @@ Pins
      - North
      -
 
-Signals route up to M7 inside the block, and M8 and M9 carry its supply.
-Keep chip routing over the block off M1 to M7.
+The block is 365 x 335 um, the outline of the flow run through global
+placement. Signals route up to M7 inside the block, and M8 and M9 carry its
+supply. Keep chip routing over the block off M1 to M7.
 
 Supply
 ======
@@ -153,17 +154,20 @@ Supply
 The block has one supply, ``VDD`` at 0.63 V at the slow corner, and its
 ground ``VSS``. Its M9 straps must be fed from the pads of the chip's upper
 grid as stated in the *Cluster Snoop Filter Specification*, section Power
-grid. The static drop within the block then stays within 3% per rail. The
+grid. The static drop within the block is then budgeted at 3% per rail. The
 drop in the chip grid down to the pads is not part of that budget. The block's
-power is reported by sign-off on the testbench workload.
+power and IR drop are reported by sign-off on the testbench workload. IR drop
+has not yet been run.
 
 Scan and test
 =============
 
-All flip-flops are scan flip-flops on ``TOP_SCAN_CHAINS`` (8) chains
-from ``scan_in`` to ``scan_out``. The slices' chains are joined into
-these inside the block, so you see only the top's chains. Clock gates are
-opened by ``scan_en``, and the SRAM enables are held low while it is 1.
+All flip-flops are scan flip-flops on ``TOP_SCAN_CHAINS`` (9) chains from
+``scan_in`` to ``scan_out``. Eight chains are clocked by ``clk``, and each
+carries its own top flip-flops and two of the slices' 16 chains (four per
+slice). The ninth chain holds the ``pclk`` flip-flops. You see only the top's
+chains. Clock gates are opened by ``scan_en``, and the SRAM enables are held
+low while it is 1.
 
 .. list-table::
    :header-rows: 1

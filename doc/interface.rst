@@ -173,7 +173,9 @@ Flit
      - Line address (physical address bits 45:6)
    * - 56:54
      - Missed core, for ``PMISS`` only, zero otherwise
-   * - 63:57
+   * - 57
+     - Reading flag, for ``PMISS`` only, zero otherwise
+   * - 63:58
      - Zero
 
 .. list-table::
@@ -215,6 +217,12 @@ Flit
      -
      - request
      - Reserved. Consumed like a request, with no effect and no output.
+
+A core that answers a forward probe with ``PMISS`` sets the reading flag when
+it has a read of its own for the line pending that is not yet ordered (see
+`Cores`_). The filter then keeps the core in the entry and only sends the
+``READ`` for the original requester. With the flag at 0 the filter removes
+the missed core from the entry.
 
 Credits
 -------
@@ -273,17 +281,18 @@ probe channel 1.
      - Type
    * - 2
      - Dirty. For ``BINV``, 1 when the victim's state was ``UD`` or ``SD``.
-       Zero for the forward probes.
+       Zero for the other types.
    * - 10:3
      - Target vector, the cores that receive the probe
    * - 13:11
      - Forwarder, the target that supplies data. For ``BINV``, the owner.
+       Zero for ``ORDER``.
    * - 53:14
      - Line address
    * - 56:54
-     - Requester for ``FWD_S`` and ``FWD_U``, zero for ``BINV``
+     - Requester, zero for ``BINV``
    * - 64:57
-     - Transaction tag for ``FWD_S`` and ``FWD_U``, zero for ``BINV``
+     - Transaction tag of the requester, zero for ``BINV``
    * - 79:65
      - Zero
 
@@ -293,6 +302,9 @@ probe channel 1.
    * - Type
      - Probe
      - Sent when
+   * - 0
+     - ``ORDER``
+     - An ``RDS`` or ``RDU`` lookup that sends a ``READ`` result
    * - 1
      - ``FWD_S``
      - An ``RDS`` hit that another core can serve
@@ -302,6 +314,12 @@ probe channel 1.
    * - 3
      - ``BINV``
      - A victim was displaced
+
+Every ``RDS`` and ``RDU`` lookup sends exactly one probe that names its
+requester, a forward probe or an ``ORDER`` probe, and the requester receives
+it. The target vector of a forward probe therefore includes the requester,
+which is never the forwarder. An ``ORDER`` probe targets the requester alone.
+A ``READ`` that a ``PMISS`` produces gets no ``ORDER`` probe.
 
 The filter keeps one credit counter for each probe channel. It is 0 after
 reset, counts up by one for each cycle in which ``probeN_credit`` is high,
@@ -367,59 +385,87 @@ Home-agent channel
 The home-agent credit counter works like a probe credit counter, with
 ``ha_credit``, and allows at most 15 outstanding credits.
 
-Core behaviour
-==============
+Assumptions on the neighbours
+=============================
 
-The filter assumes that the cores act as follows on each probe.
+The filter changes the directory when a lookup is made, before any data
+moves, and it never sees the data. It is correct only if the cores and the
+home agent follow the rules below.
+
+Cores
+-----
+
+A core sends ``RDS`` or ``RDU`` only for a line that it does not hold, for
+example after an eviction or a silent drop. To write a line that it holds
+shared, it evicts the line first (``EVD`` if its copy is dirty, ``EVC``
+otherwise) and then sends ``RDU``.
+
+A core writes only a line that it obtained by ``RDU`` and has not written
+back since. ``WB`` leaves it a clean read-only copy. A line obtained by
+``RDU`` is never dropped silently. It leaves with ``EVD``, or with ``WB``
+followed by ``EVC``. Only a line obtained by ``RDS`` may be dropped silently.
+
+A read is ordered when the core receives the probe that names it as the
+requester of that read, a forward probe with its bit set or an ``ORDER``
+probe. Each probe channel delivers probes to a core in the order in which
+the filter sent them. While a core has an ordered read of a line pending, it
+handles any other probe of that line only after the fill has arrived.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 30 30 30
 
    * - Probe
+     - Requester
      - Forwarder
      - Other targets
+   * - ``ORDER``
+     - Its read is ordered, and the fill comes from memory
+     - None
+     - None
    * - ``FWD_S``
+     - Its read is ordered, and the fill comes from the forwarder
      - Sends the data to the requester and keeps a shared copy. A dirty
        forwarder stays the owner of the dirty data.
-     - None (the forwarder is the only target)
+     - None
    * - ``FWD_U``
+     - Its read is ordered, and the fill comes from the forwarder
      - Sends the data to the requester and invalidates its copy
      - Invalidate their copies
    * - ``BINV``
+     - None
      - None. The field names the owner.
      - All targets invalidate, and a target that holds the line dirty
        writes it back first with ``PWB``
 
-A forwarder that has silently dropped the line answers ``PMISS`` on its
-request link, with the requester and transaction tag copied from the probe
-and itself as the missed core. A core drops only clean lines silently. Its
-dirty lines leave with ``EVD``, or with ``WB`` followed by ``EVC``.
+The forwarder of a forward probe acts as follows:
 
-The directory changes when a lookup is made, before the data moves, so the
-cores must also handle probes that overtake data:
+* If it holds the line, it serves the probe as in the table.
+* If its write-back of the line (``EVD``, ``WB`` or ``PWB``) has not yet been
+  taken by the home agent, it supplies the data from its write-back buffer.
+* If it does not hold the line and has its own read of the line pending and
+  already ordered, it waits for that fill and then serves the probe.
+* Otherwise it answers ``PMISS`` at once on its request link, with the
+  requester and transaction tag copied from the probe and itself as the
+  missed core. It sets the reading flag when it has its own read of the line
+  pending that is not yet ordered.
 
-* A forwarder whose read of the line is still waiting for its fill
-  answers the probe after the fill has arrived.
-* A forwarder whose write-back of the line (``EVD``, ``WB`` or ``PWB``) has
-  not yet been taken by the home agent supplies the data from its write-back
-  buffer instead of answering ``PMISS``.
-* An invalidation (``BINV``, or ``FWD_U`` to a target that is not the
-  forwarder) that reaches a core while its read of the line is pending
-  applies to the fill. The core then drops a shared fill, and writes a
-  unique fill back with ``PWB``. This also covers a ``BINV`` probe that
-  overtakes a forward probe (see `Ordering`_).
+A ``BINV`` probe for a line that the core does not hold, while its own read
+of the line is not yet ordered, is stale and must be ignored, because it was
+sent before the filter took the read. Any other ``BINV`` probe is applied,
+after the fill if the core's read is ordered. The core writes the line back
+with ``PWB`` if its copy is dirty.
 
-Home agent behaviour
-====================
+Home agent
+----------
 
 The home agent gives credits without waiting for the filter. A
-``WRITEBACK`` result tells it to take the data from the core
-that it names, which holds the data until then. A ``BINV`` result is always
-followed by one ``WRITEBACK`` result for the same line that names the
-victim's owner, which comes from the owner's ``PWB`` or from a write-back
-that it had already sent. The home agent must hold back the ``READ`` results of
-that line until that ``WRITEBACK`` has been taken, because memory is stale
-until then.
+``WRITEBACK`` result tells it to take the data from the core that it names,
+which holds the data until then. A ``BINV`` result is always followed by one
+``WRITEBACK`` result for the same line that names the victim's owner, which
+comes from the owner's ``PWB`` or from a write-back that it had already sent.
+The home agent must hold back the ``READ`` results of that line until that
+``WRITEBACK`` has been taken, because memory is stale until then.
 
 Registers
 =========
@@ -492,11 +538,17 @@ Bits not named in the table read 0 and ignore writes.
 
 A write with bit 31 set stores the other fields and arms one injection with
 them. The next lookup write of the chosen slice then flips bit A if enable A
-is set and bit B if enable B is set. If both name the same bit, that bit
-flips once. One flip gives a correctable error and two give an uncorrectable
-error at the next read of that way. The *Cluster Snoop Filter
-Specification*, section Errors and scrub, gives the rules by which errors are
-taken and counted.
+is set and bit B if enable B is set. If both name the same bit, that bit flips
+once. One flip gives a correctable error and two give an uncorrectable error.
+The error is seen at the first read of that way that is not forwarded, unless
+the way has been written again before. A lookup of the same set that reads two
+cycles after the write takes the way from the write register and sees no
+error. Each arming arms the slice that it names, so arming two slices gives
+one injection in each, provided the second write comes after the first
+arming's configuration transfer has finished (16 ``pclk`` cycles is enough).
+Two armings written within one transfer are merged, and only the later one
+is taken. The *Cluster Snoop Filter Specification*, section
+Errors and scrub, gives the rules by which errors are taken and counted.
 
 The ``pclk`` side sends the whole configuration to the ``clk`` side after each
 write to ``CTRL``, ``WAY_MASK``, ``ERR_INJECT``, ``ERR_CORRECTED`` or
@@ -533,30 +585,32 @@ and where it is free.
        busy slice does not hold back one for an idle slice.
    * - Requests to the same set, or for the same line, from both links
      - The order is free. T1 chooses it by round robin, and the outputs are
-       those of the chosen order. For example, two ``RDS`` misses for one
-       line give a ``READ`` for the first and an ``FWD_S`` to the first for
-       the second.
+       those of the chosen order. For example, two ``RDS`` requests for an
+       untracked line give a ``READ`` and an ``ORDER`` probe for the first,
+       and an ``FWD_S`` with the first as forwarder for the second.
    * - A probe response and a request for the same slice
      - When both wait at T1 in the same cycle, the probe response is issued
        first. Otherwise the order is free, and a probe response may overtake
        earlier requests of the same link.
    * - Outputs of one slice
-     - Forward probes leave in lookup order, and results leave in lookup
-       order. A lookup's ``BINV`` or ``ERROR`` result follows its main result,
-       ahead of any later result of that slice.
+     - Forward and ``ORDER`` probes leave in lookup order, and results leave
+       in lookup order. A lookup's ``BINV`` or ``ERROR`` result follows its
+       main result, ahead of any later result of that slice.
    * - Outputs of different slices on one channel
      - The order is free.
    * - A request for a queued victim's line
      - Held at T1 until the victim's ``BINV`` probe has left, and then
-       looked up as usual. A forward probe of a lookup issued before the
-       hold took effect waits at T3 instead. All probes of lookups after
-       the victim therefore follow the ``BINV`` probe on the probe channel.
+       looked up as usual. A forward or ``ORDER`` probe of a lookup issued
+       before the hold took effect waits at T3 instead. All probes of lookups
+       after the victim therefore follow the ``BINV`` probe on the probe
+       channel.
        A request whose slice, set and tag bits 5:0 match a queued victim of
        another line is held in the same way.
-   * - A ``BINV`` probe and a forward probe of an earlier lookup for the same
-       line
-     - The order is free, because the ``BINV`` probe goes through the queue.
-       The cores resolve it as stated in Core behaviour.
+   * - A ``BINV`` probe and the probes of earlier lookups of its slice
+     - The ``BINV`` probe leaves after every probe that the slice had sent to
+       T2 before the victim, so it follows the forward and ``ORDER`` probes of
+       all earlier lookups of its line. Its order against other probes on
+       the channel is free.
    * - A ``BINV`` result and later results for the same line
      - The ``BINV`` result leaves first.
    * - Register writes in mid-traffic
@@ -566,8 +620,9 @@ and where it is free.
        request credits (see `Credits`_). An armed injection goes to the first
        lookup write of the chosen slice after the transfer, and which lookup
        that is depends on traffic. Errors taken while a clear is in transfer
-       may be cleared or kept. If you arm again before the armed injection
-       has been used, one injection is made, with either setting.
+       may be cleared or kept. If you arm a slice again before its armed
+       injection has been used, one injection is made in that slice, with
+       the later setting.
    * - A reset of either domain in mid-traffic
      - As stated in `Resets`_.
 
@@ -592,11 +647,9 @@ with the clock running.
    * - ``rst_n`` alone
      - Requests in flight and queued are dropped without output, and the
        directory is initialized again. The link neighbours reset their
-       credit state on the same ``rst_n``. Probe and home-agent credits
-       given from the fourth ``clk`` cycle after the cycle in which ``rst_n``
-       is first sampled high are counted, and you should give none earlier.
-       The initial credits follow once the slices have initialized and the
-       configuration has arrived.
+       credit state on the same ``rst_n``. Probe and home-agent credits are
+       counted from cycle r + 1, as stated below. The initial credits follow
+       once the slices have initialized and the configuration has arrived.
      - Answers throughout, and the registers keep their values. Once a copy
        from after the reset has crossed, the error counts read 0 and
        ``STATUS`` reads 0 until the slices have initialized again. An
@@ -606,10 +659,20 @@ with the clock running.
      - Traffic continues. Once the default configuration has been
        transferred, ``CTRL.ENABLE`` is 1 and ``WAY_MASK`` is 0 for the
        lookups that follow. The reset neither arms an injection nor clears
-       an error counter.
+       an error counter, but an arming or a clear that was written shortly
+       before it may be lost.
      - Not answered during the reset. The registers return to their reset
        values. The error counts and ``STATUS`` read 0 until the first copy
        after the reset has crossed, and then the ``clk``-side values.
 
-The APB port answers from the first ``pclk`` cycle after its synchronizer
-releases the reset.
+Let r be the ``clk`` cycle at whose end ``rst_n`` is first sampled high. Probe
+and home-agent credits are counted from cycle r + 1, and a credit pulse in
+cycle r or earlier is lost. The top's logic leaves reset at the second ``clk``
+edge after the end of cycle r, and the slices at the third. The first request
+credit comes about 517 cycles after cycle r, once the slices have initialized
+(512 cycles) and the configuration has arrived.
+
+For the APB port, let r be the ``pclk`` cycle at whose end ``presetn`` is
+first sampled high. ``apb_pready`` is 0 up to cycle r + 2 and 1 from cycle
+r + 3, so an access whose setup phase is in cycle r + 2 completes in cycle
+r + 3 without wait states.

@@ -23,9 +23,10 @@ displaces a victim and back-invalidates the victim's sharers. The block is
 built in ASAP7 for a 0.9 GHz clock.
 
 Normal operation is a stream of reads, evictions and write-backs. A read that
-hits a line held by another core sends one forward probe, a read that misses
-sends one ``READ`` result, and an eviction or a write-back updates the entry
-and, if dirty, sends one ``WRITEBACK`` result.
+hits a line held by another core sends one forward probe, which also tells the
+requester that its read has been ordered. A read that misses sends one
+``READ`` result and an ``ORDER`` probe to the requester. An eviction or a
+write-back updates the entry and, if dirty, sends one ``WRITEBACK`` result.
 
 Levels and names
 ================
@@ -36,23 +37,29 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells, estimate
+     - Own cells, synthesized
      - Macros
    * - Top
      - ``snoop_filter``
      - 1
      - 15,000
+     - about 43,000
      - 2 ``fakeregfile_64x64`` (back-invalidation queues)
    * - Partition
      - ``sf_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
      - 24,000
+     - 12,685
      - ``WAYS`` ``fakeram_256x64`` (one per way)
 
 The slice is hardened once and placed four times, with ``u_slice0`` at the
 south. It is instantiated without parameter overrides, so all sizes live in
-the package ``sf_pkg`` (``rtl/sf_pkg.sv``). ``WAYS`` may be set to 6 or 7 once
-synthesis has counted cells, and the RTL works for all three values.
+the package ``sf_pkg`` (``rtl/sf_pkg.sv``). The RTL works for ``WAYS`` of 6, 7
+and 8. The slice logic came out at about half its estimate, and eight ways is
+the value nearest the estimates, so ``WAYS`` stays 8. The top's own logic came
+out at almost three times its estimate, mostly buffering and the two 64-entry
+victim copies. The floorplan below is sized from these figures.
 
 .. list-table::
    :header-rows: 1
@@ -82,16 +89,16 @@ synthesis has counted cells, and the RTL works for all three values.
      - 2
      - Probe-response credits of each link
    * - ``PROBE_FIFO_DEPTH``
-     - 6
-     - Forward probes buffered per slice at T2
+     - 8
+     - Forward and ``ORDER`` probes buffered per slice at T2
    * - ``RESULT_FIFO_DEPTH``
-     - 10
+     - 12
      - Home-agent results buffered per slice at T2
    * - ``BIQ_DEPTH``
      - 64
      - Entries of each back-invalidation queue
    * - ``TOP_SCAN_CHAINS``
-     - 8
+     - 9
      - Scan chains at the top ports
    * - ``SLICE_SCAN_CHAINS``
      - 4
@@ -203,6 +210,11 @@ on the west side, and all lookup outputs leave on the east side.
      - 3
      - west
      - Missed core of a probe miss
+   * - ``req_reading``
+     - in
+     - 1
+     - west
+     - Reading flag of a probe miss
    * - ``cfg_way_mask``
      - in
      - ``WAYS``
@@ -252,12 +264,12 @@ on the west side, and all lookup outputs leave on the east side.
      - out
      - 1
      - east
-     - Forward probe
+     - Forward or ``ORDER`` probe
    * - ``probe_type``
      - out
      - 2
      - east
-     - ``FWD_S`` or ``FWD_U``
+     - ``ORDER``, ``FWD_S`` or ``FWD_U``
    * - ``probe_targets``
      - out
      - 8
@@ -267,7 +279,7 @@ on the west side, and all lookup outputs leave on the east side.
      - out
      - 3
      - east
-     - Forwarder
+     - Forwarder, 0 for ``ORDER``
    * - ``result_valid``
      - out
      - 1
@@ -436,7 +448,9 @@ A request with opcode ``op``, core ``c``, transaction tag ``t`` and line ``L``
 is looked up in set ``L[9:2]`` of slice ``slice(L)``. It hits when a way holds
 a valid entry with the tag ``L[39:10]``. The table gives the outcome. A probe
 always carries ``c`` as its requester and ``t`` as its transaction tag, and a
-result carries ``c``, ``t`` and ``L`` unless the table says otherwise.
+result carries ``c``, ``t`` and ``L`` unless the table says otherwise. The
+target vector of every forward probe includes ``c``, and the table gives it in
+full.
 
 .. list-table::
    :header-rows: 1
@@ -447,23 +461,25 @@ result carries ``c``, ``t`` and ``L`` unless the table says otherwise.
      - Hit, ``c`` is the owner
      - Miss
    * - ``RDS``
-     - Probe ``FWD_S`` to the owner as forwarder. ``c`` joins the sharers.
-       ``UC`` and ``SC`` become ``SC`` with ``c`` as forwarder. ``UD`` and
-       ``SD`` become ``SD`` with the owner unchanged.
-     - No change. If another core is a sharer, probe ``FWD_S`` to
-       ``s = next(c, sharers)`` as forwarder and sole target. Otherwise
-       result ``READ``.
+     - Probe ``FWD_S`` with the owner as forwarder and targets
+       ``{owner, c}``. ``c`` joins the sharers. ``UC`` and ``SC`` become
+       ``SC`` with ``c`` as forwarder. ``UD`` and ``SD`` become ``SD`` with
+       the owner unchanged.
+     - No change. If another core is a sharer, probe ``FWD_S`` with
+       ``s = next(c, sharers)`` as forwarder and targets ``{s, c}``.
+       Otherwise result ``READ`` and probe ``ORDER``.
      - Allocate ``UC`` with owner ``c`` and sharers ``{c}``. Result
-       ``READ``.
+       ``READ`` and probe ``ORDER``.
    * - ``RDU``
      - Probe ``FWD_U`` with the owner as forwarder and targets
-       ``sharers & ~c``. The entry becomes ``UD`` with owner ``c`` and
+       ``sharers | {c}``. The entry becomes ``UD`` with owner ``c`` and
        sharers ``{c}``.
      - The entry becomes ``UD`` with owner ``c`` and sharers ``{c}``. If
        ``sharers & ~c`` is not zero, probe ``FWD_U`` with forwarder
-       ``next(c, sharers)`` and those targets. Otherwise result ``READ``.
+       ``next(c, sharers)`` and targets ``sharers``. Otherwise result
+       ``READ`` and probe ``ORDER``.
      - Allocate ``UD`` with owner ``c`` and sharers ``{c}``. Result
-       ``READ``.
+       ``READ`` and probe ``ORDER``.
    * - ``EVC``
      - ``remove(c)`` if ``c`` is a sharer. No output.
      - ``remove(c)``. No output.
@@ -478,10 +494,11 @@ result carries ``c``, ``t`` and ``L`` unless the table says otherwise.
        Result ``WRITEBACK``.
      - Result ``WRITEBACK``.
    * - ``PMISS``
-     - ``remove(m)`` for the missed core ``m``, whether or not ``m`` is the
-       owner. Result ``READ`` for ``c`` and ``t``.
+     - With the reading flag at 0, ``remove(m)`` for the missed core ``m``,
+       whether or not ``m`` is the owner. With the flag at 1, no change.
+       Result ``READ`` for ``c`` and ``t``, with no probe.
      - As in the column to the left.
-     - Result ``READ`` for ``c`` and ``t``.
+     - Result ``READ`` for ``c`` and ``t``, with no probe.
    * - ``PWB``
      - No change. Result ``WRITEBACK``.
      - No change. Result ``WRITEBACK``.
@@ -497,6 +514,10 @@ goes to another sharer as forwarder or else to the home agent. Without this
 rule the filter would probe the requester, which would answer ``PMISS`` and
 lose its sharer bit while it caches the line again.
 
+Every ``RDS`` and ``RDU`` lookup therefore sends exactly one probe, a forward
+probe or an ``ORDER`` probe. The ``ORDER`` probe has type 0, the target vector
+``{c}``, forwarder 0 and dirty bit 0, and carries ``L``, ``c`` and ``t``.
+
 Only ``RDS`` and ``RDU`` misses allocate. The probe-response class
 (``PMISS`` and ``PWB``) never allocates.
 
@@ -505,6 +526,34 @@ when it allocates. It writes one way, the hit way or the allocated way, even
 when the entry does not change. An ``RDS`` or ``RDU`` hit touches the
 pseudo-LRU tree with the hit way, and an allocation touches it with the
 allocated way. Nothing else changes the tree.
+
+Order markers and probe misses
+------------------------------
+
+The directory changes when the lookup is made, but the fill of a read comes
+later, from the forwarder or from memory. A core therefore needs to know when
+its read has been ordered at the filter, so that it can tell a probe that
+predates its read from one that follows it. The probe that names a core as
+requester does this. To the requester a forward probe or an ``ORDER`` probe is
+only an order marker, and the requester is never the forwarder. A ``READ``
+that a ``PMISS`` produces gets no ``ORDER`` probe, because its requester has
+already seen the forward probe.
+
+A forwarder that no longer holds the line answers ``PMISS``. It sets the
+reading flag (request-flit bit 57) when it has a read of its own for the line
+pending that is not yet ordered. That read is looked up after the lookup that
+sent the probe and leaves the forwarder listed in the entry, so the ``PMISS``
+must not remove it. Without the marker and the flag, two cores could wait
+for each other. In the failing case core ``f``, the recorded forwarder,
+drops the line and reads it again, while the read of core ``c`` is looked up
+first and forwarded to ``f``. The read of ``f`` is then forwarded to ``c``.
+Core ``f`` would hold the probe until its own fill had come, and that fill
+waits for ``c``, whose own fill waits for ``f``. With the marker, ``f`` sees
+the probe for ``c`` before its own read is ordered, answers ``PMISS`` at once
+with the flag set, and ``c`` is filled from memory. A forwarder whose read is
+already ordered waits for its fill and then serves the probe. The
+*Cluster Snoop Filter Interface*, section Assumptions on the neighbours,
+states these rules for the cores.
 
 Allocation and pseudo-LRU
 -------------------------
@@ -589,15 +638,31 @@ Two rules keep a queued ``BINV`` probe ahead of later probes for its line:
    round-robin pointer then moves, so the other link's request can go. A
    false match (equal low tag bits) only delays a request. Probe responses are
    never held.
-2. The copy is loaded through a register a few cycles after the victim is
-   formed, so requests issued in that window are not held. T2 therefore keeps
-   the slice's last four victims (set, tag and queue slot). A forward probe
-   whose line matches one of them while that slot is still queued waits at T3
-   until the slot has left.
+2. The copy is loaded through registers after the victim reaches T2, so a few
+   later lookups of the slice pass T1 unchecked. T2 therefore keeps the
+   slice's last four victims (set, tag and queue slot). Each probe that enters
+   the slice's probe FIFO is compared with them at once, and a match stores
+   the victim's queue slot with the probe. At T3 the probe then waits until
+   that slot has left. Note that the check is not repeated at T3, because the
+   history may have moved on by the time the probe reaches the head.
 
-A non-empty queue takes every fourth cycle of its probe channel, every second
-cycle when more than 48 entries are in use, and any cycle that neither slice
-wants.
+The copy of a victim holds requests from eight cycles after its own lookup
+was issued at T1. It takes one cycle more when that lookup had a slot wait,
+and one more when the other slice's victim is written into the queue first. A
+slice takes at most one request every two cycles, so at most four later
+lookups pass T1 unchecked, and four history entries cover them.
+
+A third rule keeps a ``BINV`` probe behind the older probes of its slice. Each
+queue entry stores a sequence stamp of its slice's probe FIFO, taken when the
+victim reaches T2, and the entry leaves only after every probe that the FIFO
+held at that time has left. Waiting behind an older probe of another line only
+delays it. A probe from the FIFO waits only for an older ``BINV`` probe, and a
+``BINV`` probe only for older probes from the FIFO, so the two waits never
+form a cycle.
+
+A queue whose head may leave takes every fourth cycle of its probe channel,
+every second cycle when more than 48 entries are in use, and any cycle that
+neither slice wants.
 
 Slice pipeline
 ==============
@@ -638,8 +703,8 @@ read of the same set, two cycles later, still returns the old word. S3 then
 takes the entry from the write register (set, way, the 44-bit entry before
 encoding, and the pseudo-LRU bits written). A way that is forwarded carries
 no error. Because the forwarded entry is the one before encoding, bits flipped
-by ``ERR_INJECT`` reach only the SRAM. A scrub write is forwarded in the same
-way.
+by ``ERR_INJECT`` reach only the SRAM. A scrub write forwards only its entry,
+because a scrub does not change the pseudo-LRU bits.
 
 A request on the slice input in cycle ``k`` gives its outputs on the slice
 output register in cycle ``k`` + 5, or ``k`` + 6 after a slot wait. T1 does
@@ -706,14 +771,18 @@ T2 collect
    One ``sf_collect`` per slice sits in the east strip. The slice output lands
    at the end of cycle 7 in a probe FIFO and a result FIFO. The result FIFO
    takes the main result and then the ``BINV`` or ``ERROR`` result. The
-   victim's ``BINV`` probe goes towards the pair's queue. T2 completes bits
-   1:0 of the victim's line address and keeps the victim history.
+   victim's ``BINV`` probe goes towards the pair's queue with the sequence
+   stamp of the slice's probe FIFO. T2 completes bits 1:0 of the victim's
+   line address, keeps the victim history and checks each entering probe
+   against it.
 
 T3 output
    For each slice pair, ``sf_probe_arb`` chooses among the two slices' probe
-   FIFOs (round robin) and the pair's queue. ``sf_ha_arb`` serves the four
-   result FIFOs round robin. Both need a credit of their channel, and both
-   load the port registers.
+   FIFOs (round robin) and the pair's queue. A FIFO's head waits while the
+   victim slot stored with it is still queued, and the queue's head waits
+   for the older probes of its slice. ``sf_ha_arb`` serves the four result
+   FIFOs round robin. Both need a credit of their channel, and both load the
+   port registers.
 
 Anything that crosses between the west strip and the east strip goes through
 registers, including the internal credits that return from T2 to T1.
@@ -721,12 +790,15 @@ registers, including the internal credits that return from T2 to T1.
 Errors and scrub
 ================
 
-S2 corrects and checks each way's word. In S3, after forwarding, let ``e`` be
-the lowest-numbered way whose word had a single-bit (correctable) or
-double-bit (uncorrectable) error. Masked ways count too. An uncorrectable
-word is treated as an invalid entry, and a corrected word is used as valid.
+S2 corrects and checks each way's word. In S3, after forwarding, one error
+``e`` is selected from the ways whose words had a single-bit (correctable) or
+double-bit (uncorrectable) error. If the way that this lookup writes had an
+error, ``e`` is that way. Otherwise ``e`` is the lowest-numbered way with an
+error. Masked ways count too. An uncorrectable word is treated as an invalid
+entry, and a corrected word is used as valid.
 
-Error ``e`` is taken in two cases:
+Error ``e`` is taken in two cases, unless the scrub register holds a pending
+scrub of the same set and way:
 
 * ``e`` is the way that this lookup writes.
 * The scrub register is empty, and the error is correctable or the lookup
@@ -743,12 +815,16 @@ result. Taking an error has these effects:
    loaded with the set, the way ``e`` and the corrected entry, or the invalid
    entry for an uncorrectable word.
 
+The written way is selected first because its write replaces the word. An
+uncorrectable error there would otherwise be lost without a count or an
+``ERROR`` result whenever a lower way also had an error.
+
 An error that is not taken is left for a later read. The scrub register
 writes in the next update slot that has no lookup write, and its write is
-forwarded like a lookup write. A lookup that writes the set and way held in
-the scrub register cancels the scrub. Note that such a lookup takes that
-way's error again, because it writes the way, so the error is counted a
-second time. Any other lookup of that set leaves the pending error alone.
+forwarded like a lookup write. A set and way held in the scrub register is
+never taken again, so each error is counted and reported once. A lookup that
+writes that set and way cancels the scrub, and any other lookup of the set
+leaves the pending scrub alone.
 
 After the scrub register has waited 16 cycles, the slice asserts
 ``scrub_hold``. T1 then issues nothing to that slice, which frees the next
@@ -757,7 +833,8 @@ update slot, and the hold drops once the scrub has written.
 ``ERR_INJECT`` flips the chosen bits of the next lookup write word (the
 64-bit encoded word) of the chosen slice, once for each arming.
 Initialization and scrub writes are not affected. A flip in bits 50:0 is
-detected at the next read of that way, and a flip in bits 63:51 is not.
+detected at the first read of that way that is not forwarded, unless the way
+has been written again before. A flip in bits 63:51 is never detected.
 
 Buffering and credits
 =====================
@@ -782,12 +859,12 @@ internal credits, which it holds for each slice and each queue:
      - 2 reserved
      - none
 
-A request reserves room for a forward probe, two results (the main result and
-a ``BINV`` or ``ERROR`` result) and one ``BINV`` probe. It also needs a third
-free result entry that it does not take, which stays free for a probe
-response. T2 returns the reservations that the lookup did not use. The queue
-credits are shared by the two slices of a pair, and there are somewhat fewer
-than 64 because writes into the queue are staged.
+A request reserves room for one probe (forward or ``ORDER``), two results (the
+main result and a ``BINV`` or ``ERROR`` result) and one ``BINV`` probe. It
+also needs a third free result entry that it does not take, which stays free
+for a probe response. T2 returns the reservations that the lookup did not use.
+The queue credits are shared by the two slices of a pair, and there are
+somewhat fewer than 64 because writes into the queue are staged.
 
 When an output channel stalls, its FIFOs fill and T1 runs out of the
 matching credits. T1 then stops issuing to that slice and the link queues
@@ -797,17 +874,17 @@ T1 and then the request credits, and never a slice pipeline.
 
 Probe responses keep moving through such a stall. With a single class the
 block could deadlock. In the failing case probe channel 0 has all its credits
-held by forward probes to cores that must answer ``PMISS``, the request
-queues fill with requests for slice 0, T1 stops, no request credit returns,
-and no ``PMISS`` can be sent. Here probe responses are a second class on
-each link, with separate
-queues and credits, and T1 serves them first. Their credits do not depend on
-``CTRL.ENABLE``. A probe response needs no probe FIFO entry and no queue
-entry, only result FIFO entries, and those drain to the home agent, which
-is assumed to accept results without waiting for the filter. Requests do not
-take the last free result entry, so a waiting probe response is next to issue
-once two entries are free. The cores can then answer their forward probes and
-return probe credits, and the forward probes behind them move again.
+held by forward probes to cores that must answer ``PMISS``, the request queues
+fill with requests for slice 0, T1 stops, no request credit returns, and no
+``PMISS`` can be sent. Here probe responses are a second class on each link,
+with separate queues and credits, and T1 serves them first. Their credits do
+not depend on ``CTRL.ENABLE``. A probe response needs no probe FIFO entry and
+no queue entry, only result FIFO entries, and those drain to the home agent,
+which is assumed to accept results without waiting for the filter. Requests do
+not take the last free result entry, so a waiting probe response is next to
+issue once two entries are free. The cores can then answer their forward
+probes and return probe credits, and the forward probes behind them move
+again.
 
 Throughput and latency
 ======================
@@ -817,7 +894,8 @@ two lookups per cycle. The home-agent channel carries one result per cycle,
 and a miss always needs one. The block therefore sustains two lookups per
 cycle while at most one lookup per cycle needs a result. A stream of misses
 alone runs at one lookup per cycle at most, and at less when victims that may
-be dirty add ``BINV`` results.
+be dirty add ``BINV`` results. Each miss also sends an ``ORDER`` probe, which
+the two probe channels carry at that rate.
 
 Without contention a request takes nine cycles from the input pins to its
 probe or result on the output pins, or ten after a slot wait, as the cycle
@@ -884,20 +962,27 @@ its simulation models under ``models/``. The kit's model of
 initialization would leave every zero bit unknown, and its model of
 ``fakeregfile_64x64`` has other ports than its LEF.
 
-A queue word holds one ``BINV`` probe: the line address (40 bits), targets
-(8), owner (3) and dirty bit (1).
+A queue word holds one ``BINV`` probe and the sequence stamp of its slice's
+probe FIFO. The probe fields are the line address (40 bits), targets (8),
+owner (3) and dirty bit (1).
 
 Clocks, resets and modes
 ========================
 
 ``clk`` drives the slices and most of the top. ``pclk``, asynchronous to
-``clk``, drives the APB registers only. The configuration
-(``CTRL``, ``WAY_MASK``, the ``ERR_INJECT`` fields, an arm toggle and
-clear-counter toggles) crosses to ``clk`` as one word by a request and
-acknowledge handshake. A transfer starts after each APB write to a
-configuration register and whenever the ``clk`` side asks for one. The error
-counts and ``STATUS`` cross back by a continuous snapshot handshake. Each
-synchronizing flop pair is an ``sf_sync2``.
+``clk``, drives the APB registers only. The configuration (``CTRL``,
+``WAY_MASK`` and the ``ERR_INJECT`` fields) crosses to ``clk`` as one word by
+a request and acknowledge handshake, together with one-shot bits for the
+events (an arming and the two counter clears). A transfer starts after each
+APB write to a configuration register and whenever the ``clk`` side asks for
+one. The error counts and ``STATUS`` cross back by a continuous snapshot
+handshake. Each synchronizing flop pair is an ``sf_sync2``.
+
+The events are one-shot bits rather than toggles to avoid false events after
+a reset. A toggle that is reset on one side only differs from its copy on the
+other side, so a reset of ``pclk`` alone would arm an injection or clear a
+counter. A one-shot bit that a reset cuts short is lost, so a reset on either
+side can lose an event but never create one.
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each passes
 through a two-flop synchronizer in its domain and is then used as a
@@ -926,8 +1011,9 @@ What the ports show during and after each reset is specified in the
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``sf_clock_gate``. Their
 test enable is ``scan_en``, so every flip-flop shifts. Full scan is inserted
-after synthesis, and each slice brings its chains to its scan ports,
-which the top joins into its chains.
+after synthesis. Each slice has four chains on its scan ports. The top has
+nine, eight ``clk`` chains that each carry their own top flip-flops and two
+slice chains, and one ``pclk`` chain.
 
 .. list-table::
    :header-rows: 1
@@ -948,20 +1034,26 @@ which the top joins into its chains.
 Floorplan
 =========
 
+The outlines below are those of the flow runs through global placement. The
+slice is sized from the cells that synthesis and placement gave, not from the
+estimate, and the top from the slice.
+
 Top
 ---
 
-The top is about 380 x 410 um. A column of the four slices stands in the
-middle, ``u_slice0`` at the south and ``u_slice3`` at the north, with plain
-channels of at most 12 um between them. Each slice is placed R0 or MX, and
-both keep requests on the west and outputs on the east.
+The top is 365 x 335 um. A column of the four slices stands in the middle,
+``u_slice0`` at the south and ``u_slice3`` at the north, with plain channels
+of 10 um between them. Every slice is placed R0, with requests on the west
+and outputs on the east.
 
-A west strip of about 100 um holds T0, the T1 registers and the victim copy.
-An east strip of about 100 um holds T2, the arbiters, the port registers and
-the two queue SRAMs, with queue 0 beside slices 0 and 1 and queue 1 beside
-slices 2 and 3. A north strip above the column holds the APB registers, the
-synchronizers and the test logic. The strips' unused area is filled with
-decap cells, which the IR budget needs.
+A west strip of 100 um holds T0, the T1 registers and the victim copy. An
+east strip of 100 um holds T2, the arbiters, the port registers and the two
+queue SRAMs, with queue 0 beside slices 0 and 1 and queue 1 beside slices 2
+and 3. A north strip of 25 um above the column holds the APB registers, the
+synchronizers and the test logic. The top's own cells take about 7,300 um2 at
+global placement, a small part of the strips, whose size follows from the
+square outline and the pin edges. Their unused area is filled with decap
+cells against supply noise.
 
 The request links enter in the middle of the west edge. Probe channel 0
 leaves in the south quarter of the east edge, next to slices 0 and 1, and
@@ -970,7 +1062,7 @@ middle of the east edge, and the 70 um of edge south of it is kept free of
 other pins for the second stepping. APB, test, clocks and resets use the
 north edge. Each slice is then one hop from the ingress and from the egress.
 
-Four slices of about 2:1 stacked without wide strips would give a top of
+Four slices of about 2.3:1 stacked without wide strips would give a top of
 about 1:2. A 2 x 2 grid would be 2:1 the other way and would make half of the
 requests and probes cross a slice. The column with wide strips keeps both the
 square outline and the data flow.
@@ -978,61 +1070,72 @@ square outline and the data flow.
 Slice
 -----
 
-The slice is 175 x 88 um. Its SRAMs stand in one row along the north edge as
-four mirrored pairs, each placed MY then R0. The macros have all their pins
-on the left edge (M4), so the two macros of a pair face one pin channel.
-Pin channels are kept free of standard cells by placement blockages, because
-rows narrower than 14 um beside a macro get no taps. The logic lies in one
-band below the row. The request pins and S0 sit at its west end, the
-correction, match and update cone under the middle of the row, and the
-output register at its east end.
+The slice is 160.272 x 68.85 um, about 2.3:1. Its width is set by the SRAM
+row and its height by the utilization target. Its SRAMs stand in one row
+along the north edge as four mirrored pairs, each placed MY then R0. The
+macros have all their pins on the left edge (M4), so the two macros of a pair
+face one pin channel. Pin channels are kept free of standard cells by
+placement blockages, because rows narrower than 14 um beside a macro get no
+taps. The logic lies in one band below the row. The request pins and S0 sit
+at its west end, the correction, match and update cone under the middle of
+the row, and the output register at its east end.
 
 Derived sizes
 -------------
 
 SRAM row
-   The eight macros are 8 x 16.72 = 133.8 um wide. Neighbouring pairs stand
-   back to back, because the macros carry no pins on their right edges. With
-   a core margin of about 1 um the core is 173 um wide, and the remaining
-   39 um is shared by the four pin channels, about 9.8 um each. A channel
-   then offers about 270 M3 tracks and 200 M5 tracks for the 278 pins of its
-   pair. The row
-   is 44 um tall with its lower halo, which leaves a logic band about 42 um
-   high.
+   The eight macros are 8 x 16.72 = 133.76 um wide. Neighbouring pairs stand
+   back to back, because the macros carry no pins on their right edges. The
+   die is 371 steps of 0.432 um wide, 160.272 um, so that it stays on the site
+   grid and the M4 and M5 track grids wherever the top places it. With core
+   margins of 1.08 um the core is 158.112 um wide. The remaining 24.35 um is
+   shared by the four pin channels, 6.048 um each on the 0.144 um grid of the
+   M3 and M5 tracks. A channel then offers 168 M3 tracks and 126 M5 tracks for
+   the 278 signal pins of its pair, and M5 also passes over the macros, which
+   block only M1 to M4. The row is 44 um tall with its lower halo, which
+   leaves a logic band 22.65 um high.
 
 Slice area
-   The slice's cells are estimated at about 4,000 um2. The requirement of 53%
-   utilization of the area left after macros and halos makes that area
-   4,000 / 0.53 = 7,550 um2. Eight macros with 2 um halos take
-   8 x 20.72 x 46 = 7,625 um2, so the slice needs about 15,200 um2.
-   175 x 88 um gives 15,400 um2 at 2:1, and at that size the cells may grow
-   to 53% of 7,775 um2, that is 4,120 um2. Note that the pin channels count
-   in that area but take no cells, so the logic band itself is filled to
-   about 56%.
+   Utilization is the placed standard-cell area over the core area less the
+   macros with their 2 um halos. The blocked pin channels count as free area.
+   The slice logic came out at 12,685 cells and 2,067 um2 placed, about half
+   the planned area. At 53% it needs 2,067 / 0.53 = 3,900 um2 of free area.
+   The row with its halos takes 149.92 x 44.04 = 6,603 um2, that is the core
+   width less the 2.05 um of each channel between the halos. The core
+   therefore needs about 10,500 um2, 66.4 um high. On the 0.27 um row grid
+   the die is 255 rows, 68.85 um, and the core 66.69 um. That gives
+   10,545 - 6,603 = 3,942 um2 of free area and 52.4% utilization at global
+   placement. Note that the channels take no cells, so the logic band itself
+   is filled to about 58%.
 
 Top outline
-   The width is 100 + 175 + 100 um plus the edge margins, about 380 um. The
-   column is 4 x 88 um plus three channels of 10 um, 382 um, and the north
-   strip of about 25 um brings the height to about 410 um.
+   The width is 100 + 160.272 + 100 um plus core margins of 2.16 um, 364.6 um,
+   rounded to 365 um. The column is 4 x 68.85 um plus three channels of
+   10 um, 305.4 um, and the north strip of 25 um and the margins bring the
+   height to 335 um.
 
 T1 to slice wire
-   The slices stand 98 um apart along the column, so the farthest slice's
-   request pins lie 1.5 slice pitches (about 150 um) north or south of the T1
-   registers at the middle of the west strip. With about 100 um across the
-   strip and 30 um into the slice, the longest T1 to S0 wire is about 280 um.
-   At the platform's estimate for M5 (19.3 ohm/um and 0.17 fF/um) this wire
-   has 5.4 kOhm and 48 fF, an unrepeated delay of about
-   0.38 x 5.4 kOhm x 48 fF = 100 ps. With a few repeaters the path fits in
-   the top's share of the cycle (see `Timing budgets`_). The wire from a
-   slice's output register to T2 is shorter.
+   The slices stand 78.85 um apart along the column, so the farthest slice's
+   request pins lie about 130 um south of the T1 registers at the middle of
+   the west strip. With up to 100 um across the strip and 30 um into the
+   slice, the longest T1 to S0 wire is about 260 um. At the platform's
+   estimate for M5 (19.3 ohm/um and 0.17 fF/um) this wire has 5.0 kOhm and
+   44 fF, an unrepeated delay of about 0.38 x 5.0 kOhm x 44 fF = 85 ps. With
+   a few repeaters the path fits in the top's share of the cycle (see
+   `Timing budgets`_). The wire from a slice's output register to T2 is
+   shorter.
 
 IR split
    The static drop limit is 3% per rail, and the drops of the two levels add
-   at a slice cell. The slice's current flows at most about 90 um along its
-   M5 straps from the top's connections, and its own drop is expected
-   near 0.2%. The top carries the whole current from the pads across M9 and
-   M8 down to M6. The slice therefore holds 0.5% (3.2 mV at 0.63 V) and the
-   top 2.5% (15.8 mV).
+   at a slice cell. The slice's M5 straps are its supply pins along their
+   whole length, and the top's M6 straps, 5.4 um apart, cross every slice and
+   join them at each crossing. The slice's current therefore flows at most
+   about 2.7 um along an M5 strap, and its own drop is expected to be small.
+   Fed only at its edges, the slice would carry its current along the whole
+   68.85 um of its 0.12 um straps, and its drop would be many times its
+   share. The top carries the whole current from the pads across M9 and M8
+   down to M6. The slice therefore holds 0.5% (3.2 mV at 0.63 V) and the top
+   2.5% (15.8 mV). IR drop has not yet been run at either level.
 
 Second stepping margins
    The second stepping raises the request input delay by 110 ps and the
@@ -1053,14 +1156,16 @@ draw 24 mW and the block's 99 mW. Over a slice this concentrates in the
 SRAM row along its north edge.
 
 The slice routes signals on M1 to M5 and carries its supply up to M5. Its
-cells get M1 and M2 rails, joined by horizontal M4 straps in the logic band.
-Vertical M5 straps run across the whole slice, join the SRAMs' M4 supply
-bars over the row, and are the slice's supply pins.
+cells get M1 and M2 rails, joined directly to vertical M5 straps 4.32 um
+apart. There are no M4 straps, because they would cut the via stacks from M2
+to M5. The M5 straps run across the whole slice, join the SRAMs' M4 supply
+bars over the row, and are the slice's supply pins along their whole length.
 
 The top routes signals up to M7 and keeps M8 and M9 for a supply mesh. Its
 cells get M1 and M2 rails under straps on M5, M6 and M7, and the M8 and M9
-mesh above them carries the supply pins. The top joins the slices' M5 straps
-from M6, and gives each queue SRAM M5 straps over its M4 supply bars. The
+mesh above them carries the supply pins. The top's M6 straps cross every
+slice and join its M5 straps at each crossing, and each queue SRAM gets M5
+straps over its M4 supply bars. The
 channels between slices carry no cells, only straps and wires.
 
 The top is fed at the pads of the chip's upper grid, 16 um square and 50 um
@@ -1106,7 +1211,7 @@ block the budgets are these:
        way.
 
 The slice's input and output delays are therefore 60% of the period in
-``func``. In ``shift`` all ports of both levels is held to 50% of the 10 ns
+``func``. In ``shift`` all ports of both levels are held to 50% of the 10 ns
 period.
 
 Protocol models
@@ -1118,13 +1223,22 @@ ownership, data, order and deadlock.
 
 The message model has three cores on the two links and two lines that share
 a directory set of one way, so every allocation of one line displaces the
-other. It holds one slice with the lookup table above, the probe FIFO, the
-result FIFO, the back-invalidation queue with its copy at T1, both request
-classes with separate queues, the probe channel and the home agent. The
-cores may drop clean lines silently and behave as stated in the *Cluster
-Snoop Filter Interface*, section Core behaviour. A message that a state does
-not expect is an error. The model leaves out the second slice pair, the
-second probe channel, errors and the register settings.
+other. It holds one slice with the lookup table above, including the
+``ORDER`` probes and the reading flag, the probe FIFO, the result FIFO, the
+back-invalidation queue with its copy at T1, the waits at T3 in both
+directions, both request classes with separate queues, the probe channel and
+the home agent. The cores and the home agent behave as stated in the
+*Cluster Snoop Filter Interface*, section Assumptions on the neighbours. A
+message that a state does not expect is an error. The FIFOs and queues are
+cut to between one and four entries. The model leaves out the second slice
+pair, the second probe channel, errors and the register settings.
 
 The pipeline model follows one slice cycle by cycle, with the read and update
-slots, the slot wait and the forwarding in S3.
+slots, the slot wait, the forwarding in S3, the error selection and the scrub
+register. It has two ways, two sets, two cores and three tags, at most one
+error at a time, and a scrub wait of 2 cycles instead of 16.
+
+The order markers, the reading flag, the order of ``BINV`` probes behind older
+probes and the error selection of the written way came out of the message
+model and the review of this specification. The *Cluster Snoop Filter Design
+Review* lists each failing case and the test that covers it.
