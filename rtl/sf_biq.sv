@@ -16,33 +16,27 @@ module sf_biq
   input  logic [1:0][CORES-1:0]  victim_sharers,
   input  logic [1:0][CORE_W-1:0] victim_owner,
   input  logic [1:0]             victim_dirty,
-  output logic [1:0][SLOT_W-1:0] victim_slot,
-  output logic [1:0]             stage_valid,
-  output logic                   stage_second_first,
-  output logic [1:0][SET_W-1:0]  stage_set,
-  output logic [1:0][5:0]        stage_tag,
+  input  logic [1:0]             victim_with_probe,
   output logic                   head_valid,
   output logic [LINE_W-1:0]      head_line,
   output logic [CORES-1:0]       head_targets,
   output logic [CORE_W-1:0]      head_owner,
   output logic                   head_dirty,
+  output logic                   head_slice,
+  output logic                   head_with_probe,
   input  logic                   pop,
-  output logic [SLOT_W-1:0]      oldest_slot,
   output logic [PTR_W-1:0]       live,
-  output logic                   leave,
-  output logic [SLOT_W-1:0]      leave_slot
+  output logic                   leave
 );
 
-  localparam int STAGE_W = TAG_W + SET_W + CORES + CORE_W + 1;
+  localparam int STAGE_W = 1 + 1 + CORE_W + CORES + LINE_W;
 
   logic [1:0]                 stage_clk;
   logic [1:0][STAGE_W-1:0]    stage;
+  logic [1:0]                 stage_valid;
+  logic                       stage_second_first;
   logic                       write_second;
   logic                       write;
-  logic [STAGE_W-1:0]         write_stage;
-  logic [TAG_W-1:0]           write_tag;
-  logic [SET_W-1:0]           write_set;
-  logic [LINE_W-1:0]          write_line;
   logic [63:0]                write_word;
   logic [PTR_W-1:0]           alloc_ptr;
   logic [PTR_W-1:0]           write_ptr;
@@ -51,13 +45,10 @@ module sf_biq
   logic                       fetch;
   logic [63:0]                read_word;
 
-  // Slots in arrival order, the pair's even slice first
-  assign victim_slot[0] = alloc_ptr[SLOT_W-1:0];
-  assign victim_slot[1] = alloc_ptr[SLOT_W-1:0] + SLOT_W'(victim_valid[0]);
-
   // Staging, one victim per slice
   // A slice lands at most one victim every two cycles and the older victim is
-  // written first, so one staging register per slice never overflows.
+  // written first, so one staging register per slice never overflows. The
+  // line address is completed here, off the write path.
   for (genvar i = 0; i < 2; i++) begin : g_stage
     sf_clock_gate u_gate (
       .clk      (clk),
@@ -66,15 +57,10 @@ module sf_biq
       .gated_clk(stage_clk[i])
     );
 
-    logic [STAGE_W-1:0] word;
-
     always_ff @(posedge stage_clk[i]) begin
-      word <= {victim_dirty[i], victim_owner[i], victim_sharers[i], victim_set[i], victim_tag[i]};
+      stage[i] <= {victim_with_probe[i], victim_dirty[i], victim_owner[i], victim_sharers[i],
+                   line_of({PAIR[0], 1'(i)}, victim_tag[i], victim_set[i])};
     end
-
-    assign stage[i] = word;
-    assign stage_set[i] = word[TAG_W +: SET_W];
-    assign stage_tag[i] = word[5:0];
   end
 
   assign write_second = stage_valid[1] && (!stage_valid[0] || stage_second_first);
@@ -91,12 +77,12 @@ module sf_biq
     end
   end
 
-  // Write word with the full line address
-  assign write_stage = write_second ? stage[1] : stage[0];
-  assign write_tag = write_stage[TAG_W-1:0];
-  assign write_set = write_stage[TAG_W +: SET_W];
-  assign write_line = line_of({PAIR[0], write_second}, write_tag, write_set);
-  assign write_word = {12'd0, write_stage[STAGE_W-1 -: 1 + CORE_W + CORES], write_line};
+  // Queue word with the slice that sent the victim
+  always_comb begin
+    write_word = '0;
+    write_word[STAGE_W-1:0] = write_second ? stage[1] : stage[0];
+    write_word[STAGE_W] = write_second;
+  end
 
   // Read ahead into the macro's output register
   assign fetch = (!head_valid || pop) && (read_ptr != write_ptr);
@@ -116,6 +102,8 @@ module sf_biq
   assign head_targets = read_word[LINE_W +: CORES];
   assign head_owner = read_word[LINE_W + CORES +: CORE_W];
   assign head_dirty = read_word[LINE_W + CORES + CORE_W];
+  assign head_with_probe = read_word[STAGE_W-1];
+  assign head_slice = read_word[STAGE_W];
 
   // Pointers
   always_ff @(posedge clk) begin
@@ -136,13 +124,6 @@ module sf_biq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      leave_slot <= leave_ptr[SLOT_W-1:0];
-    end
-  end
-
-  assign oldest_slot = leave_ptr[SLOT_W-1:0];
   assign live = alloc_ptr - leave_ptr;
 
 endmodule

@@ -3,10 +3,8 @@
 module sf_collect
   import sf_pkg::*;
 #(
-  parameter int SLICE = 0,
-  localparam int SLOT_W = $clog2(BIQ_DEPTH),
-  localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 1 + SLOT_W,
-  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W + 2 + WAY_W
+  localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 2,
+  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -30,9 +28,6 @@ module sf_collect
   input  logic                victim_dirty,
   input  logic                error_valid,
   input  logic [WAY_W-1:0]    error_way,
-  input  logic [SLOT_W-1:0]   victim_slot,
-  input  logic                leave,
-  input  logic [SLOT_W-1:0]   leave_slot,
   output logic                probe_ready,
   output logic [PROBE_W-1:0]  probe_head,
   input  logic                probe_pop,
@@ -44,19 +39,18 @@ module sf_collect
   output logic                queue_return
 );
 
-  localparam int HISTORY = 4;
+  // A request issued before its line's victim is valid in the victim copy
+  // lands here at most ten cycles after that victim, and the slice lands a
+  // victim at most every other cycle, so five entries cover it.
+  localparam int HISTORY = 5;
 
   logic                            probe_empty;
   logic                            result_empty;
   logic [HISTORY-1:0]              history_valid;
-  logic [HISTORY-1:0]              history_kept;
   logic [HISTORY-1:0][SET_W-1:0]   history_set;
   logic [HISTORY-1:0][5:0]         history_tag;
-  logic [HISTORY-1:0][SLOT_W-1:0]  history_slot;
   logic                            history_clk;
-  logic [HISTORY-1:0]              history_match;
-  logic                            probe_wait;
-  logic [SLOT_W-1:0]               probe_wait_slot;
+  logic                            follows_victim;
   logic [PROBE_W-1:0]              probe_entry;
   logic                            second_valid;
   logic [RESULT_W-1:0]             main_entry;
@@ -72,28 +66,18 @@ module sf_collect
   logic                            probe_unused;
   logic [1:0]                      result_unused;
 
-  // Match forward probes against recent victims
+  // Match probes against recent victims
   // A lookup issued before its line's victim reached the victim copy can still
-  // be behind that victim's back-invalidation. The probe is marked with the
-  // newest matching queue slot and waits at T3 while that slot is queued. The
-  // match uses the victim copy's key (set and tag bits 5:0), so a false match
-  // only delays the probe.
+  // be behind that victim's back-invalidation. Such a probe is marked, and at
+  // T3 it waits until no older victim of this slice is queued. The match uses
+  // the victim copy's key (set and tag bits 5:0) and ignores whether the victim
+  // has left already, so a false match only delays the probe.
   always_comb begin
-    probe_wait = 1'b0;
-    probe_wait_slot = '0;
-    for (int i = HISTORY - 1; i >= 0; i--) begin
-      history_match[i] = history_valid[i] && (history_set[i] == out_set) && (history_tag[i] == out_tag[5:0]);
-      if (history_match[i]) begin
-        probe_wait = 1'b1;
-        probe_wait_slot = history_slot[i];
-      end
-    end
-  end
-
-  // Drop history entries whose victim has left the queue
-  always_comb begin
+    follows_victim = 1'b0;
     for (int i = 0; i < HISTORY; i++) begin
-      history_kept[i] = history_valid[i] && !(leave && (history_slot[i] == leave_slot));
+      if (history_valid[i] && (history_set[i] == out_set) && (history_tag[i] == out_tag[5:0])) begin
+        follows_victim = 1'b1;
+      end
     end
   end
 
@@ -102,9 +86,7 @@ module sf_collect
     if (!rst_n) begin
       history_valid <= '0;
     end else if (victim_valid) begin
-      history_valid <= {history_kept[HISTORY-2:0], 1'b1};
-    end else begin
-      history_valid <= history_kept;
+      history_valid <= {history_valid[HISTORY-2:0], 1'b1};
     end
   end
 
@@ -118,12 +100,14 @@ module sf_collect
   always_ff @(posedge history_clk) begin
     history_set <= {history_set[HISTORY-2:0], out_set};
     history_tag <= {history_tag[HISTORY-2:0], victim_tag[5:0]};
-    history_slot <= {history_slot[HISTORY-2:0], victim_slot};
   end
 
   // Probe FIFO
-  assign probe_entry = {probe_wait_slot, probe_wait, out_txn, out_core, out_tag, out_set,
-                        probe_forwarder, probe_targets, probe_type};
+  // A probe pushed with a victim is that victim's marker. The back-invalidation
+  // leaves the queue only after its marker, and so after every older probe of
+  // this slice.
+  assign probe_entry = {victim_valid, follows_victim, out_txn, out_core, out_tag, out_set, probe_forwarder,
+                        probe_targets, probe_type};
 
   sf_fifo #(
     .WIDTH(PROBE_W),
@@ -142,12 +126,11 @@ module sf_collect
   assign probe_ready = !probe_empty;
 
   // Result entries
-  // An error result keeps the set in the line field's low bits, so its set is
-  // stored shifted, with the slice above it and the two low bits apart.
-  assign main_entry = {WAY_W'(0), 2'b00, out_tag, out_set, out_txn, out_core, result_type};
-  assign binv_entry = {WAY_W'(0), 2'b00, victim_tag, out_set, victim_sharers, victim_owner, RESULT_BINV};
-  assign error_entry = {error_way, out_set[1:0], TAG_W'(0), 2'(SLICE), out_set[SET_W-1:2], out_txn, out_core,
-                        RESULT_ERROR};
+  // An error result carries its way in the tag field, which is otherwise zero
+  // for it. The home-agent arbiter adds the slice number.
+  assign main_entry = {out_tag, out_set, out_txn, out_core, result_type};
+  assign binv_entry = {victim_tag, out_set, victim_sharers, victim_owner, RESULT_BINV};
+  assign error_entry = {TAG_W'(error_way), out_set, out_txn, out_core, RESULT_ERROR};
   assign second_valid = (victim_valid && victim_dirty) || error_valid;
   assign second_entry = error_valid ? error_entry : binv_entry;
 

@@ -29,6 +29,7 @@ module sf_config_sync #(
   logic                     request_synced;
   logic                     acknowledge;
   logic                     capture;
+  logic                     out_clk;
 
   // Start a transfer after a write, or while the clk side has no configuration
   // Events travel as one-shot bits of a single transfer, so a reset on either
@@ -92,16 +93,26 @@ module sf_config_sync #(
     if (!rst_n) begin
       acknowledge <= 1'b0;
       received <= 1'b0;
-      config_out <= RESET_VALUE;
       events_out <= '0;
     end else begin
       acknowledge <= request_synced;
       events_out <= capture ? hold[EVENTS+WIDTH-1:WIDTH] : '0;
       if (capture) begin
         received <= 1'b1;
-        config_out <= hold[WIDTH-1:0];
       end
     end
+  end
+
+  // Load the configuration on a capture, or its reset value in reset
+  sf_clock_gate u_out_gate (
+    .clk      (clk),
+    .enable   (!rst_n || capture),
+    .scan_en  (scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    config_out <= rst_n ? hold[WIDTH-1:0] : RESET_VALUE;
   end
 
 endmodule

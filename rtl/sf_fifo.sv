@@ -3,7 +3,8 @@
 module sf_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter bit GATED = 1'b1
+  parameter bit GATED = 1'b1,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -34,7 +35,6 @@ module sf_fifo #(
   endfunction
 
   assign empty = (count == '0);
-  assign head = storage[read_ptr];
 
   // Pointers and count
   // A pop while empty is only issued together with a push, and drops the word being pushed.
@@ -52,6 +52,29 @@ module sf_fifo #(
       end
       count <= count + COUNT_W'(push) - COUNT_W'(pop);
     end
+  end
+
+  // Head word
+  // A registered head keeps the storage read off the paths that start at the
+  // head. Pop arrives late, so it only chooses between the held word and the
+  // next one.
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [WIDTH-1:0] following;
+    logic [WIDTH-1:0] head_word;
+
+    assign following = (push && (write_ptr == advance(read_ptr))) ? push_data : storage[advance(read_ptr)];
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        head_word <= following;
+      end else if (empty) begin
+        head_word <= push_data;
+      end
+    end
+
+    assign head = head_word;
+  end else begin : g_head_read
+    assign head = storage[read_ptr];
   end
 
   // Storage, on gated clocks where the word is wide enough to pay for a gate

@@ -3,7 +3,7 @@
 module sf_ha_arb
   import sf_pkg::*;
 #(
-  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W + 2 + WAY_W
+  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -71,11 +71,13 @@ module sf_ha_arb
   end
 
   // Result flit
-  // Error results carry their set in the line field's low bits, stored ready to use.
+  // An error result carries its way in the tag field and gets the slice
+  // number above its set.
   assign result = slice_head[pick];
   assign error = (result[2:0] == RESULT_ERROR);
   assign line = line_of(pick, result[51:22], result[21:14]);
-  assign result_flit = {result[56:54], line[39:2], error ? result[53:52] : line[1:0], result[13:0]};
+  assign result_flit = error ? {result[22 +: WAY_W], (LINE_W - SET_W - 2)'(0), pick, result[21:0]}
+                             : {WAY_W'(0), line, result[13:0]};
 
   // Port register
   always_ff @(posedge clk) begin

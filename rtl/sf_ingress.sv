@@ -4,7 +4,7 @@ module sf_ingress
   import sf_pkg::*;
 #(
   localparam int REQ_W = 3 + CORE_W + TXN_W + SET_W + TAG_W,
-  localparam int RSP_W = REQ_W + CORE_W
+  localparam int RSP_W = REQ_W + CORE_W + 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -29,10 +29,11 @@ module sf_ingress
   localparam int RSP_OWED_W = $clog2(RSP_CREDITS + 1);
 
   logic                                    port_valid;
-  logic [56:0]                             port_flit;
+  logic [57:0]                             port_flit;
   logic [LINE_W-1:0]                       port_line;
   logic [1:0]                              port_slice;
   logic                                    port_rsp;
+  logic                                    port_reading;
   logic [RSP_W-1:0]                        port_fields;
 
   logic [REQ_CREDITS-1:0]                  req_used;
@@ -70,14 +71,16 @@ module sf_ingress
   end
 
   always_ff @(posedge clk) begin
-    port_flit <= link_flit[56:0];
+    port_flit <= link_flit[57:0];
   end
 
   // Decode and hash
   assign port_line = port_flit[53:14];
   assign port_slice = slice_of(port_line);
   assign port_rsp = (port_flit[2:0] == OP_PMISS) || (port_flit[2:0] == OP_PWB);
-  assign port_fields = {port_flit[56:54], port_line[39:10], port_line[9:2], port_flit[13:3], port_flit[2:0]};
+  assign port_reading = port_flit[57] && (port_flit[2:0] == OP_PMISS);
+  assign port_fields = {port_reading, port_flit[56:54], port_line[39:10], port_line[9:2], port_flit[13:3],
+                        port_flit[2:0]};
 
   // Lowest free entry of each class
   // The link's credits bound the flits held, so a free entry always exists when a flit arrives.
@@ -142,9 +145,10 @@ module sf_ingress
     assign rsp_push[s] = port_valid && port_rsp && (port_slice == 2'(s));
 
     sf_fifo #(
-      .WIDTH(REQ_INDEX_W),
-      .DEPTH(REQ_CREDITS),
-      .GATED(1'b0)
+      .WIDTH        (REQ_INDEX_W),
+      .DEPTH        (REQ_CREDITS),
+      .GATED        (1'b0),
+      .HEAD_REGISTER(1'b1)
     ) u_req_order (
       .clk      (clk),
       .rst_n    (rst_n),
@@ -157,9 +161,10 @@ module sf_ingress
     );
 
     sf_fifo #(
-      .WIDTH(RSP_INDEX_W),
-      .DEPTH(RSP_CREDITS),
-      .GATED(1'b0)
+      .WIDTH        (RSP_INDEX_W),
+      .DEPTH        (RSP_CREDITS),
+      .GATED        (1'b0),
+      .HEAD_REGISTER(1'b1)
     ) u_rsp_order (
       .clk      (clk),
       .rst_n    (rst_n),

@@ -50,6 +50,7 @@ package sf_pkg;
   } state_t;
 
   // Probe types
+  localparam logic [1:0] PROBE_ORDER = 2'd0;
   localparam logic [1:0] PROBE_FWD_S = 2'd1;
   localparam logic [1:0] PROBE_FWD_U = 2'd2;
   localparam logic [1:0] PROBE_BINV = 2'd3;

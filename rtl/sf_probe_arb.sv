@@ -4,8 +4,8 @@ module sf_probe_arb
   import sf_pkg::*;
 #(
   parameter int PAIR = 0,
-  localparam int SLOT_W = $clog2(BIQ_DEPTH),
-  localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 1 + SLOT_W
+  localparam int PTR_W = $clog2(BIQ_DEPTH) + 1,
+  localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -18,21 +18,26 @@ module sf_probe_arb
   input  logic [CORES-1:0]        queue_targets,
   input  logic [CORE_W-1:0]       queue_owner,
   input  logic                    queue_dirty,
+  input  logic                    queue_slice,
+  input  logic                    queue_with_probe,
   output logic                    queue_pop,
-  input  logic [SLOT_W-1:0]       oldest_slot,
-  input  logic [SLOT_W:0]         live,
+  input  logic [PTR_W-1:0]        live,
   input  logic                    channel_credit,
   output logic                    channel_valid,
   output logic [79:0]             channel_flit
 );
 
   localparam int CREDIT_W = 4;
-  localparam logic [SLOT_W:0] CROWDED = (SLOT_W + 1)'(48);
+  localparam logic [PTR_W-1:0] CROWDED = PTR_W'(48);
 
   logic                  credit_in;
   logic [CREDIT_W-1:0]   credits;
-  logic [1:0]            slice_wait;
+  logic [1:0]            marker;
+  logic [1:0]            follows;
+  logic [1:0][PTR_W-1:0] ahead;
+  logic [1:0]            older_queued;
   logic [1:0]            slice_want;
+  logic                  queue_want;
   logic [1:0]            slices_since_queue;
   logic                  queue_turn;
   logic                  queue_grant;
@@ -61,20 +66,40 @@ module sf_probe_arb
     end
   end
 
-  // Hold a forward probe while the victim it follows is still queued
-  for (genvar i = 0; i < 2; i++) begin : g_slice
-    logic [SLOT_W-1:0] distance;
+  // Order between each slice's probes and its queued victims
+  // A queued victim leaves only after its marker, the probe pushed with it, and
+  // a slice's victims leave in order. So ahead counts the slice's queued victims
+  // whose markers have left, which at a FIFO head are the queued victims older
+  // than that probe. Both sides wait only for older entries, so they never
+  // wait for each other.
+  assign marker = {slice_head[1][PROBE_W-1], slice_head[0][PROBE_W-1]};
+  assign follows = {slice_head[1][PROBE_W-2], slice_head[0][PROBE_W-2]};
 
-    assign distance = slice_head[i][PROBE_W-1 -: SLOT_W] - oldest_slot;
-    assign slice_wait[i] = slice_head[i][PROBE_W-1-SLOT_W] && ((SLOT_W + 1)'(distance) < live);
-    assign slice_want[i] = slice_ready[i] && !slice_wait[i];
+  for (genvar i = 0; i < 2; i++) begin : g_slice
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ahead[i] <= '0;
+      end else if (slice_pop[i] && marker[i]) begin
+        ahead[i] <= ahead[i] + 1'b1;
+      end else if (queue_pop && queue_with_probe && (queue_slice == 1'(i))) begin
+        ahead[i] <= ahead[i] - 1'b1;
+      end
+    end
+
+    assign older_queued[i] = (ahead[i] != '0);
+
+    // Hold a probe that follows a recent victim while older victims are queued
+    assign slice_want[i] = slice_ready[i] && !(follows[i] && older_queued[i]);
   end
+
+  // Hold the queue head until its marker has left
+  assign queue_want = queue_ready && (!queue_with_probe || older_queued[queue_slice]);
 
   // Queue share, counted in slice probes sent
   // The queue takes every fourth probe, every second one above 48 entries, and
   // any probe slot that no slice wants.
   assign queue_turn = (slices_since_queue == 2'd3) || ((live > CROWDED) && (slices_since_queue != 2'd0));
-  assign queue_grant = (credits != '0) && queue_ready && (queue_turn || (slice_want == 2'b00));
+  assign queue_grant = (credits != '0) && queue_want && (queue_turn || (slice_want == 2'b00));
   assign slice_grant = (credits != '0) && (slice_want != 2'b00) && !queue_grant;
   assign pick = slice_want[pointer] ? pointer : !pointer;
   assign grant = queue_grant || slice_grant;
@@ -99,6 +124,7 @@ module sf_probe_arb
   end
 
   // Probe flits
+  // Forward and order probes take the same fields from the slice.
   assign forward = pick ? slice_head[1][61:0] : slice_head[0][61:0];
   assign forward_flit = {forward[61:54], forward[53:51],
                          line_of({PAIR[0], pick}, forward[50:21], forward[20:13]),

@@ -15,6 +15,7 @@ module sf_slice
   input  logic [SET_W-1:0]             req_set,
   input  logic [TAG_W-1:0]             req_tag,
   input  logic [CORE_W-1:0]            req_miss_core,
+  input  logic                         req_reading,
   input  logic [WAYS-1:0]              cfg_way_mask,
   input  logic                         cfg_inject,
   input  logic [WORD_W-1:0]            cfg_inject_mask,
@@ -29,6 +30,7 @@ module sf_slice
   output logic [CORES-1:0]             probe_targets,
   output logic [CORE_W-1:0]            probe_forwarder,
   output logic                         result_valid,
+  output logic                         result_redirect,
   output logic [2:0]                   result_type,
   output logic [CORE_W-1:0]            out_core,
   output logic [TXN_W-1:0]             out_txn,
@@ -55,6 +57,7 @@ module sf_slice
   logic [SET_W-1:0]             s2_set;
   logic [TAG_W-1:0]             s2_tag;
   logic [CORE_W-1:0]            s2_miss_core;
+  logic                         s2_reading;
   logic [PLRU_W-1:0]            s2_plru;
 
   logic [WAYS-1:0][WORD_W-1:0]  read_data;
@@ -65,6 +68,7 @@ module sf_slice
   logic [SET_W-1:0]             s3_set;
   logic [TAG_W-1:0]             s3_tag;
   logic [CORE_W-1:0]            s3_miss_core;
+  logic                         s3_reading;
   logic [PLRU_W-1:0]            s3_plru;
   logic [WAYS-1:0][ENTRY_W-1:0] s3_entries;
   logic [WAYS-1:0]              s3_live;
@@ -72,6 +76,9 @@ module sf_slice
   logic [WAYS-1:0]              s3_uncorrected;
   logic [WAYS-1:0]              s3_forward_ways;
   logic                         s3_forward_plru;
+  logic [WAYS-1:0]              s3_scrub_ways;
+  logic                         s3_scrub_live;
+  logic                         s3_scrub_hit;
 
   logic                         s4_valid;
   logic                         s4_write;
@@ -137,6 +144,7 @@ module sf_slice
     .req_set      (req_set),
     .req_tag      (req_tag),
     .req_miss_core(req_miss_core),
+    .req_reading  (req_reading),
     .read_active  (read_active),
     .read_set     (read_set),
     .read_plru    (read_plru),
@@ -147,6 +155,7 @@ module sf_slice
     .s2_set       (s2_set),
     .s2_tag       (s2_tag),
     .s2_miss_core (s2_miss_core),
+    .s2_reading   (s2_reading),
     .s2_plru      (s2_plru)
   );
 
@@ -186,10 +195,16 @@ module sf_slice
     .s2_set         (s2_set),
     .s2_tag         (s2_tag),
     .s2_miss_core   (s2_miss_core),
+    .s2_reading     (s2_reading),
     .s2_plru        (s2_plru),
     .update_set     (update_set),
     .update_ways    (update_ways),
     .plru_touch     (plru_touch),
+    .scrub_valid    (scrub_valid),
+    .scrub_set      (scrub_set),
+    .scrub_way      (scrub_way),
+    .scrub_state    (scrub_entry[32:30]),
+    .scrub_tag      (scrub_entry[TAG_W-1:0]),
     .s3_valid       (s3_valid),
     .s3_opcode      (s3_opcode),
     .s3_core        (s3_core),
@@ -197,13 +212,17 @@ module sf_slice
     .s3_set         (s3_set),
     .s3_tag         (s3_tag),
     .s3_miss_core   (s3_miss_core),
+    .s3_reading     (s3_reading),
     .s3_plru        (s3_plru),
     .s3_entries     (s3_entries),
     .s3_live        (s3_live),
     .s3_corrected   (s3_corrected),
     .s3_uncorrected (s3_uncorrected),
     .s3_forward_ways(s3_forward_ways),
-    .s3_forward_plru(s3_forward_plru)
+    .s3_forward_plru(s3_forward_plru),
+    .s3_scrub_ways  (s3_scrub_ways),
+    .s3_scrub_live  (s3_scrub_live),
+    .s3_scrub_hit   (s3_scrub_hit)
   );
 
   // S3
@@ -219,6 +238,7 @@ module sf_slice
     .s3_set          (s3_set),
     .s3_tag          (s3_tag),
     .s3_miss_core    (s3_miss_core),
+    .s3_reading      (s3_reading),
     .s3_plru         (s3_plru),
     .s3_entries      (s3_entries),
     .s3_live         (s3_live),
@@ -226,8 +246,12 @@ module sf_slice
     .s3_uncorrected  (s3_uncorrected),
     .s3_forward_ways (s3_forward_ways),
     .s3_forward_plru (s3_forward_plru),
+    .s3_scrub_ways   (s3_scrub_ways),
+    .s3_scrub_live   (s3_scrub_live),
+    .s3_scrub_hit    (s3_scrub_hit),
     .write_entry     (write_entry),
     .scrub_valid     (scrub_valid),
+    .scrub_entry     (scrub_entry),
     .scrub_load      (scrub_load),
     .scrub_load_way  (scrub_load_way),
     .scrub_load_entry(scrub_load_entry),
@@ -299,6 +323,7 @@ module sf_slice
     .probe_targets  (probe_targets),
     .probe_forwarder(probe_forwarder),
     .result_valid   (result_valid),
+    .result_redirect(result_redirect),
     .result_type    (result_type),
     .out_core       (out_core),
     .out_txn        (out_txn),

@@ -14,6 +14,7 @@ module sf_slice_accept
   input  logic [SET_W-1:0]  req_set,
   input  logic [TAG_W-1:0]  req_tag,
   input  logic [CORE_W-1:0] req_miss_core,
+  input  logic              req_reading,
   output logic              read_active,
   output logic [SET_W-1:0]  read_set,
   input  logic [PLRU_W-1:0] read_plru,
@@ -24,6 +25,7 @@ module sf_slice_accept
   output logic [SET_W-1:0]  s2_set,
   output logic [TAG_W-1:0]  s2_tag,
   output logic [CORE_W-1:0] s2_miss_core,
+  output logic              s2_reading,
   output logic [PLRU_W-1:0] s2_plru
 );
 
@@ -35,6 +37,7 @@ module sf_slice_accept
   logic [SET_W-1:0]  in_set;
   logic [TAG_W-1:0]  in_tag;
   logic [CORE_W-1:0] in_miss_core;
+  logic              in_reading;
   logic              s2_clk;
 
   // Wait out an update slot
@@ -61,6 +64,7 @@ module sf_slice_accept
     in_set <= req_set;
     in_tag <= req_tag;
     in_miss_core <= req_miss_core;
+    in_reading <= req_reading;
   end
 
   // Read every way
@@ -90,6 +94,7 @@ module sf_slice_accept
     s2_set <= in_set;
     s2_tag <= in_tag;
     s2_miss_core <= in_miss_core;
+    s2_reading <= in_reading;
     s2_plru <= read_plru;
   end
 

@@ -14,10 +14,16 @@ module sf_slice_correct
   input  logic [SET_W-1:0]                s2_set,
   input  logic [TAG_W-1:0]                s2_tag,
   input  logic [CORE_W-1:0]               s2_miss_core,
+  input  logic                            s2_reading,
   input  logic [PLRU_W-1:0]               s2_plru,
   input  logic [SET_W-1:0]                update_set,
   input  logic [WAYS-1:0]                 update_ways,
   input  logic                            plru_touch,
+  input  logic                            scrub_valid,
+  input  logic [SET_W-1:0]                scrub_set,
+  input  logic [WAYS-1:0]                 scrub_way,
+  input  logic [2:0]                      scrub_state,
+  input  logic [TAG_W-1:0]                scrub_tag,
   output logic                            s3_valid,
   output logic [2:0]                      s3_opcode,
   output logic [CORE_W-1:0]               s3_core,
@@ -25,13 +31,17 @@ module sf_slice_correct
   output logic [SET_W-1:0]                s3_set,
   output logic [TAG_W-1:0]                s3_tag,
   output logic [CORE_W-1:0]               s3_miss_core,
+  output logic                            s3_reading,
   output logic [PLRU_W-1:0]               s3_plru,
   output logic [WAYS-1:0][ENTRY_W-1:0]    s3_entries,
   output logic [WAYS-1:0]                 s3_live,
   output logic [WAYS-1:0]                 s3_corrected,
   output logic [WAYS-1:0]                 s3_uncorrected,
   output logic [WAYS-1:0]                 s3_forward_ways,
-  output logic                            s3_forward_plru
+  output logic                            s3_forward_plru,
+  output logic [WAYS-1:0]                 s3_scrub_ways,
+  output logic                            s3_scrub_live,
+  output logic                            s3_scrub_hit
 );
 
   logic [WAYS-1:0][ENTRY_W-1:0] entries;
@@ -39,6 +49,11 @@ module sf_slice_correct
   logic [WAYS-1:0]              corrected;
   logic [WAYS-1:0]              uncorrected;
   logic                         same_set;
+  logic [WAYS-1:0]              forward_ways;
+  logic [WAYS-1:0]              scrub_ways;
+  logic                         scrub_live;
+  logic                         scrub_hit;
+  logic [WAYS-1:0]              shown;
   logic                         s3_clk;
 
   // Correct each way
@@ -58,6 +73,17 @@ module sf_slice_correct
 
   // Compare with the set being written
   assign same_set = update_set == s2_set;
+  assign forward_ways = update_ways & {WAYS{same_set}};
+
+  // A word waiting for its scrub takes the scrub register's entry in S3, with no error.
+  // The register holds still until that S3. A scrub that retires at the end of this cycle
+  // is left to the write register, which then holds the same or a newer entry.
+  assign scrub_ways = scrub_way & ~forward_ways & {WAYS{scrub_valid & (scrub_set == s2_set)}};
+  assign scrub_live = (scrub_state >= ST_UD) & (scrub_state <= ST_SC);
+  assign scrub_hit = scrub_live & (scrub_tag == s2_tag);
+
+  // Mask the errors of forwarded ways
+  assign shown = ~(forward_ways | scrub_ways);
 
   // S2 to S3 register
   always_ff @(posedge clk) begin
@@ -82,13 +108,17 @@ module sf_slice_correct
     s3_set <= s2_set;
     s3_tag <= s2_tag;
     s3_miss_core <= s2_miss_core;
+    s3_reading <= s2_reading;
     s3_plru <= s2_plru;
     s3_entries <= entries;
     s3_live <= live;
-    s3_corrected <= corrected;
-    s3_uncorrected <= uncorrected;
-    s3_forward_ways <= update_ways & {WAYS{same_set}};
+    s3_corrected <= corrected & shown;
+    s3_uncorrected <= uncorrected & shown;
+    s3_forward_ways <= forward_ways;
     s3_forward_plru <= plru_touch & same_set;
+    s3_scrub_ways <= scrub_ways;
+    s3_scrub_live <= scrub_live;
+    s3_scrub_hit <= scrub_hit;
   end
 
 endmodule

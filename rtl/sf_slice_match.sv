@@ -14,6 +14,7 @@ module sf_slice_match
   input  logic [SET_W-1:0]             s3_set,
   input  logic [TAG_W-1:0]             s3_tag,
   input  logic [CORE_W-1:0]            s3_miss_core,
+  input  logic                         s3_reading,
   input  logic [PLRU_W-1:0]            s3_plru,
   input  logic [WAYS-1:0][ENTRY_W-1:0] s3_entries,
   input  logic [WAYS-1:0]              s3_live,
@@ -21,8 +22,12 @@ module sf_slice_match
   input  logic [WAYS-1:0]              s3_uncorrected,
   input  logic [WAYS-1:0]              s3_forward_ways,
   input  logic                         s3_forward_plru,
+  input  logic [WAYS-1:0]              s3_scrub_ways,
+  input  logic                         s3_scrub_live,
+  input  logic                         s3_scrub_hit,
   input  logic [ENTRY_W-1:0]           write_entry,
   input  logic                         scrub_valid,
+  input  logic [ENTRY_W-1:0]           scrub_entry,
   output logic                         scrub_load,
   output logic [WAYS-1:0]              scrub_load_way,
   output logic [ENTRY_W-1:0]           scrub_load_entry,
@@ -51,11 +56,10 @@ module sf_slice_match
   logic [WAYS-1:0][ENTRY_W-1:0] entries;
   logic [WAYS-1:0]              live;
   logic [WAYS-1:0]              hits;
-  logic [WAYS-1:0]              corrected;
-  logic [WAYS-1:0]              uncorrected;
   logic [PLRU_W-1:0]            plru;
   logic                         hit;
   logic                         is_read;
+  logic                         keeps_sharer;
   logic                         writes;
   logic [WAYS-1:0]              free;
   logic [WAYS-1:0]              first_free;
@@ -66,10 +70,12 @@ module sf_slice_match
   logic [ENTRY_W-1:0]           entry;
   logic [WAYS-1:0]              errors;
   logic [WAYS-1:0]              first_error;
-  logic                         error_uncorrectable;
+  logic                         first_uncorrectable;
+  logic [ENTRY_W-1:0]           first_entry;
   logic                         error_written;
+  logic [WAYS-1:0]              error_ways;
+  logic                         error_uncorrectable;
   logic                         error_taken;
-  logic [ENTRY_W-1:0]           error_entry;
   logic [WAY_W-1:0]             error_way;
   logic                         s4_clk;
 
@@ -79,7 +85,8 @@ module sf_slice_match
   end
 
   // The SRAM word of a way written in the previous update slot was read before that
-  // write landed, so the way takes the write register instead.
+  // write landed, so the way takes the write register instead. A way waiting for its
+  // scrub takes the scrub register, never at the same time as the write register.
   assign write_live = (write_entry[32:30] >= ST_UD) & (write_entry[32:30] <= ST_SC);
   assign write_tag_match = write_entry[TAG_W-1:0] == s3_tag;
 
@@ -88,18 +95,22 @@ module sf_slice_match
 
     assign stored_match = s3_live[index] & (s3_entries[index][TAG_W-1:0] == s3_tag);
     assign entries[index] = s3_forward_ways[index] ? write_entry : s3_entries[index];
-    assign live[index] = s3_forward_ways[index] ? write_live : s3_live[index];
-    assign hits[index] = s3_forward_ways[index] ? write_live & write_tag_match : stored_match;
+    assign live[index] = s3_forward_ways[index] ? write_live :
+                         s3_scrub_ways[index] ? s3_scrub_live : s3_live[index];
+    assign hits[index] = s3_forward_ways[index] ? write_live & write_tag_match :
+                         s3_scrub_ways[index] ? s3_scrub_hit : stored_match;
   end
 
-  assign corrected = s3_corrected & ~s3_forward_ways;
-  assign uncorrected = s3_uncorrected & ~s3_forward_ways;
   assign plru = s3_forward_plru ? s4_plru : s3_plru;
 
   // Decide hit, allocation and write
   assign hit = |hits;
   assign is_read = (s3_opcode == OP_RDS) | (s3_opcode == OP_RDU);
-  assign writes = hit ? (s3_opcode != OP_PWB) & (s3_opcode != OP_NONE) : is_read;
+
+  // A PMISS with reading set comes from a core whose own read of the line is not yet
+  // ordered. It only returns the READ and leaves the entry unchanged.
+  assign keeps_sharer = (s3_opcode == OP_PMISS) & s3_reading;
+  assign writes = hit ? (s3_opcode != OP_PWB) & (s3_opcode != OP_NONE) & ~keeps_sharer : is_read;
 
   // Choose the allocated way
   assign free = candidates & ~live;
@@ -117,33 +128,44 @@ module sf_slice_match
   assign victim = ~hit & is_read & ~|free;
 
   // Select the chosen entry
+  // The scrub register joins the final AND-OR rather than a mux per way, to save area.
   always_comb begin
-    entry = '0;
+    entry = scrub_entry & {ENTRY_W{|(way & s3_scrub_ways)}};
     for (int index = 0; index < WAYS; index++) begin
-      entry = entry | (entries[index] & {ENTRY_W{way[index]}});
+      entry = entry | (entries[index] & {ENTRY_W{way[index] & ~s3_scrub_ways[index]}});
     end
   end
 
-  // Take the lowest error
-  assign errors = corrected | uncorrected;
+  // Find the lowest error
+  assign errors = s3_corrected | s3_uncorrected;
   assign first_error = errors & (~errors + WAYS'(1));
-  assign error_uncorrectable = |(first_error & uncorrected);
-  assign error_written = writes & |(first_error & way);
-  assign error_taken = |errors & (error_written | (~scrub_valid & (~error_uncorrectable | ~victim)));
+  assign first_uncorrectable = |(first_error & s3_uncorrected);
 
   always_comb begin
-    error_entry = '0;
+    first_entry = '0;
+    for (int index = 0; index < WAYS; index++) begin
+      first_entry = first_entry | (s3_entries[index] & {ENTRY_W{first_error[index]}});
+    end
+  end
+
+  // An error in the written way is chosen ahead of the lowest one and is always taken,
+  // because a word waiting for its scrub already shows no error.
+  assign error_written = writes & |(errors & way);
+  assign error_ways = error_written ? way : first_error;
+  assign error_uncorrectable = |(error_ways & s3_uncorrected);
+  assign error_taken = error_written | (|errors & ~scrub_valid & (~first_uncorrectable | ~victim));
+
+  always_comb begin
     error_way = '0;
     for (int index = 0; index < WAYS; index++) begin
-      error_entry = error_entry | (s3_entries[index] & {ENTRY_W{first_error[index]}});
-      error_way = error_way | (WAY_W'(index) & {WAY_W{first_error[index]}});
+      error_way = error_way | (WAY_W'(index) & {WAY_W{error_ways[index]}});
     end
   end
 
   // Load the scrub register
   assign scrub_load = s3_valid & error_taken & ~error_written;
   assign scrub_load_way = first_error;
-  assign scrub_load_entry = error_uncorrectable ? '0 : error_entry;
+  assign scrub_load_entry = first_uncorrectable ? '0 : first_entry;
 
   // S3 to S4 register
   always_ff @(posedge clk) begin

@@ -29,6 +29,7 @@ module sf_slice_update
   output logic [CORES-1:0]   probe_targets,
   output logic [CORE_W-1:0]  probe_forwarder,
   output logic               result_valid,
+  output logic               result_redirect,
   output logic [2:0]         result_type,
   output logic [CORE_W-1:0]  out_core,
   output logic [TXN_W-1:0]   out_txn,
@@ -73,10 +74,11 @@ module sf_slice_update
   logic [ENTRY_W-1:0] cleaned_entry;
   logic [2:0]         shared_state;
   logic [2:0]         cleaned_state;
-  logic               probe;
+  logic               forward;
   logic               read_result;
   logic               writeback_result;
   logic [CORE_W-1:0]  forwarder;
+  logic [CORES-1:0]   forward_targets;
   logic               out_clk;
 
   assign tag = s4_entry[29:0];
@@ -136,9 +138,10 @@ module sf_slice_update
   end
 
   // Form the probe and the result
-  assign probe = s4_hit & is_read & (others != '0);
+  assign forward = s4_hit & is_read & (others != '0);
   assign forwarder = self ? next_core(s4_core, sharers) : owner;
-  assign read_result = (is_read & ~probe) | (s4_opcode == OP_PMISS);
+  assign forward_targets = read_unique ? others : CORES'(1) << forwarder;
+  assign read_result = (is_read & ~forward) | (s4_opcode == OP_PMISS);
   assign writeback_result = (s4_opcode == OP_EVD) | (s4_opcode == OP_WB) | (s4_opcode == OP_PWB);
 
   // Output register
@@ -147,13 +150,15 @@ module sf_slice_update
       out_valid <= 1'b0;
       probe_valid <= 1'b0;
       result_valid <= 1'b0;
+      result_redirect <= 1'b0;
       victim_valid <= 1'b0;
       error_valid <= 1'b0;
       err_corrected <= 1'b0;
     end else begin
       out_valid <= s4_valid;
-      probe_valid <= s4_valid & probe;
+      probe_valid <= s4_valid & is_read;
       result_valid <= s4_valid & (read_result | writeback_result);
+      result_redirect <= s4_valid & (s4_opcode == OP_PMISS);
       victim_valid <= s4_valid & s4_victim;
       error_valid <= s4_valid & s4_uncorrected;
       err_corrected <= s4_valid & s4_corrected;
@@ -169,9 +174,11 @@ module sf_slice_update
 
   always_ff @(posedge out_clk) begin
     out_class_rsp <= (s4_opcode == OP_PMISS) | (s4_opcode == OP_PWB);
-    probe_type <= read_unique ? PROBE_FWD_U : PROBE_FWD_S;
-    probe_targets <= read_unique ? others : CORES'(1) << forwarder;
-    probe_forwarder <= forwarder;
+    // Every RDS and RDU sends one probe. A read that the home agent answers gets an ORDER
+    // probe to the requester alone, and a forward probe also names the requester.
+    probe_type <= forward ? (read_unique ? PROBE_FWD_U : PROBE_FWD_S) : PROBE_ORDER;
+    probe_targets <= core_bit | (forward_targets & {CORES{forward}});
+    probe_forwarder <= forwarder & {CORE_W{forward}};
     result_type <= read_result ? RESULT_READ : RESULT_WRITEBACK;
     out_core <= s4_core;
     out_txn <= s4_txn;

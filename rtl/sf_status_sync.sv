@@ -21,6 +21,9 @@ module sf_status_sync #(
   logic             request_synced;
   logic             running_synced;
   logic             acknowledge;
+  logic             capture;
+  logic             cleared;
+  logic             out_clk;
 
   // Take a new snapshot as soon as the previous one is acknowledged
   assign start = rst_n && !request && !acknowledge_synced;
@@ -73,18 +76,27 @@ module sf_status_sync #(
     .q    (running_synced)
   );
 
+  assign capture = request_synced && !acknowledge;
+  assign cleared = !presetn || !running_synced;
+
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       acknowledge <= 1'b0;
-      status_out <= '0;
     end else begin
       acknowledge <= request_synced;
-      if (!running_synced) begin
-        status_out <= '0;
-      end else if (request_synced && !acknowledge) begin
-        status_out <= hold;
-      end
     end
+  end
+
+  // Load the copy on a capture, or clear it
+  sf_clock_gate u_out_gate (
+    .clk      (pclk),
+    .enable   (cleared || capture),
+    .scan_en  (scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    status_out <= cleared ? '0 : hold;
   end
 
 endmodule

@@ -4,7 +4,7 @@ module sf_steer
   import sf_pkg::*;
 #(
   localparam int REQ_W = 3 + CORE_W + TXN_W + SET_W + TAG_W,
-  localparam int RSP_W = REQ_W + CORE_W
+  localparam int RSP_W = REQ_W + CORE_W + 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -17,6 +17,7 @@ module sf_steer
   output logic [1:0]            rsp_take,
   output logic [SET_W-1:0]      hold_set,
   output logic [5:0]            hold_tag,
+  input  logic                  hold_turn,
   input  logic                  hold_match,
   input  logic                  hold_active,
   input  logic                  queue_credit_ok,
@@ -30,7 +31,8 @@ module sf_steer
   output logic [TXN_W-1:0]      slice_txn,
   output logic [SET_W-1:0]      slice_set,
   output logic [TAG_W-1:0]      slice_tag,
-  output logic [CORE_W-1:0]     slice_miss_core
+  output logic [CORE_W-1:0]     slice_miss_core,
+  output logic                  slice_reading
 );
 
   localparam int PROBE_CREDIT_W = $clog2(PROBE_FIFO_DEPTH + 1);
@@ -48,6 +50,8 @@ module sf_steer
   logic                       req_grant;
   logic                       grant;
   logic                       cleared;
+  logic [1:0]                 probe_returned;
+  logic [1:0]                 result_returned;
   logic [PROBE_CREDIT_W-1:0]  probe_credits;
   logic [PROBE_CREDIT_W-1:0]  probe_credits_returned;
   logic [RESULT_CREDIT_W-1:0] result_credits;
@@ -66,10 +70,12 @@ module sf_steer
   assign rsp_grant = open && rsp_any && (result_credits >= RESULT_CREDIT_W'(2));
 
   // Victim hold, checked one cycle ahead
-  // The pointer link's candidate is compared with the victim copy, and the
-  // registered result lets it issue in a later cycle while it stays at the
-  // head. This keeps the 64-entry compare off the grant path. While the copy
-  // is empty no request can be held, so either link may go at once.
+  // The pointer link's candidate is compared with the victim copy in this
+  // slice's turn, and the registered result lets it issue in the next cycle.
+  // This keeps the 64-entry compare off the grant path. The two slices of a
+  // pair share one compare on alternate cycles, which still allows an issue
+  // every other cycle. While the copy is empty no request can be held, so
+  // either link may go at once.
   assign hold_set = req_pointer ? req_data[1][21:14] : req_data[0][21:14];
   assign hold_tag = req_pointer ? req_data[1][27:22] : req_data[0][27:22];
   assign pointer_ready = req_valid[req_pointer] && (!hold_active || cleared);
@@ -95,16 +101,30 @@ module sf_steer
       end
       if (req_grant) begin
         req_pointer <= !req_link;
-      end else if (hold_active && !(req_valid[req_pointer] && !hold_match)) begin
+      end else if (hold_active && hold_turn && !(req_valid[req_pointer] && !hold_match)) begin
         req_pointer <= !req_pointer;
       end
-      cleared <= req_valid[req_pointer] && !hold_match && !grant;
+      cleared <= hold_turn && req_valid[req_pointer] && !hold_match && !grant;
+    end
+  end
+
+  // Register the returns from T2 again beside the counters
+  // This keeps the loop from the counters through the grant and back inside the
+  // west strip. Without it the placer can pull the counters towards T2 and put
+  // two crossings of the die into one cycle. It costs one cycle of return delay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_returned <= '0;
+      result_returned <= '0;
+    end else begin
+      probe_returned <= probe_return;
+      result_returned <= result_return;
     end
   end
 
   // Internal credits towards T2
-  assign probe_credits_returned = probe_credits + PROBE_CREDIT_W'(probe_return);
-  assign result_credits_returned = result_credits + RESULT_CREDIT_W'(result_return);
+  assign probe_credits_returned = probe_credits + PROBE_CREDIT_W'(probe_returned);
+  assign result_credits_returned = result_credits + RESULT_CREDIT_W'(result_returned);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,5 +164,6 @@ module sf_steer
   assign slice_set = slice_fields[21:14];
   assign slice_tag = slice_fields[51:22];
   assign slice_miss_core = slice_fields[54:52];
+  assign slice_reading = slice_fields[55];
 
 endmodule

@@ -6,13 +6,13 @@ module sf_victim_copy
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic [1:0]            stage_valid,
-  input  logic                  stage_second_first,
-  input  logic [1:0][SET_W-1:0] stage_set,
-  input  logic [1:0][5:0]       stage_tag,
+  input  logic [1:0]            victim_valid,
+  input  logic [1:0][SET_W-1:0] victim_set,
+  input  logic [1:0][5:0]       victim_tag,
   input  logic                  leave,
   input  logic [1:0][SET_W-1:0] hold_set,
   input  logic [1:0][5:0]       hold_tag,
+  output logic [1:0]            hold_turn,
   output logic [1:0]            hold_match,
   output logic                  hold_active,
   input  logic [1:0]            queue_take,
@@ -25,26 +25,101 @@ module sf_victim_copy
   localparam int POOL_W = $clog2(BIQ_DEPTH + 1);
   localparam int KEY_W = 1 + SET_W + 6;
 
-  logic                          write_second;
-  logic                          write;
-  logic [KEY_W-1:0]              write_key;
-  logic [PTR_W-1:0]              write_ptr;
-  logic [PTR_W-1:0]              clear_ptr;
-  logic [BIQ_DEPTH-1:0]          valid;
-  logic [BIQ_DEPTH-1:0]          entry_clk;
+  logic [1:0]                      stage_clk;
+  logic [1:0][KEY_W-2:0]           stage_key;
+  logic [1:0]                      stage_valid;
+  logic                            stage_second_first;
+  logic                            write_second;
+  logic                            stage_write;
+  logic                            write;
+  logic                            write_clk;
+  logic [KEY_W-1:0]                write_key;
+  logic [PTR_W-1:0]                write_ptr;
+  logic [PTR_W-1:0]                clear_ptr;
+  logic [BIQ_DEPTH-1:0]            valid;
+  logic [BIQ_DEPTH-1:0]            entry_clk;
   logic [BIQ_DEPTH-1:0][KEY_W-1:0] key;
-  logic [POOL_W-1:0]             pool;
-  logic [POOL_W-1:0]             pool_returned;
+  logic                            turn;
+  logic [KEY_W-1:0]                candidate;
+  logic                            match;
+  logic [1:0]                      returned;
+  logic                            departed;
+  logic [POOL_W-1:0]               pool;
+  logic [POOL_W-1:0]               pool_returned;
 
-  // Follow the queue's write order
-  // The queue writes the older of the two staged victims first, and this copy
-  // decides the same way from the same staging registers.
+  // Staging, one victim per slice
+  // The keys come straight from the slice output registers. The queue stages
+  // the same victims in the same cycle and writes them in the same order, older
+  // first, even slice first on a tie.
+  for (genvar i = 0; i < 2; i++) begin : g_stage
+    sf_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (victim_valid[i]),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clk[i])
+    );
+
+    always_ff @(posedge stage_clk[i]) begin
+      stage_key[i] <= {victim_set[i], victim_tag[i]};
+    end
+  end
+
   assign write_second = stage_valid[1] && (!stage_valid[0] || stage_second_first);
-  assign write = |stage_valid;
-  assign write_key = write_second ? {1'b1, stage_set[1], stage_tag[1]} : {1'b0, stage_set[0], stage_tag[0]};
-  assign hold_active = (write_ptr != clear_ptr);
+  assign stage_write = |stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_second_first <= 1'b0;
+    end else begin
+      stage_valid[0] <= victim_valid[0] || (stage_valid[0] && write_second);
+      stage_valid[1] <= victim_valid[1] || (stage_valid[1] && !write_second);
+      stage_second_first <= stage_valid[1] && !write_second && victim_valid[0];
+    end
+  end
+
+  // Write register
+  // The staging registers sit wherever the placer puts them between the slice
+  // outputs and this strip, so the entry to be written is registered once more
+  // here, and neither the keys nor the compare see the long wires. The copy
+  // writes one cycle after the queue, and the victim history at T2 is sized
+  // for that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+    end else begin
+      write <= stage_write;
+    end
+  end
+
+  sf_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (stage_write),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_key <= write_second ? {1'b1, stage_key[1]} : {1'b0, stage_key[0]};
+  end
+
+  // Register the returns and departures from the east strip again here
+  // This keeps the loop from the pool through the grant and back inside the
+  // west strip wherever the placer puts the registers at T2 and T3. An entry is
+  // then cleared one cycle after its probe has left, which only delays.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned <= '0;
+      departed <= 1'b0;
+    end else begin
+      returned <= queue_return;
+      departed <= leave;
+    end
+  end
 
   // Pointers and valid bits
+  assign hold_active = (write_ptr != clear_ptr);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -55,7 +130,7 @@ module sf_victim_copy
         write_ptr <= write_ptr + 1'b1;
         valid[write_ptr[INDEX_W-1:0]] <= 1'b1;
       end
-      if (leave) begin
+      if (departed) begin
         clear_ptr <= clear_ptr + 1'b1;
         valid[clear_ptr[INDEX_W-1:0]] <= 1'b0;
       end
@@ -80,26 +155,36 @@ module sf_victim_copy
     assign key[i] = word;
   end
 
-  // Compare one candidate per slice, including the entry written this cycle
+  // Compare turns, even slice then odd slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
+    end
+  end
+
+  assign hold_turn = {turn, !turn};
+
+  // Compare the slice in turn with the valid entries
+  assign candidate = turn ? {1'b1, hold_set[1], hold_tag[1]} : {1'b0, hold_set[0], hold_tag[0]};
+
   always_comb begin
-    hold_match = '0;
-    for (int p = 0; p < 2; p++) begin
-      if (write && (write_key == {1'(p), hold_set[p], hold_tag[p]})) begin
-        hold_match[p] = 1'b1;
-      end
-      for (int i = 0; i < BIQ_DEPTH; i++) begin
-        if (valid[i] && (key[i] == {1'(p), hold_set[p], hold_tag[p]})) begin
-          hold_match[p] = 1'b1;
-        end
+    match = 1'b0;
+    for (int i = 0; i < BIQ_DEPTH; i++) begin
+      if (valid[i] && (key[i] == candidate)) begin
+        match = 1'b1;
       end
     end
   end
+
+  assign hold_match = {2{match}};
 
   // Queue credits of the pair
   // Both slices may take in one cycle, so each needs two credits left.
   assign queue_credit_ok = (pool >= POOL_W'(2));
 
-  assign pool_returned = pool + POOL_W'(queue_return[0]) + POOL_W'(queue_return[1]) + POOL_W'(leave);
+  assign pool_returned = pool + POOL_W'(returned[0]) + POOL_W'(returned[1]) + POOL_W'(departed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -39,10 +39,10 @@ module snoop_filter
 );
 
   localparam int REQ_W = 3 + CORE_W + TXN_W + SET_W + TAG_W;
-  localparam int RSP_W = REQ_W + CORE_W;
-  localparam int SLOT_W = $clog2(BIQ_DEPTH);
-  localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 1 + SLOT_W;
-  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W + 2 + WAY_W;
+  localparam int RSP_W = REQ_W + CORE_W + 1;
+  localparam int PTR_W = $clog2(BIQ_DEPTH) + 1;
+  localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 2;
+  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W;
   localparam int INJECT_W = 16;
   localparam int CONFIG_W = 1 + (WAYS - 1) + INJECT_W;
   localparam logic [CONFIG_W-1:0] CONFIG_RESET = CONFIG_W'(1);
@@ -91,6 +91,7 @@ module snoop_filter
   logic [3:0][1:0]            steer_rsp_take;
   logic [3:0][SET_W-1:0]      hold_set;
   logic [3:0][5:0]            hold_tag;
+  logic [3:0]                 hold_turn;
   logic [3:0]                 hold_match;
   logic [3:0]                 queue_take;
   logic [3:0][1:0]            probe_return;
@@ -104,6 +105,7 @@ module snoop_filter
   logic [3:0][SET_W-1:0]      t1_set;
   logic [3:0][TAG_W-1:0]      t1_tag;
   logic [3:0][CORE_W-1:0]     t1_miss_core;
+  logic [3:0]                 t1_reading;
 
   logic [3:0]                 init_done;
   logic [3:0]                 scrub_hold;
@@ -129,7 +131,7 @@ module snoop_filter
   logic [3:0]                 error_valid;
   logic [3:0][WAY_W-1:0]      error_way;
 
-  logic [3:0][SLOT_W-1:0]     victim_slot;
+  logic [3:0][5:0]            victim_key_tag;
   logic [3:0]                 probe_ready;
   logic [3:0][PROBE_W-1:0]    probe_head;
   logic [3:0]                 probe_pop;
@@ -138,10 +140,6 @@ module snoop_filter
   logic [3:0]                 result_pop;
 
   // Per slice pair
-  logic [1:0][1:0]            stage_valid;
-  logic [1:0]                 stage_second_first;
-  logic [1:0][1:0][SET_W-1:0] stage_set;
-  logic [1:0][1:0][5:0]       stage_tag;
   logic [1:0]                 hold_active;
   logic [1:0]                 queue_credit_ok;
   logic [1:0]                 queue_head_valid;
@@ -149,11 +147,11 @@ module snoop_filter
   logic [1:0][CORES-1:0]      queue_head_targets;
   logic [1:0][CORE_W-1:0]     queue_head_owner;
   logic [1:0]                 queue_head_dirty;
+  logic [1:0]                 queue_head_slice;
+  logic [1:0]                 queue_head_with_probe;
   logic [1:0]                 queue_pop;
-  logic [1:0][SLOT_W-1:0]     oldest_slot;
-  logic [1:0][SLOT_W:0]       queue_live;
+  logic [1:0][PTR_W-1:0]      queue_live;
   logic [1:0]                 queue_leave;
-  logic [1:0][SLOT_W-1:0]     queue_leave_slot;
 
   // Reset synchronizers
   sf_reset_sync u_core_reset (
@@ -333,6 +331,7 @@ module snoop_filter
       .rsp_take       (steer_rsp_take[s]),
       .hold_set       (hold_set[s]),
       .hold_tag       (hold_tag[s]),
+      .hold_turn      (hold_turn[s]),
       .hold_match     (hold_match[s]),
       .hold_active    (hold_active[s/2]),
       .queue_credit_ok(queue_credit_ok[s/2]),
@@ -346,12 +345,11 @@ module snoop_filter
       .slice_txn      (t1_txn[s]),
       .slice_set      (t1_set[s]),
       .slice_tag      (t1_tag[s]),
-      .slice_miss_core(t1_miss_core[s])
+      .slice_miss_core(t1_miss_core[s]),
+      .slice_reading  (t1_reading[s])
     );
 
-    sf_collect #(
-      .SLICE(s)
-    ) u_collect (
+    sf_collect u_collect (
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
@@ -374,9 +372,6 @@ module snoop_filter
       .victim_dirty   (victim_dirty[s]),
       .error_valid    (error_valid[s]),
       .error_way      (error_way[s]),
-      .victim_slot    (victim_slot[s]),
-      .leave          (queue_leave[s/2]),
-      .leave_slot     (queue_leave_slot[s/2]),
       .probe_ready    (probe_ready[s]),
       .probe_head     (probe_head[s]),
       .probe_pop      (probe_pop[s]),
@@ -387,6 +382,8 @@ module snoop_filter
       .result_return  (result_return[s]),
       .queue_return   (queue_return[s])
     );
+
+    assign victim_key_tag[s] = victim_tag[s][5:0];
   end
 
   sf_slice u_slice0 (
@@ -402,6 +399,7 @@ module snoop_filter
     .req_set        (t1_set[0]),
     .req_tag        (t1_tag[0]),
     .req_miss_core  (t1_miss_core[0]),
+    .req_reading    (t1_reading[0]),
     .cfg_way_mask   ({way_mask, 1'b0}),
     .cfg_inject     (inject_arm[0]),
     .cfg_inject_mask(inject_mask),
@@ -443,6 +441,7 @@ module snoop_filter
     .req_set        (t1_set[1]),
     .req_tag        (t1_tag[1]),
     .req_miss_core  (t1_miss_core[1]),
+    .req_reading    (t1_reading[1]),
     .cfg_way_mask   ({way_mask, 1'b0}),
     .cfg_inject     (inject_arm[1]),
     .cfg_inject_mask(inject_mask),
@@ -484,6 +483,7 @@ module snoop_filter
     .req_set        (t1_set[2]),
     .req_tag        (t1_tag[2]),
     .req_miss_core  (t1_miss_core[2]),
+    .req_reading    (t1_reading[2]),
     .cfg_way_mask   ({way_mask, 1'b0}),
     .cfg_inject     (inject_arm[2]),
     .cfg_inject_mask(inject_mask),
@@ -525,6 +525,7 @@ module snoop_filter
     .req_set        (t1_set[3]),
     .req_tag        (t1_tag[3]),
     .req_miss_core  (t1_miss_core[3]),
+    .req_reading    (t1_reading[3]),
     .cfg_way_mask   ({way_mask, 1'b0}),
     .cfg_inject     (inject_arm[3]),
     .cfg_inject_mask(inject_mask),
@@ -567,39 +568,36 @@ module snoop_filter
       .victim_sharers    (victim_sharers[2*p +: 2]),
       .victim_owner      (victim_owner[2*p +: 2]),
       .victim_dirty      (victim_dirty[2*p +: 2]),
-      .victim_slot       (victim_slot[2*p +: 2]),
-      .stage_valid       (stage_valid[p]),
-      .stage_second_first(stage_second_first[p]),
-      .stage_set         (stage_set[p]),
-      .stage_tag         (stage_tag[p]),
+      .victim_with_probe (probe_valid[2*p +: 2]),
       .head_valid        (queue_head_valid[p]),
       .head_line         (queue_head_line[p]),
       .head_targets      (queue_head_targets[p]),
       .head_owner        (queue_head_owner[p]),
       .head_dirty        (queue_head_dirty[p]),
+      .head_slice        (queue_head_slice[p]),
+      .head_with_probe   (queue_head_with_probe[p]),
       .pop               (queue_pop[p]),
-      .oldest_slot       (oldest_slot[p]),
       .live              (queue_live[p]),
-      .leave             (queue_leave[p]),
-      .leave_slot        (queue_leave_slot[p])
+      .leave             (queue_leave[p])
     );
 
+    // The copy takes its victims from the slice output registers, not from the queue
     sf_victim_copy u_victim_copy (
-      .clk               (clk),
-      .rst_n             (core_rst_n),
-      .scan_en           (scan_en),
-      .stage_valid       (stage_valid[p]),
-      .stage_second_first(stage_second_first[p]),
-      .stage_set         (stage_set[p]),
-      .stage_tag         (stage_tag[p]),
-      .leave             (queue_leave[p]),
-      .hold_set          (hold_set[2*p +: 2]),
-      .hold_tag          (hold_tag[2*p +: 2]),
-      .hold_match        (hold_match[2*p +: 2]),
-      .hold_active       (hold_active[p]),
-      .queue_take        (queue_take[2*p +: 2]),
-      .queue_return      (queue_return[2*p +: 2]),
-      .queue_credit_ok   (queue_credit_ok[p])
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .victim_valid   (victim_valid[2*p +: 2]),
+      .victim_set     (out_set[2*p +: 2]),
+      .victim_tag     (victim_key_tag[2*p +: 2]),
+      .leave          (queue_leave[p]),
+      .hold_set       (hold_set[2*p +: 2]),
+      .hold_tag       (hold_tag[2*p +: 2]),
+      .hold_turn      (hold_turn[2*p +: 2]),
+      .hold_match     (hold_match[2*p +: 2]),
+      .hold_active    (hold_active[p]),
+      .queue_take     (queue_take[2*p +: 2]),
+      .queue_return   (queue_return[2*p +: 2]),
+      .queue_credit_ok(queue_credit_ok[p])
     );
   end
 
@@ -607,45 +605,47 @@ module snoop_filter
   sf_probe_arb #(
     .PAIR(0)
   ) u_probe_arb0 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .slice_ready   (probe_ready[1:0]),
-    .slice_head    (probe_head[1:0]),
-    .slice_pop     (probe_pop[1:0]),
-    .queue_ready   (queue_head_valid[0]),
-    .queue_line    (queue_head_line[0]),
-    .queue_targets (queue_head_targets[0]),
-    .queue_owner   (queue_head_owner[0]),
-    .queue_dirty   (queue_head_dirty[0]),
-    .queue_pop     (queue_pop[0]),
-    .oldest_slot   (oldest_slot[0]),
-    .live          (queue_live[0]),
-    .channel_credit(probe0_credit),
-    .channel_valid (probe0_valid),
-    .channel_flit  (probe0_flit)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .slice_ready     (probe_ready[1:0]),
+    .slice_head      (probe_head[1:0]),
+    .slice_pop       (probe_pop[1:0]),
+    .queue_ready     (queue_head_valid[0]),
+    .queue_line      (queue_head_line[0]),
+    .queue_targets   (queue_head_targets[0]),
+    .queue_owner     (queue_head_owner[0]),
+    .queue_dirty     (queue_head_dirty[0]),
+    .queue_slice     (queue_head_slice[0]),
+    .queue_with_probe(queue_head_with_probe[0]),
+    .queue_pop       (queue_pop[0]),
+    .live            (queue_live[0]),
+    .channel_credit  (probe0_credit),
+    .channel_valid   (probe0_valid),
+    .channel_flit    (probe0_flit)
   );
 
   sf_probe_arb #(
     .PAIR(1)
   ) u_probe_arb1 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .slice_ready   (probe_ready[3:2]),
-    .slice_head    (probe_head[3:2]),
-    .slice_pop     (probe_pop[3:2]),
-    .queue_ready   (queue_head_valid[1]),
-    .queue_line    (queue_head_line[1]),
-    .queue_targets (queue_head_targets[1]),
-    .queue_owner   (queue_head_owner[1]),
-    .queue_dirty   (queue_head_dirty[1]),
-    .queue_pop     (queue_pop[1]),
-    .oldest_slot   (oldest_slot[1]),
-    .live          (queue_live[1]),
-    .channel_credit(probe1_credit),
-    .channel_valid (probe1_valid),
-    .channel_flit  (probe1_flit)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .slice_ready     (probe_ready[3:2]),
+    .slice_head      (probe_head[3:2]),
+    .slice_pop       (probe_pop[3:2]),
+    .queue_ready     (queue_head_valid[1]),
+    .queue_line      (queue_head_line[1]),
+    .queue_targets   (queue_head_targets[1]),
+    .queue_owner     (queue_head_owner[1]),
+    .queue_dirty     (queue_head_dirty[1]),
+    .queue_slice     (queue_head_slice[1]),
+    .queue_with_probe(queue_head_with_probe[1]),
+    .queue_pop       (queue_pop[1]),
+    .live            (queue_live[1]),
+    .channel_credit  (probe1_credit),
+    .channel_valid   (probe1_valid),
+    .channel_flit    (probe1_flit)
   );
 
   // T3, home-agent channel

@@ -7,6 +7,9 @@ package sf_ref_model;
   localparam int SLICES = 4;
   localparam longint COUNT_MAX = 64'hFFFF_FFFF;
 
+  // Probe type 0 only marks the requester's read as ordered
+  localparam logic [1:0] PROBE_TYPE_ORDER = 2'd0;
+
   typedef struct packed {
     logic [CORES-1:0] sharers;
     logic [CORE_W-1:0] owner;
@@ -44,7 +47,7 @@ package sf_ref_model;
   // Request flit fields
   function automatic logic [63:0] make_request(input logic [2:0] opcode, input logic [2:0] core,
                                                 input logic [7:0] txn, input logic [LINE_W-1:0] line,
-                                                input logic [2:0] missed);
+                                                input logic [2:0] missed, input bit reading = 1'b0);
     logic [63:0] flit;
     flit = '0;
     flit[2:0] = opcode;
@@ -52,6 +55,7 @@ package sf_ref_model;
     flit[13:6] = txn;
     flit[53:14] = line;
     flit[56:54] = (opcode == OP_PMISS) ? missed : 3'd0;
+    flit[57] = (opcode == OP_PMISS) ? reading : 1'b0;
     return flit;
   endfunction
 
@@ -362,6 +366,7 @@ package sf_ref_model;
       logic [7:0] txn;
       logic [LINE_W-1:0] line;
       logic [2:0] missed;
+      bit reading;
       logic [TAG_W-1:0] tag;
       int s;
       int set;
@@ -384,6 +389,7 @@ package sf_ref_model;
       txn = flit[13:6];
       line = flit[53:14];
       missed = flit[56:54];
+      reading = flit[57];
       tag = line[LINE_W-1:10];
       s = line_slice(line);
       set = line[9:2];
@@ -427,7 +433,8 @@ package sf_ref_model;
       has_result = 1'b0;
       main_result = '0;
 
-      // Apply the protocol table
+      // Apply the protocol table. Every forward probe also names the requester, for which it only marks the
+      // read as ordered, and a read answered from memory gets an ORDER probe for the same purpose.
       case (op)
         OP_RDS, OP_RDU: begin
           if (hit) begin
@@ -436,8 +443,8 @@ package sf_ref_model;
             others = current.sharers & ~(CORES'(1) << core);
             if (op == OP_RDS) begin
               if (core != current.owner) begin
-                push_probe(OUT_FWD, make_probe(PROBE_FWD_S, 1'b0, CORES'(1) << current.owner, current.owner,
-                                               line, core, txn), s, set, line);
+                push_probe(OUT_FWD, make_probe(PROBE_FWD_S, 1'b0, (CORES'(1) << current.owner) | (CORES'(1) << core),
+                                               current.owner, line, core, txn), s, set, line);
                 updated.sharers[core] = 1'b1;
                 if (current.state == ST_UC) begin
                   updated.state = ST_SC;
@@ -449,20 +456,20 @@ package sf_ref_model;
                 end
               end else if (others != '0) begin
                 forwarder = next_core(core, current.sharers);
-                push_probe(OUT_FWD, make_probe(PROBE_FWD_S, 1'b0, CORES'(1) << forwarder, forwarder[2:0],
-                                               line, core, txn), s, set, line);
+                push_probe(OUT_FWD, make_probe(PROBE_FWD_S, 1'b0, (CORES'(1) << forwarder) | (CORES'(1) << core),
+                                               forwarder[2:0], line, core, txn), s, set, line);
               end else begin
                 has_result = 1'b1;
                 main_result = make_result(RESULT_READ, core, txn, line, 3'd0);
               end
             end else begin
               if (core != current.owner) begin
-                push_probe(OUT_FWD, make_probe(PROBE_FWD_U, 1'b0, others, current.owner, line, core, txn),
-                           s, set, line);
+                push_probe(OUT_FWD, make_probe(PROBE_FWD_U, 1'b0, others | (CORES'(1) << core), current.owner, line,
+                                               core, txn), s, set, line);
               end else if (others != '0) begin
                 forwarder = next_core(core, current.sharers);
-                push_probe(OUT_FWD, make_probe(PROBE_FWD_U, 1'b0, others, forwarder[2:0], line, core, txn),
-                           s, set, line);
+                push_probe(OUT_FWD, make_probe(PROBE_FWD_U, 1'b0, others | (CORES'(1) << core), forwarder[2:0], line,
+                                               core, txn), s, set, line);
               end else begin
                 has_result = 1'b1;
                 main_result = make_result(RESULT_READ, core, txn, line, 3'd0);
@@ -494,6 +501,10 @@ package sf_ref_model;
             has_result = 1'b1;
             main_result = make_result(RESULT_READ, core, txn, line, 3'd0);
           end
+          if (has_result) begin
+            push_probe(OUT_FWD, make_probe(PROBE_TYPE_ORDER, 1'b0, CORES'(1) << core, 3'd0, line, core, txn), s, set,
+                       line);
+          end
         end
         OP_EVC, OP_EVD: begin
           if (hit) begin
@@ -522,7 +533,8 @@ package sf_ref_model;
           main_result = make_result(RESULT_WRITEBACK, core, txn, line, 3'd0);
         end
         OP_PMISS: begin
-          if (hit) begin
+          // A missed core that is still reading the line stays a sharer, and the lookup writes nothing
+          if (hit && !reading) begin
             write_way = hit_way;
             updated = remove_core(current, missed);
           end
@@ -537,17 +549,21 @@ package sf_ref_model;
         end
       endcase
 
-      // Select the error to take
+      // Select the error to take. The written way comes first, and a way that is waiting for its scrub is never
+      // taken again.
       error_way = -1;
       error_taken = 1'b0;
+      if (write_way >= 0 && errors[write_way] > 0) begin
+        error_way = write_way;
+      end
       for (int way = 0; way < WAYS; way++) begin
         if (error_way < 0 && errors[way] > 0) begin
           error_way = way;
         end
       end
       if (error_way >= 0) begin
-        error_taken = (error_way == write_way) ||
-                      (!scrub_valid[s] && (errors[error_way] == 1 || !victim));
+        error_taken = !(scrub_valid[s] && scrub_set[s] == set && scrub_way[s] == error_way) &&
+                      ((error_way == write_way) || (!scrub_valid[s] && (errors[error_way] == 1 || !victim)));
       end
 
       // Write the directory

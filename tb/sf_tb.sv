@@ -18,11 +18,19 @@ module sf_tb;
   // Initialization takes 256 update slots, and no request credit comes back before it ends
   localparam int INIT_CYCLES = 512;
 
-  // Probe and home-agent credits count from the fourth cycle after rst_n is sampled high
-  localparam int CREDIT_START = 4;
+  // With rst_n first sampled high at the end of cycle r, probe and home-agent credits count from cycle r+1
+  localparam int CREDIT_START = 1;
 
   // A configuration write is in use on the clk side within this many pclk cycles
   localparam int CONFIG_PCLK = 20;
+
+  // Lookups behind a pending scrub before T1 leaves it a slot: 16 cycles at one lookup in two, and two more
+  // that were between T1 and S3 when the scrub was loaded
+  localparam int SCRUB_HOLD_LOOKUPS = 10;
+
+  // Wait after an injection write. It covers a whole configuration handshake, so that back-to-back armings
+  // travel in transfers of their own.
+  localparam int ARM_PCLK = 5;
 
   // Error counts and STATUS may lag by up to 64 pclk cycles
   localparam int SNAPSHOT_PCLK = 66;
@@ -38,7 +46,8 @@ module sf_tb;
     GEN_WORKLOAD,
     GEN_MISS,
     GEN_SAME,
-    GEN_RANDOM
+    GEN_RANDOM,
+    GEN_REREAD
   } gen_mode_t;
 
   typedef struct {
@@ -74,6 +83,7 @@ module sf_tb;
     bit measure;
     bit allocates;
     int binv_key;
+    int opcode;
   } info_t;
 
   typedef struct {
@@ -81,6 +91,28 @@ module sf_tb;
     logic [63:0] flit;
     int group;
   } response_t;
+
+  typedef struct {
+    bit holds;
+    bit dirty;
+    bit unique_copy;
+    int reading;
+    bit read_unique;
+    logic [7:0] read_txn;
+  } copy_t;
+
+  typedef struct {
+    longint due;
+    int core;
+    logic [LINE_W-1:0] line;
+    bit unique_copy;
+    bit dirty;
+  } fill_t;
+
+  typedef struct {
+    int core;
+    logic [79:0] flit;
+  } waiting_t;
 
   // Pins
   logic clk = 1'b0;
@@ -177,6 +209,13 @@ module sf_tb;
   bit track_ids;
   int track_class;
   int tracked_ids[$];
+  bit watch_ids;
+  int watched[$];
+  longint watch_seen[int];
+
+  // ERROR results that any of these sets may give, and those seen
+  bit accept_error_keys[int];
+  int accepted_errors[$];
 
   // Expected outputs by slice and set
   expect_t exp_fwd[KEYS][$];
@@ -202,6 +241,28 @@ module sf_tb;
   int pwb_percent;
   int rsp_delay;
 
+  // Directed flits that wait for their cycle
+  response_t later[$];
+
+  // Core copies on tracked lines, and unordered reads
+  bit tracked[logic [LINE_W-1:0]];
+  copy_t copies[logic [LINE_W+2:0]];
+  int unordered[logic [LINE_W+2:0]];
+  waiting_t after_fill[$];
+  fill_t fills[$];
+  fill_t ha_held[$];
+  fill_t ha_binv[$];
+  longint ha_binv_next;
+  int fill_delay;
+  int stale_ignored;
+  int forwards_waited;
+  int pmiss_reading;
+  bit writes_on_fill[logic [LINE_W+2:0]];
+
+  // Pending forward and ORDER probes, and BINV probes seen before them
+  bit fwd_pending[int];
+  int binv_early[SLICES][$];
+
   // Waits of the test sequence
   bit quiet_wait;
   bit quiet_outputs_only;
@@ -223,6 +284,7 @@ module sf_tb;
   longint rst_release_cycle;
   bit reset_junk;
   longint junk_credit_cycle;
+  bit edge_credit;
 
   // Stimulus
   gen_mode_t gen_mode;
@@ -239,6 +301,13 @@ module sf_tb;
   int same_gap;
   longint same_last;
   int random_rate;
+  logic [LINE_W-1:0] reread_sets[$];
+  int reread_budget;
+  longint reread_tag_next;
+  logic [63:0] reread_next[LINKS][$];
+  logic [LINE_W-1:0] sweep_lines[$];
+  logic [LINE_W-1:0] sweep_full[$];
+  int pair_victims;
 
   logic [31:0] mask_steps[5] = '{32'hFF, 32'h00, 32'hAA, 32'h0F, 32'hFE};
 
@@ -438,6 +507,40 @@ module sf_tb;
     end
   endfunction
 
+  // What a sent request does to the copies of its core
+  function automatic void note_request(input logic [63:0] flit);
+    logic [LINE_W-1:0] line;
+    int core;
+    logic [LINE_W+2:0] key;
+    line = flit[53:14];
+    core = int'(flit[5:3]);
+    key = copy_key(core, line);
+    if (flit[2:0] == OP_RDS || flit[2:0] == OP_RDU) begin
+      unordered[key] = unordered.exists(key) ? unordered[key] + 1 : 1;
+    end
+    if (!tracked.exists(line)) begin
+      return;
+    end
+    touch_copy(core, line);
+    case (flit[2:0])
+      OP_RDS, OP_RDU: begin
+        copies[key].reading = 1;
+        copies[key].read_unique = flit[2:0] == OP_RDU;
+        copies[key].read_txn = flit[13:6];
+      end
+      OP_EVC, OP_EVD: begin
+        copies[key].holds = 1'b0;
+        copies[key].dirty = 1'b0;
+      end
+      OP_WB: begin
+        copies[key].dirty = 1'b0;
+        copies[key].unique_copy = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
   // Send one flit and record what the model expects from it
   function automatic void send(input int link, input int cls, input tx_t item);
     logic [LINE_W-1:0] line;
@@ -457,10 +560,14 @@ module sf_tb;
     end
 
     model.lookup(item.flit, cycle, item.back_to_back);
+    note_request(item.flit);
     id = next_id;
     next_id++;
     if (track_ids && (track_class < 0 || track_class == cls)) begin
       tracked_ids.push_back(id);
+    end
+    if (watch_ids) begin
+      watched.push_back(id);
     end
 
     record.sent_cycle = cycle;
@@ -473,6 +580,7 @@ module sf_tb;
     record.seen = 1'b0;
     record.measure = item.measure;
     record.allocates = model.allocated;
+    record.opcode = int'(item.flit[2:0]);
     record.binv_key = -1;
     for (int index = 0; index < model.outs.size(); index++) begin
       expect_t entry;
@@ -487,7 +595,10 @@ module sf_tb;
       next_seq++;
       key = model.outs[index].slice * SETS + model.outs[index].set;
       case (entry.kind)
-        OUT_FWD: exp_fwd[key].push_back(entry);
+        OUT_FWD: begin
+          exp_fwd[key].push_back(entry);
+          fwd_pending[id] = 1'b1;
+        end
         OUT_BINV: begin
           exp_binv[key].push_back(entry);
           record.binv_key = key;
@@ -501,6 +612,9 @@ module sf_tb;
     end
     if (model.allocated) begin
       alloc_inflight++;
+    end
+    if (model.victim && slice < 2) begin
+      pair_victims++;
     end
 
     flight[link * 2 + cls][slice].push_back('{id: id, set: set});
@@ -520,6 +634,7 @@ module sf_tb;
     end
     if (!info[entry.id].seen) begin
       info[entry.id].seen = 1'b1;
+      watch_seen[entry.id] = cycle;
       retire(info[entry.id].link * 2 + info[entry.id].cls, info[entry.id].slice, entry.id);
       if (info[entry.id].allocates) begin
         alloc_inflight--;
@@ -572,7 +687,28 @@ module sf_tb;
     rsp_waiting[line_slice(line)][line[9:2]]++;
   endfunction
 
-  function automatic void respond(input logic [79:0] flit);
+  function automatic logic [LINE_W+2:0] copy_key(input int core, input logic [LINE_W-1:0] line);
+    return {3'(core), line};
+  endfunction
+
+  // A core's read of a line is ordered once a probe names the core as requester for it
+  function automatic bit read_unordered(input int core, input logic [LINE_W-1:0] line);
+    return unordered.exists(copy_key(core, line)) && unordered[copy_key(core, line)] > 0;
+  endfunction
+
+  function automatic void mark_ordered(input int core, input logic [LINE_W-1:0] line, input logic [7:0] txn);
+    logic [LINE_W+2:0] key;
+    key = copy_key(core, line);
+    if (read_unordered(core, line)) begin
+      unordered[key]--;
+    end
+    if (tracked.exists(line) && copies.exists(key) && copies[key].reading == 1 && copies[key].read_txn == txn) begin
+      copies[key].reading = 2;
+    end
+  endfunction
+
+  // Cores without tracked copies
+  function automatic void respond_untracked(input logic [79:0] flit);
     logic [LINE_W-1:0] line;
     bit drop;
     line = flit[53:14];
@@ -584,17 +720,243 @@ module sf_tb;
         drop = chance(pmiss_percent);
       end
       if (drop) begin
-        schedule_response(make_request(OP_PMISS, flit[56:54], flit[64:57], line, flit[13:11]));
+        schedule_response(make_request(OP_PMISS, flit[56:54], flit[64:57], line, flit[13:11],
+                                       read_unordered(int'(flit[13:11]), line)));
       end
     end else if (flit[1:0] == PROBE_BINV && flit[2] && chance(pwb_percent)) begin
       schedule_response(make_flit(OP_PWB, int'(flit[13:11]), link_of(line), line, 0));
     end
   endfunction
 
-  // Scoreboard for probes
+  // Cores with tracked copies
+  function automatic void schedule_fill(input int core, input logic [LINE_W-1:0] line, input bit unique_copy,
+                                        input bit dirty);
+    fill_t fill;
+    fill.due = cycle + fill_delay;
+    fill.core = core;
+    fill.line = line;
+    fill.unique_copy = unique_copy;
+    fill.dirty = dirty;
+    fills.push_back(fill);
+  endfunction
+
+  function automatic void write_back_copy(input int core, input logic [LINE_W-1:0] line);
+    schedule_response(make_flit(OP_PWB, core, link_of(line), line, 0));
+    copies[copy_key(core, line)].dirty = 1'b0;
+  endfunction
+
+  function automatic void invalidate_copy(input int core, input logic [LINE_W-1:0] line, input bit write_back);
+    if (copies[copy_key(core, line)].holds && copies[copy_key(core, line)].dirty && write_back) begin
+      write_back_copy(core, line);
+    end
+    copies[copy_key(core, line)].holds = 1'b0;
+    copies[copy_key(core, line)].dirty = 1'b0;
+  endfunction
+
+  // The owner named by a dirty BINV answers PWB even without dirty data, because the home agent waits for
+  // one write-back after every BINV result.
+  function automatic void apply_invalidation(input int core, input logic [79:0] flit);
+    logic [LINE_W-1:0] line;
+    line = flit[53:14];
+    if (flit[1:0] == PROBE_BINV && flit[2] && int'(flit[13:11]) == core &&
+        !(copies[copy_key(core, line)].holds && copies[copy_key(core, line)].dirty)) begin
+      write_back_copy(core, line);
+    end
+    invalidate_copy(core, line, 1'b1);
+  endfunction
+
+  function automatic void serve_probe(input int core, input logic [79:0] flit);
+    logic [LINE_W-1:0] line;
+    int requester;
+    line = flit[53:14];
+    requester = int'(flit[56:54]);
+    if (flit[1:0] == PROBE_FWD_S) begin
+      schedule_fill(requester, line, 1'b0, 1'b0);
+      copies[copy_key(core, line)].unique_copy = 1'b0;
+    end else begin
+      schedule_fill(requester, line, 1'b1, copies[copy_key(core, line)].dirty);
+      invalidate_copy(core, line, 1'b0);
+    end
+  endfunction
+
+  function automatic void touch_copy(input int core, input logic [LINE_W-1:0] line);
+    if (!copies.exists(copy_key(core, line))) begin
+      copy_t empty;
+      empty.holds = 1'b0;
+      empty.dirty = 1'b0;
+      empty.unique_copy = 1'b0;
+      empty.reading = 0;
+      empty.read_unique = 1'b0;
+      empty.read_txn = '0;
+      copies[copy_key(core, line)] = empty;
+    end
+  endfunction
+
+  // Invalidate one target
+  function automatic void invalidate_target(input int core, input logic [79:0] flit);
+    logic [LINE_W-1:0] line;
+    line = flit[53:14];
+    touch_copy(core, line);
+    if (copies[copy_key(core, line)].reading == 2) begin
+      after_fill.push_back('{core: core, flit: flit});
+    end else if (!copies[copy_key(core, line)].holds && copies[copy_key(core, line)].reading == 1) begin
+      stale_ignored++;
+    end else begin
+      apply_invalidation(core, flit);
+    end
+  endfunction
+
+  function automatic void respond_tracked(input logic [79:0] flit);
+    logic [LINE_W-1:0] line;
+    int forwarder;
+    int requester;
+    line = flit[53:14];
+    forwarder = int'(flit[13:11]);
+    requester = int'(flit[56:54]);
+    if (flit[1:0] == PROBE_FWD_S || flit[1:0] == PROBE_FWD_U) begin
+      touch_copy(forwarder, line);
+      if (copies[copy_key(forwarder, line)].holds) begin
+        serve_probe(forwarder, flit);
+      end else if (copies[copy_key(forwarder, line)].reading == 2) begin
+        after_fill.push_back('{core: forwarder, flit: flit});
+        forwards_waited++;
+      end else begin
+        schedule_response(make_request(OP_PMISS, 3'(requester), flit[64:57], line, 3'(forwarder),
+                                       copies[copy_key(forwarder, line)].reading == 1));
+        if (copies[copy_key(forwarder, line)].reading == 1) begin
+          pmiss_reading++;
+        end
+      end
+      if (flit[1:0] == PROBE_FWD_U) begin
+        for (int core = 0; core < CORES; core++) begin
+          if (flit[3 + core] && core != forwarder && core != requester) begin
+            invalidate_target(core, flit);
+          end
+        end
+      end
+    end else if (flit[1:0] == PROBE_BINV) begin
+      for (int core = 0; core < CORES; core++) begin
+        if (flit[3 + core]) begin
+          invalidate_target(core, flit);
+        end
+      end
+    end
+  endfunction
+
+  // Complete a read
+  function automatic void complete_fill(input fill_t fill);
+    logic [LINE_W+2:0] key;
+    key = copy_key(fill.core, fill.line);
+    touch_copy(fill.core, fill.line);
+    copies[key].reading = 0;
+    copies[key].holds = 1'b1;
+    copies[key].dirty = fill.dirty;
+    copies[key].unique_copy = fill.unique_copy;
+    if (fill.unique_copy && writes_on_fill.exists(key)) begin
+      copies[key].dirty = 1'b1;
+      writes_on_fill.delete(key);
+    end
+    for (int index = 0; index < after_fill.size(); index++) begin
+      if (after_fill[index].core == fill.core && after_fill[index].flit[53:14] == fill.line) begin
+        logic [79:0] flit;
+        flit = after_fill[index].flit;
+        after_fill.delete(index);
+        index--;
+        if (flit[1:0] == PROBE_BINV || int'(flit[13:11]) != fill.core) begin
+          apply_invalidation(fill.core, flit);
+        end else if (copies[key].holds) begin
+          serve_probe(fill.core, flit);
+        end else begin
+          schedule_response(make_request(OP_PMISS, flit[56:54], flit[64:57], fill.line, 3'(fill.core), 1'b0));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void release_fills();
+    for (int index = 0; index < fills.size(); index++) begin
+      if (fills[index].due <= cycle) begin
+        fill_t fill;
+        fill = fills[index];
+        fills.delete(index);
+        index--;
+        complete_fill(fill);
+      end
+    end
+  endfunction
+
+  // Home agent on tracked lines. A READ waits only for the write-backs announced by earlier BINV results of
+  // its line, and a READ made by a PMISS does not wait, because its lookup is older than those victims.
+  function automatic void home_agent(input logic [63:0] flit, input bit from_pmiss);
+    logic [LINE_W-1:0] line;
+    int core;
+    line = flit[53:14];
+    core = int'(flit[5:3]);
+    if (flit[2:0] == RESULT_BINV) begin
+      ha_binv.push_back('{due: ha_binv_next, core: core, line: line, unique_copy: 1'b0, dirty: 1'b0});
+      ha_binv_next++;
+    end else if (flit[2:0] == RESULT_WRITEBACK) begin
+      foreach (ha_binv[index]) begin
+        if (ha_binv[index].line == line && ha_binv[index].core == core) begin
+          ha_binv.delete(index);
+          break;
+        end
+      end
+      for (int index = 0; index < ha_held.size(); index++) begin
+        if (ha_held[index].line == line && !ha_waits(ha_held[index])) begin
+          schedule_fill(ha_held[index].core, line, ha_held[index].unique_copy, 1'b0);
+          ha_held.delete(index);
+          index--;
+        end
+      end
+    end else if (flit[2:0] == RESULT_READ) begin
+      fill_t held_read;
+      touch_copy(core, line);
+      held_read.due = ha_binv_next;
+      held_read.core = core;
+      held_read.line = line;
+      held_read.unique_copy = copies[copy_key(core, line)].read_unique;
+      held_read.dirty = 1'b0;
+      if (!from_pmiss && ha_waits(held_read)) begin
+        ha_held.push_back(held_read);
+      end else begin
+        schedule_fill(core, line, held_read.unique_copy, 1'b0);
+      end
+    end
+  endfunction
+
+  // A held READ keeps the number of BINV results before it in its due field
+  function automatic bit ha_waits(input fill_t held_read);
+    foreach (ha_binv[index]) begin
+      if (ha_binv[index].line == held_read.line && ha_binv[index].due < held_read.due) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void respond(input logic [79:0] flit);
+    logic [LINE_W-1:0] line;
+    line = flit[53:14];
+    if (flit[1:0] != PROBE_BINV) begin
+      mark_ordered(int'(flit[56:54]), line, flit[64:57]);
+    end
+    if (flit[1:0] == PROBE_TYPE_ORDER) begin
+      return;
+    end
+    if (tracked.exists(line)) begin
+      respond_tracked(flit);
+    end else begin
+      respond_untracked(flit);
+    end
+  endfunction
+
+  // Scoreboard for probes. A slice's forward and ORDER probes leave in lookup order, so a BINV probe left
+  // too early when another probe of its slice follows it ahead of its own lookup's probe.
   function automatic void on_probe(input int channel, input logic [79:0] flit);
     logic [LINE_W-1:0] line;
     int key;
+    int slice;
     expect_t entry;
     recv_count[channel]++;
     if (recv_count[channel] > recv_granted[channel]) begin
@@ -603,9 +965,9 @@ module sf_tb;
     recv_pending[channel]++;
     line = flit[53:14];
     key = key_of(line);
-    if (int'(line_slice(line)) / 2 != channel) begin
-      fail("probe_channel", $sformatf("probe on channel %0d for slice %0d: %s", channel, line_slice(line),
-                                      describe(flit, 1'b1)));
+    slice = int'(line_slice(line));
+    if (slice / 2 != channel) begin
+      fail("probe_channel", $sformatf("probe on channel %0d for slice %0d: %s", channel, slice, describe(flit, 1'b1)));
     end
     if (flit[1:0] == PROBE_BINV) begin
       if (exp_binv[key].size() == 0) begin
@@ -613,6 +975,9 @@ module sf_tb;
         return;
       end
       entry = exp_binv[key].pop_front();
+      if (fwd_pending.exists(entry.id)) begin
+        binv_early[slice].push_back(entry.id);
+      end
     end else begin
       if (exp_fwd[key].size() == 0) begin
         fail("unexpected_probe", $sformatf("channel %0d: %s", channel, describe(flit, 1'b1)));
@@ -621,7 +986,17 @@ module sf_tb;
       entry = exp_fwd[key].pop_front();
       for (int index = 0; index < exp_binv[key].size(); index++) begin
         if (exp_binv[key][index].line == line && exp_binv[key][index].seq < entry.seq) begin
-          fail("binv_order", $sformatf("forward probe passed the back-invalidation of line %010h", line));
+          fail("binv_order", $sformatf("probe type %0d passed the back-invalidation of line %010h", flit[1:0], line));
+        end
+      end
+      fwd_pending.delete(entry.id);
+      for (int index = 0; index < binv_early[slice].size(); index++) begin
+        if (binv_early[slice][index] == entry.id) begin
+          binv_early[slice].delete(index);
+          index--;
+        end else begin
+          fail("binv_before_older", $sformatf("slice %0d probe of an older lookup (%s) left after a BINV probe",
+                                              slice, describe(flit, 1'b1)));
         end
       end
       check_hold(entry);
@@ -640,6 +1015,7 @@ module sf_tb;
   function automatic void on_result(input logic [63:0] flit);
     int key;
     expect_t entry;
+    bit pmiss_read;
     recv_count[HA]++;
     if (recv_count[HA] > recv_granted[HA]) begin
       fail("ha_credit", $sformatf("result sent without a credit: %s", describe({16'd0, flit}, 1'b0)));
@@ -649,6 +1025,12 @@ module sf_tb;
       key = int'(flit[23:22]) * SETS + int'(flit[21:14]);
     end else begin
       key = key_of(flit[53:14]);
+    end
+    if (flit[2:0] == RESULT_ERROR && accept_error_keys.exists(key)) begin
+      accepted_errors.push_back((key * WAYS) + int'(flit[56:54]));
+      accept_error_keys.delete(key);
+      note($sformatf("ERROR result for slice %0d set %0d way %0d", flit[23:22], flit[21:14], flit[56:54]));
+      return;
     end
     if (exp_ha[key].size() == 0) begin
       fail("unexpected_result", describe({16'd0, flit}, 1'b0));
@@ -662,7 +1044,11 @@ module sf_tb;
     end
     results_seen[flit[2:0]]++;
     check_hold(entry);
+    pmiss_read = info.exists(entry.id) && info[entry.id].opcode == OP_PMISS;
     output_seen(entry);
+    if (flit[2:0] != RESULT_ERROR && tracked.exists(flit[53:14])) begin
+      home_agent(flit, pmiss_read);
+    end
   endfunction
 
   // Credits returned on the request links
@@ -871,6 +1257,35 @@ module sf_tb;
     return 1'b1;
   endfunction
 
+  // A miss in a full set of pair 0, and right after it a read of the line that it displaced
+  function automatic bit gen_reread(input int link, output tx_t item);
+    item.back_to_back = 1'b0;
+    item.measure = 1'b0;
+    if (reread_next[link].size() > 0) begin
+      item.flit = reread_next[link].pop_front();
+      return 1'b1;
+    end
+    if (reread_budget <= 0) begin
+      return 1'b0;
+    end
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      logic [LINE_W-1:0] line;
+      line = reread_sets[rand_below(reread_sets.size())];
+      if (link_of(line) != link) begin
+        continue;
+      end
+      line = make_line(int'(line_slice(line)), int'(line[9:2]), reread_tag_next);
+      if (!may_send(link, 0, {10'd0, line, 14'd0})) begin
+        continue;
+      end
+      reread_tag_next++;
+      reread_budget--;
+      item.flit = make_flit(OP_RDS, rand_below(CORES), link, line, 0);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit generate_flit(input int link, output tx_t item);
     item.flit = '0;
     item.back_to_back = 1'b0;
@@ -880,6 +1295,7 @@ module sf_tb;
       GEN_MISS: return gen_miss(link, item);
       GEN_SAME: return gen_same(link, item);
       GEN_RANDOM: return gen_random(link, item);
+      GEN_REREAD: return gen_reread(link, item);
       default: return 1'b0;
     endcase
   endfunction
@@ -930,8 +1346,15 @@ module sf_tb;
         continue;
       end
       if (gen_mode != GEN_NONE && held[link][0] > 0) begin
+        bit again;
+        again = reread_next[link].size() > 0;
         if (generate_flit(link, item)) begin
           send(link, 0, item);
+          if (gen_mode == GEN_REREAD && !again && model.victim) begin
+            reread_next[link].push_back(make_flit(OP_RDS, other_core(int'(model.victim_entry.owner)), link,
+                                                  line_from(line_slice(item.flit[53:14]), model.victim_entry.tag,
+                                                            item.flit[23:16]), 0));
+          end
         end
       end
     end
@@ -953,7 +1376,7 @@ module sf_tb;
         recv_pending[channel]--;
         recv_granted[channel]++;
       end
-      if (!rst_n && cycle == junk_credit_cycle) begin
+      if ((!rst_n && cycle == junk_credit_cycle) || (edge_credit && rst_n && cycle == rst_release_cycle)) begin
         channel_credit[channel] = 1'b1;
       end
     end
@@ -1004,8 +1427,24 @@ module sf_tb;
     exp_total = 0;
     info.delete();
     rsp_sched.delete();
+    copies.delete();
+    unordered.delete();
+    after_fill.delete();
+    fills.delete();
+    ha_held.delete();
+    ha_binv.delete();
+    fwd_pending.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      binv_early[slice].delete();
+    end
     directed.delete();
+    later.delete();
+    writes_on_fill.delete();
+    for (int link = 0; link < LINKS; link++) begin
+      reread_next[link].delete();
+    end
     alloc_inflight = 0;
+    pair_victims = 0;
     gen_mode = GEN_NONE;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       recv_pending[channel] = 0;
@@ -1046,12 +1485,14 @@ module sf_tb;
       end
     end
 
+    release_later();
     while (directed.size() > 0) begin
       tx_t item;
       item = directed.pop_front();
       tx_q[link_of(item.flit[53:14])][class_of(item.flit)].push_back(item);
     end
     drive_receivers();
+    release_fills();
     release_responses();
     drive_links();
     check_waits();
@@ -1139,8 +1580,13 @@ module sf_tb;
 
   // Arm one injection. The slice must see no lookup write until the model has it armed too.
   task automatic inject(input int slice, input int bit_a, input bit enable_a, input int bit_b, input bit enable_b);
+    cfg_write(REG_ERR_INJECT, inject_data(slice, bit_a, enable_a, bit_b, enable_b));
+    model.arm_inject(slice, inject_mask(bit_a, enable_a, bit_b, enable_b));
+  endtask
+
+  function automatic logic [31:0] inject_data(input int slice, input int bit_a, input bit enable_a, input int bit_b,
+                                              input bit enable_b);
     logic [31:0] data;
-    logic [63:0] mask;
     data = '0;
     data[5:0] = 6'(bit_a);
     data[6] = enable_a;
@@ -1148,6 +1594,11 @@ module sf_tb;
     data[14] = enable_b;
     data[17:16] = 2'(slice);
     data[31] = 1'b1;
+    return data;
+  endfunction
+
+  function automatic logic [63:0] inject_mask(input int bit_a, input bit enable_a, input int bit_b, input bit enable_b);
+    logic [63:0] mask;
     mask = '0;
     if (enable_a) begin
       mask[bit_a] = 1'b1;
@@ -1155,9 +1606,44 @@ module sf_tb;
     if (enable_b) begin
       mask[bit_b] = 1'b1;
     end
-    cfg_write(REG_ERR_INJECT, data);
-    model.arm_inject(slice, mask);
+    return mask;
+  endfunction
+
+  // Arm one injection without the long configuration wait
+  task automatic arm_fast(input int slice, input int bit_a, input bit enable_a, input int bit_b, input bit enable_b);
+    logic [31:0] data;
+    while (slice_queued(slice)) begin
+      @(posedge clk);
+    end
+    data = inject_data(slice, bit_a, enable_a, bit_b, enable_b);
+    apb_write(REG_ERR_INJECT, data);
+    shadow_inject = data & INJECT_FIELDS;
+    repeat (ARM_PCLK) @(posedge pclk);
+    model.arm_inject(slice, inject_mask(bit_a, enable_a, bit_b, enable_b));
   endtask
+
+  function automatic bit slice_queued(input int slice);
+    foreach (later[index]) begin
+      if (int'(line_slice(later[index].flit[53:14])) == slice) begin
+        return 1'b1;
+      end
+    end
+    foreach (directed[index]) begin
+      if (int'(line_slice(directed[index].flit[53:14])) == slice) begin
+        return 1'b1;
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        foreach (tx_q[link][cls][index]) begin
+          if (int'(line_slice(tx_q[link][cls][index].flit[53:14])) == slice) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic check_counters();
     repeat (SNAPSHOT_PCLK) @(posedge pclk);
@@ -1171,8 +1657,24 @@ module sf_tb;
     directed.push_back('{flit: flit, back_to_back: back_to_back, measure: measure});
   endfunction
 
+  // Queue a flit later, out of the forwarding slot of an earlier write
+  function automatic void enqueue_after(input int delay, input logic [63:0] flit);
+    later.push_back('{due: cycle + delay, flit: flit, group: 0});
+  endfunction
+
+  function automatic void release_later();
+    for (int index = 0; index < later.size(); index++) begin
+      if (later[index].due <= cycle) begin
+        enqueue(later[index].flit);
+        later.delete(index);
+        index--;
+      end
+    end
+  endfunction
+
   function automatic bit traffic_pending();
-    if (exp_total != 0 || (rsp_sched.size() != 0 && !quiet_outputs_only) || directed.size() != 0) begin
+    if (exp_total != 0 || (rsp_sched.size() != 0 && !quiet_outputs_only) || directed.size() != 0 || later.size() != 0 ||
+        fills.size() != 0) begin
       return 1'b1;
     end
     for (int link = 0; link < LINKS; link++) begin
@@ -1323,9 +1825,10 @@ module sf_tb;
     reg_expect(REG_ERR_INJECT, shadow_inject, "ERR_INJECT");
     note($sformatf("final: %0d flits sent, %0d probes and %0d results checked", next_id, recv_count[0] + recv_count[1],
                    recv_count[HA]));
-    note($sformatf("final: probes FWD_S %0d, FWD_U %0d, BINV %0d; results READ %0d, WRITEBACK %0d, BINV %0d, ERROR %0d",
-                   probes_seen[1], probes_seen[2], probes_seen[3], results_seen[1], results_seen[2], results_seen[3],
-                   results_seen[4]));
+    note($sformatf("final: probes ORDER %0d, FWD_S %0d, FWD_U %0d, BINV %0d", probes_seen[0], probes_seen[1],
+                   probes_seen[2], probes_seen[3]));
+    note($sformatf("final: results READ %0d, WRITEBACK %0d, BINV %0d, ERROR %0d", results_seen[1], results_seen[2],
+                   results_seen[3], results_seen[4]));
   endtask
 
   // Sustained workload, latency and throughput
@@ -1421,8 +1924,38 @@ module sf_tb;
     wait_quiet();
   endtask
 
+  // Eight misses fill every set of every slice, five evict, a hit touches way 0 and three more evict. Each
+  // lookup writes back the bits that it read, so a bit read inverted flips to and fro, and the hit breaks
+  // the eviction order that would hide it. Lookups of one set are a round apart, clear of forwarding.
+  task automatic sweep_plru();
+    note("miss_stream: pseudo-LRU sweep over every set of every slice");
+    pwb_percent = 0;
+    for (int round = 0; round < 2 * WAYS + 1; round++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          logic [LINE_W-1:0] line;
+          if (round == WAYS + 5) begin
+            entry_t entry;
+            entry = model.entry[slice][set][0];
+            line = make_line(slice, set, 30'(entry.tag));
+            enqueue(make_flit(OP_RDS, other_core(int'(entry.owner)), link_of(line), line, 0));
+          end else begin
+            line = make_line(slice, set, 30'h0C00_0000 + 30'(round));
+            enqueue(make_flit(OP_RDS, (set + round) % CORES, link_of(line), line, 0));
+          end
+        end
+      end
+      wait_quiet(6000);
+      if (round % 4 == 3) begin
+        note($sformatf("miss_stream: sweep round %0d of %0d done", round + 1, 2 * WAYS + 1));
+      end
+    end
+  endtask
+
   // Read misses with victims, then a measured stream of misses
   task automatic test_miss_stream();
+    sweep_plru();
+
     for (int slice = 0; slice < SLICES; slice++) begin
       miss_slices.push_back(slice);
       for (int link = 0; link < LINKS; link++) begin
@@ -1492,6 +2025,346 @@ module sf_tb;
     end
   endtask
 
+  function automatic int pick_core(input int start, input logic [CORES-1:0] avoid);
+    for (int step = 0; step < CORES; step++) begin
+      if (!avoid[(start + step) % CORES]) begin
+        return (start + step) % CORES;
+      end
+    end
+    return start % CORES;
+  endfunction
+
+  // One correctable error at every code bit of every way. The lines are kept shared clean, where any state
+  // flip is invalid, and the read-unique that takes the error shows the tag, owner and sharers. Its own
+  // sharer bit is hidden, so the requester is never the core of the sharer bit under test.
+  task automatic sweep_code_bits(input int first_slice, input int last_slice, input int set);
+    int owner[SLICES][WAYS];
+    int other[SLICES][WAYS];
+
+    note($sformatf("errors: code bit sweep of slices %0d to %0d in set %0d", first_slice, last_slice, set));
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = first_slice; slice <= last_slice; slice++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          logic [LINE_W-1:0] line;
+          line = make_line(slice, set, 30'h0D00_0000 + way);
+          enqueue(make_flit(OP_RDS, (way + round) % CORES, link_of(line), line, 0));
+          owner[slice][way] = (way + 1) % CORES;
+          other[slice][way] = way;
+        end
+      end
+      wait_quiet();
+    end
+
+    for (int code_bit = 0; code_bit < CODE_W; code_bit++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int slice = first_slice; slice <= last_slice; slice++) begin
+          logic [LINE_W-1:0] line;
+          logic [CORES-1:0] avoid;
+          int evicting;
+          int reader;
+          int sharer;
+          line = make_line(slice, set, 30'h0D00_0000 + way);
+          avoid = (CORES'(1) << owner[slice][way]) | (CORES'(1) << other[slice][way]);
+          evicting = pick_core(code_bit + way, avoid);
+          avoid = CORES'(1) << owner[slice][way];
+          if (code_bit >= 36 && code_bit < ENTRY_W) begin
+            avoid[code_bit - 36] = 1'b1;
+          end
+          reader = pick_core(owner[slice][way] + 1 + code_bit % 5, avoid);
+          sharer = pick_core(reader + 1 + code_bit % 3, CORES'(1) << reader);
+          arm_fast(slice, code_bit, 1'b1, 0, 1'b0);
+          enqueue(make_flit(OP_EVC, evicting, link_of(line), line, 0));
+          enqueue_after(8, make_flit(OP_RDU, reader, link_of(line), line, 0));
+          enqueue_after(8, make_flit(OP_RDS, sharer, link_of(line), line, 0));
+          enqueue_after(8, make_flit(OP_WB, reader, link_of(line), line, 0));
+          owner[slice][way] = reader;
+          other[slice][way] = sharer;
+        end
+      end
+      if (code_bit % 10 == 9) begin
+        note($sformatf("errors: code bits 0 to %0d done", code_bit));
+      end
+    end
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Sets that differ in every bit between the ways of a slice
+  function automatic int scrub_set(input int slice, input int way);
+    int set;
+    set = 8'h80 | (way << 4) | (slice << 1) | (way % 2);
+    return ((way ^ (way >> 1)) % 2 == 0) ? set : (~set & 8'hFF);
+  endfunction
+
+  // Single and double errors in every way, taken by a lookup that writes another way
+  task automatic scrub_every_way();
+    for (int way = 0; way < WAYS; way++) begin
+      int other_way;
+      other_way = (way == 0) ? 1 : 0;
+      note($sformatf("errors: scrub and ERROR result for way %0d of every slice", way));
+
+      // Fill the ways below, so that the line lands in this way
+      for (int fill = 0; fill <= ((way == 0) ? 1 : way); fill++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          logic [LINE_W-1:0] line;
+          line = make_line(slice, scrub_set(slice, way), 30'h0E00_0000 + fill);
+          enqueue(make_flit(OP_RDS, fill % CORES, link_of(line), line, 0));
+        end
+        wait_quiet();
+      end
+
+      for (int double_error = 0; double_error < 2; double_error++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          logic [LINE_W-1:0] line;
+          line = make_line(slice, scrub_set(slice, way), 30'h0E00_0000 + way);
+          if (double_error == 1) begin
+            arm_fast(slice, 0, 1'b1, 1, 1'b1);
+          end else begin
+            arm_fast(slice, 5 + way, 1'b1, 0, 1'b0);
+          end
+          enqueue(make_flit(OP_WB, 7, link_of(line), line, 0));
+
+          // Read the set back to back, through the write register
+          enqueue(make_flit(OP_EVC, 6, link_of(line), make_line(slice, scrub_set(slice, way), 30'h0E00_00F0), 0),
+                  1'b1);
+        end
+        cycles(10);
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            logic [LINE_W-1:0] line;
+            line = make_line(slice, scrub_set(slice, way), 30'h0E00_0000 + other_way);
+            enqueue(make_flit(OP_WB, 7, link_of(line), line, 0));
+          end
+          wait_quiet();
+          cycles(50);
+        end
+      end
+
+      // Allocate the lost line again
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [LINE_W-1:0] line;
+        line = make_line(slice, scrub_set(slice, way), 30'h0E00_0000 + way);
+        enqueue(make_flit(OP_RDS, 3, link_of(line), line, 0));
+      end
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
+  // Error selection and the pending scrub, in slice 0
+  task automatic error_selection();
+    logic [LINE_W-1:0] line[4];
+
+    note("errors: the written way's error is taken before a lower one");
+    for (int way = 0; way < 3; way++) begin
+      line[way] = make_line(0, 60, 30'h0F00_0000 + way);
+      do_one(make_flit(OP_RDS, way, link_of(line[way]), line[way], 0));
+    end
+    line[3] = make_line(0, 60, 30'h0F00_0003);
+    do_one(make_flit(OP_RDS, 3, link_of(line[3]), line[3], 0));
+    inject(0, 4, 1'b1, 0, 1'b0);
+    do_one(make_flit(OP_WB, 6, link_of(line[1]), line[1], 0));
+    inject(0, 2, 1'b1, 9, 1'b1);
+    do_one(make_flit(OP_WB, 6, link_of(line[3]), line[3], 0));
+    do_one(make_flit(OP_RDS, 5, link_of(line[3]), make_line(0, 60, 30'h0F00_0010), 0));
+    do_one(make_flit(OP_EVC, 5, link_of(line[3]), make_line(0, 60, 30'h0F00_0011), 0));
+    check_counters();
+
+    note("errors: a way waiting for its scrub is not taken again by the write that cancels the scrub");
+    for (int way = 0; way < 3; way++) begin
+      line[way] = make_line(0, 62, 30'h0F00_0100 + way);
+      do_one(make_flit(OP_RDS, way, link_of(line[way]), line[way], 0));
+    end
+    inject(0, 20, 1'b1, 0, 1'b0);
+    do_one(make_flit(OP_WB, 6, link_of(line[2]), line[2], 0));
+    enqueue(make_flit(OP_WB, 6, link_of(line[0]), line[0], 0));
+    enqueue(make_flit(OP_WB, 6, link_of(line[2]), line[2], 0), 1'b1);
+    wait_quiet();
+    do_one(make_flit(OP_WB, 6, link_of(line[1]), line[1], 0));
+    check_counters();
+  endtask
+
+  // Protocol model case "Correctable error counted twice while the scrub waits"
+  task automatic case_error_counted_twice();
+    logic [LINE_W-1:0] line[2];
+    note("errors: model case, error in an invalid way allocated while its scrub waits");
+    for (int way = 0; way < 2; way++) begin
+      line[way] = make_line(0, 112, 30'h0F00_0600 + way);
+      do_one(make_flit(OP_RDS, 1 + way, link_of(line[way]), line[way], 0));
+    end
+    inject(0, 7, 1'b1, 0, 1'b0);
+    do_one(make_flit(OP_EVC, 2, link_of(line[1]), line[1], 0));
+    do_one(make_flit(OP_EVC, 1, link_of(line[0]), line[0], 0));
+    enqueue(make_flit(OP_RDS, 3, link_of(line[0]), make_line(0, 112, 30'h0F00_0610), 0));
+    enqueue(make_flit(OP_RDS, 4, link_of(line[0]), make_line(0, 112, 30'h0F00_0611), 0), 1'b1);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Protocol model case "Scrub writes back an entry that a later lookup treated as lost". Injected bits flip
+  // only in lookup writes, so the second flip between two reads cannot be made, and the case keeps one flip.
+  task automatic case_scrub_restores_lost_entry();
+    logic [LINE_W-1:0] kept;
+    logic [LINE_W-1:0] other;
+    note("errors: model case, clean eviction of an entry that waits for its scrub");
+    kept = make_line(0, 114, 30'h0F00_0700);
+    other = make_line(0, 114, 30'h0F00_0701);
+    do_one(make_flit(OP_RDS, 1, link_of(kept), kept, 0));
+    inject(0, 3, 1'b1, 0, 1'b0);
+    do_one(make_flit(OP_WB, 1, link_of(kept), kept, 0));
+    enqueue(make_flit(OP_RDS, 2, link_of(other), other, 0));
+    enqueue(make_flit(OP_EVC, 1, link_of(kept), kept, 0), 1'b1);
+    wait_quiet();
+    do_one(make_flit(OP_RDS, 3, link_of(kept), kept, 0));
+    do_one(make_flit(OP_RDU, 4, link_of(kept), kept, 0));
+    check_counters();
+  endtask
+
+  // Injection across hits that write nothing
+  task automatic inject_after_non_writes();
+    logic [LINE_W-1:0] hit_line[SLICES];
+    logic [LINE_W-1:0] written[SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      hit_line[slice] = make_line(slice, 64, 30'h0F00_0200);
+      written[slice] = make_line(slice, 66, 30'h0F00_0201);
+      enqueue(make_flit(OP_RDS, 1, link_of(hit_line[slice]), hit_line[slice], 0));
+      enqueue(make_flit(OP_RDS, 2, link_of(written[slice]), written[slice], 0));
+    end
+    wait_quiet();
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 0) begin
+        note("errors: injection armed across a PWB hit in every slice");
+      end else if (kind == 1) begin
+        note("errors: injection armed across an opcode 7 hit in every slice");
+      end else begin
+        note("errors: injection armed across a PMISS hit of a core that is still reading, in every slice");
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        arm_fast(slice, 0, 1'b1, 1, 1'b1);
+        if (kind == 0) begin
+          enqueue(make_flit(OP_PWB, 1, link_of(hit_line[slice]), hit_line[slice], 0));
+        end else if (kind == 1) begin
+          enqueue(make_flit(OP_NONE, 1, link_of(hit_line[slice]), hit_line[slice], 0));
+        end else begin
+          enqueue(make_request(OP_PMISS, 3'd5, 8'h44, hit_line[slice], 3'd1, 1'b1));
+        end
+        enqueue_after(12, make_flit(OP_WB, 2, link_of(written[slice]), written[slice], 0));
+      end
+      wait_quiet();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        enqueue(make_flit(OP_EVC, 4, link_of(written[slice]), make_line(slice, 66, 30'h0F00_0210 + kind), 0));
+        enqueue_after(8, make_flit(OP_EVC, 4, link_of(hit_line[slice]), make_line(slice, 64, 30'h0F00_0210 + kind), 0));
+        enqueue_after(16, make_flit(OP_RDS, 2, link_of(written[slice]), written[slice], 0));
+      end
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
+  // One arming gives one injection even while the slice writes during the transfer. Which write takes it is
+  // free, so the ERROR result may come from any of the written sets, and the model learns it afterwards.
+  task automatic arm_during_writes();
+    logic [LINE_W-1:0] line[40];
+    int key;
+    int set;
+
+    note("errors: one injection from one arming while the slice writes");
+    for (int index = 0; index < 40; index++) begin
+      line[index] = make_line(0, 200 + index, 30'h0F00_0300 + index);
+      enqueue(make_flit(OP_RDS, index % CORES, link_of(line[index]), line[index], 0));
+    end
+    wait_quiet();
+    apb_write(REG_ERR_INJECT, inject_data(0, 0, 1'b1, 1, 1'b1));
+    shadow_inject = inject_data(0, 0, 1'b1, 1, 1'b1) & INJECT_FIELDS;
+    for (int index = 0; index < 40; index++) begin
+      enqueue_after(2 * index, make_flit(OP_WB, index % CORES, link_of(line[index]), line[index], 0));
+    end
+    wait_quiet();
+    cycles(20);
+    accepted_errors.delete();
+    for (int index = 0; index < 40; index++) begin
+      accept_error_keys[key_of(line[index])] = 1'b1;
+      enqueue_after(4 * index, make_flit(OP_EVC, 7, link_of(line[index]), make_line(0, 200 + index, 30'h0F00_0400), 0));
+    end
+    wait_quiet();
+    accept_error_keys.delete();
+    if (accepted_errors.size() != 1) begin
+      fail("inject_once", $sformatf("%0d ERROR results from one arming, expected 1", accepted_errors.size()));
+    end
+
+    // Update the model and allocate the lost line again
+    foreach (accepted_errors[index]) begin
+      key = accepted_errors[index] % (SLICES * SETS * WAYS);
+      set = (key / WAYS) % SETS;
+      model.entry[0][set][key % WAYS] = '0;
+      model.count_error(2);
+      for (int which = 0; which < 40; which++) begin
+        if (int'(line[which][9:2]) == set) begin
+          do_one(make_flit(OP_RDS, 1, link_of(line[which]), line[which], 0));
+        end
+      end
+    end
+    check_counters();
+  endtask
+
+  // Scrub hold after 16 cycles without a free update slot
+  task automatic scrub_hold_timing();
+    logic [LINE_W-1:0] first;
+    logic [LINE_W-1:0] second;
+    logic [LINE_W-1:0] line[30];
+    int gap_after;
+    longint times[$];
+
+    note("errors: scrub_hold after a pending scrub waited 16 cycles");
+    first = make_line(0, 8, 30'h0F00_0500);
+    second = make_line(0, 8, 30'h0F00_0501);
+    do_one(make_flit(OP_RDS, 1, link_of(first), first, 0));
+    do_one(make_flit(OP_RDS, 2, link_of(second), second, 0));
+    for (int index = 0; index < 30; index++) begin
+      line[index] = make_line(0, 10 + index, 30'h0F00_0510 + index);
+      enqueue(make_flit(OP_RDS, index % CORES, link_of(line[index]), line[index], 0));
+    end
+    wait_quiet();
+    inject(0, 12, 1'b1, 0, 1'b0);
+    do_one(make_flit(OP_WB, 2, link_of(second), second, 0));
+    cycles(10);
+
+    watched.delete();
+    watch_ids = 1'b1;
+    enqueue(make_flit(OP_WB, 1, link_of(first), first, 0));
+    for (int index = 0; index < 30; index++) begin
+      enqueue(make_flit(OP_WB, index % CORES, link_of(line[index]), line[index], 0));
+    end
+    while (slice_queued(0)) begin
+      @(posedge clk);
+    end
+    watch_ids = 1'b0;
+    wait_quiet();
+
+    // Count results before the first gap
+    times.delete();
+    foreach (watched[index]) begin
+      times.push_back(watch_seen[watched[index]]);
+    end
+    times.sort();
+    gap_after = -1;
+    for (int index = 1; index < times.size() && gap_after < 0; index++) begin
+      if (times[index] > watch_seen[watched[0]] && times[index] - times[index - 1] > 2) begin
+        gap_after = 0;
+        foreach (times[earlier]) begin
+          if (times[earlier] > watch_seen[watched[0]] && times[earlier] < times[index]) begin
+            gap_after++;
+          end
+        end
+      end
+    end
+    note($sformatf("errors: T1 left a slot after %0d write-backs behind the scrub", gap_after));
+    if (gap_after < SCRUB_HOLD_LOOKUPS - 1 || gap_after > SCRUB_HOLD_LOOKUPS + 1) begin
+      fail("scrub_hold", $sformatf("slot left after %0d lookups, expected %0d", gap_after, SCRUB_HOLD_LOOKUPS));
+    end
+    check_counters();
+  endtask
+
   // Error injection, counting and scrub
   task automatic test_errors();
     logic [LINE_W-1:0] a[4];
@@ -1517,6 +2390,9 @@ module sf_tb;
       d[way] = make_line(3, set_d, 30'h0400_0300 + way);
     end
     spare = make_line(1, set_a, 30'h0400_00FF);
+
+    scrub_every_way();
+    sweep_code_bits(0, SLICES - 1, 150);
 
     note("errors: allocating lines");
     for (int way = 0; way < 4; way++) begin
@@ -1597,6 +2473,13 @@ module sf_tb;
     do_one(make_flit(OP_RDS, 7, link_of(d[0]), d[0], 0));
     check_counters();
 
+    error_selection();
+    case_error_counted_twice();
+    case_scrub_restores_lost_entry();
+    inject_after_non_writes();
+    arm_during_writes();
+    scrub_hold_timing();
+
     note("errors: clearing the counters by writes");
     apb_write(REG_ERR_CORRECTED, 32'h0);
     model.clear_corrected();
@@ -1660,24 +2543,28 @@ module sf_tb;
     wait_credits(INIT_CYCLES + 1500);
     note($sformatf("reset_clk: request credits back %0d cycles after release", cycle - release_cycle));
 
-    note("reset_clk: the single probe and home-agent credits");
+    // Each channel had one credit in cycle r, which must not count, and one in cycle r+1, which must
+    note("reset_clk: one probe and one home-agent credit counted per channel");
     pmiss_percent = 0;
     pwb_percent = 0;
-    recv_starve[0] = 1'b1;
-    recv_starve[1] = 1'b1;
-    do_one(make_flit(OP_RDS, 1, link_of(x), x, 0));
-    set_receivers_one(HA, RECEIVER_DEPTH);
-    do_one(make_flit(OP_RDS, 1, link_of(y), y, 0));
-    do_one(make_flit(OP_RDS, 2, link_of(x), x, 0));
-    do_one(make_flit(OP_RDS, 2, link_of(y), y, 0));
-    enqueue(make_flit(OP_RDS, 3, link_of(x), x, 0));
-    enqueue(make_flit(OP_RDS, 3, link_of(y), y, 0));
-    cycles(80);
-    if (exp_total != 2) begin
-      fail("first_credit", $sformatf("%0d probes pending with no probe credit left, expected 2", exp_total));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      recv_starve[channel] = 1'b1;
     end
-    recv_starve[0] = 1'b0;
-    recv_starve[1] = 1'b0;
+    for (int index = 0; index < 2; index++) begin
+      logic [LINE_W-1:0] line;
+      line = make_line(0, 41 + index, 30'h0500_0010 + index);
+      enqueue(make_flit(OP_RDS, 1 + index, link_of(line), line, 0));
+      line = make_line(2, 41 + index, 30'h0500_0020 + index);
+      enqueue(make_flit(OP_RDS, 3 + index, link_of(line), line, 0));
+    end
+    cycles(80);
+    if (exp_total != 5 || recv_count[0] != 1 || recv_count[1] != 1 || recv_count[HA] != 1) begin
+      fail("first_credit", $sformatf("outputs sent per channel %0d %0d %0d and %0d pending, expected 1 1 1 and 5",
+                                     recv_count[0], recv_count[1], recv_count[HA], exp_total));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      recv_starve[channel] = 1'b0;
+    end
     set_receivers(RECEIVER_DEPTH);
     wait_quiet();
 
@@ -1696,6 +2583,32 @@ module sf_tb;
   task automatic set_receivers_one(input int channel, input int depth);
     recv_pending[channel] += depth - recv_cap[channel];
     recv_cap[channel] = depth;
+  endtask
+
+  // Read CTRL with the setup phase in pclk cycle r + setup_cycle, called in cycle r
+  task automatic apb_after_release(input int setup_cycle);
+    repeat (setup_cycle) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_CTRL;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #4.5;
+    if (setup_cycle == 1) begin
+      if (apb_pready !== 1'b0) begin
+        fail("apb_after_reset", "access phase in cycle r+2 completed, expected a wait state");
+      end
+      @(negedge pclk);
+      #4.5;
+    end
+    if (apb_pready !== 1'b1 || apb_prdata !== 32'h1) begin
+      fail("apb_after_reset", $sformatf("setup in cycle r+%0d read %08h ready %0d in cycle r+3, expected 00000001 1",
+                                        setup_cycle, apb_prdata, apb_pready));
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   // Reset of the pclk domain alone in mid-traffic
@@ -1768,24 +2681,17 @@ module sf_tb;
     if (credits_seen[0][0] + credits_seen[1][0] == credits_before) begin
       fail("clk_traffic", "no request credit while only presetn was low");
     end
+
+    // Release presetn in pclk cycle r
     presetn = 1'b1;
-    note("reset_pclk: presetn high, access in the first cycle after synchronization");
+    note("reset_pclk: presetn high, setup phase in the first cycle after release");
+    apb_after_release(1);
     @(negedge pclk);
-    @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = REG_CTRL;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    #4.5;
-    if (apb_pready !== 1'b1 || apb_prdata !== 32'h1) begin
-      fail("apb_after_reset", $sformatf("first access read %08h ready %0d, expected CTRL 00000001 ready 1", apb_prdata,
-                                        apb_pready));
-    end
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    presetn = 1'b0;
+    repeat (9) @(negedge pclk);
+    presetn = 1'b1;
+    note("reset_pclk: presetn high again, setup phase in the second cycle after release");
+    apb_after_release(2);
     reg_expect(REG_WAY_MASK, 32'h0, "WAY_MASK after presetn");
     reg_expect(REG_ERR_INJECT, 32'h0, "ERR_INJECT after presetn");
     repeat (CONFIG_PCLK) @(posedge pclk);
@@ -1923,6 +2829,163 @@ module sf_tb;
     end
   endtask
 
+  // Starve a probe channel and use up the filter's credits
+  task automatic exhaust_with(input int channel, input logic [LINE_W-1:0] lines[$]);
+    longint start;
+    recv_starve[channel] = 1'b1;
+    wait_quiet();
+    start = cycle;
+    while (recv_count[channel] < recv_granted[channel]) begin
+      int credits;
+      credits = int'(recv_granted[channel] - recv_count[channel]);
+      foreach (lines[index]) begin
+        if (credits > 0 && model.find_way(lines[index]) >= 0) begin
+          entry_t entry;
+          entry = model.get_entry(lines[index]);
+          enqueue(make_flit(OP_RDS, other_core(int'(entry.owner)), link_of(lines[index]), lines[index], 0));
+          credits--;
+        end
+      end
+      wait_quiet(200);
+      if (cycle - start > 1500) begin
+        fail("credit_exhaust", "probe credits not used up");
+        return;
+      end
+    end
+  endtask
+
+  // Key of the n-th victim of pair 0, whose slot is n modulo 64. Over four passes each slot sees every key
+  // bit at both values, and each batch of four has one victim per slice and link, so that every held
+  // request is at the head of its T1 queue.
+  function automatic void victim_key(input int n, output int slice, output int set, output int tag_low);
+    int slot;
+    int pass;
+    slot = n % BIQ_DEPTH;
+    pass = (n / BIQ_DEPTH) % 4;
+    slice = (slot % 2) ^ (pass % 2);
+    set = ((pass < 2) ? slot : (~slot & 7'h7F)) * 2 + (((slot / 2) % 2) ^ (pass % 2));
+    tag_low = (pass < 2) ? slot : (~slot & 6'h3F);
+  endfunction
+
+  // Every slot of the victim copy. Write-backs for the queued victims' lines must give no result while
+  // probe channel 0 is starved.
+  task automatic sweep_victim_copy();
+    int batch;
+    int first;
+    logic [LINE_W-1:0] filled[$];
+    logic [LINE_W-1:0] victims[$];
+
+    note("binv: victim copy sweep, every slot with both values of every key bit");
+    batch = 4;
+    first = pair_victims;
+    for (int n = first; n < first + 4 * BIQ_DEPTH; n += batch) begin
+      filled.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        for (int index = 0; index < batch; index++) begin
+          int slice;
+          int set;
+          int tag_low;
+          logic [LINE_W-1:0] line;
+          victim_key(n + index, slice, set, tag_low);
+          line = make_line(slice, set, 30'h0100_0000 | ((n + index) * WAYS + way) << 6 | tag_low);
+          enqueue(make_flit(OP_RDS, way, link_of(line), line, 0));
+          filled.push_back(line);
+          sweep_lines.push_back(line);
+        end
+      end
+      wait_quiet();
+      exhaust_with(0, filled);
+
+      for (int index = 0; index < batch; index++) begin
+        int slice;
+        int set;
+        int tag_low;
+        logic [LINE_W-1:0] line;
+        victim_key(n + index, slice, set, tag_low);
+        line = make_line(slice, set, 30'h0200_0000 | (n + index) << 6 | (tag_low ^ 1));
+        enqueue_after(3 * index, make_flit(OP_RDS, index % CORES, link_of(line), line, 0));
+        sweep_full.push_back(line);
+      end
+      while (later.size() != 0 || directed.size() != 0 || tx_q[0][0].size() != 0 || tx_q[1][0].size() != 0) begin
+        cycles(1);
+      end
+      cycles(HOLD_MARGIN + 16);
+      victims.delete();
+      for (int key = 0; key < 2 * SETS; key++) begin
+        foreach (exp_binv[key][index]) begin
+          victims.push_back(exp_binv[key][index].line);
+        end
+      end
+      if (victims.size() != batch) begin
+        fail("victim_copy", $sformatf("%0d back-invalidations queued, expected %0d", victims.size(), batch));
+      end
+
+      track_ids = 1'b1;
+      foreach (victims[index]) begin
+        enqueue(make_flit(OP_WB, (index + 3) % CORES, link_of(victims[index]), victims[index], 0));
+      end
+      cycles(40);
+      track_ids = 1'b0;
+      foreach (tracked_ids[index]) begin
+        if (!info.exists(tracked_ids[index]) || info[tracked_ids[index]].seen) begin
+          fail("victim_hold", $sformatf("write-back for queued victim %010h was not held", victims[index]));
+        end
+      end
+      tracked_ids.delete();
+      recv_starve[0] = 1'b0;
+      wait_quiet();
+      if ((n - first) % BIQ_DEPTH == BIQ_DEPTH - batch) begin
+        note($sformatf("binv: victim copy sweep, pass %0d of 4 done", (n - first) / BIQ_DEPTH + 1));
+      end
+    end
+  endtask
+
+  // BINV probe behind older probes of its slice
+  task automatic binv_after_older(input logic [LINE_W-1:0] lines[$], input logic [LINE_W-1:0] full_sets[$]);
+    for (int older = 1; older <= 6; older++) begin
+      int sent;
+      note($sformatf("binv: BINV probe behind %0d older forward probes", older));
+      exhaust_with(0, lines);
+      sent = 0;
+      foreach (lines[index]) begin
+        if (sent < older + 2 && model.find_way(lines[index]) >= 0) begin
+          entry_t entry;
+          entry = model.get_entry(lines[index]);
+          enqueue(make_flit(OP_RDS, other_core(int'(entry.owner)), link_of(lines[index]), lines[index], 0));
+          sent++;
+        end
+      end
+      cycles(30);
+      begin
+        logic [LINE_W-1:0] line;
+        line = full_sets[older % full_sets.size()];
+        line = make_line(int'(line_slice(line)), int'(line[9:2]), 30'h0300_0000 + older);
+        enqueue(make_flit(OP_RDS, older, link_of(line), line, 0));
+      end
+      cycles(30);
+      recv_starve[0] = 1'b0;
+      wait_quiet();
+    end
+  endtask
+
+  // Victims read again before the victim copy has them
+  task automatic reread_victims(input logic [LINE_W-1:0] full_sets[$], input int count);
+    note($sformatf("binv: %0d victims read again at once, with the queue busy", count));
+    reread_sets = full_sets;
+    reread_budget = count;
+    random_stalls = 1'b1;
+    gen_mode = GEN_REREAD;
+    while (reread_budget > 0) begin
+      cycles(1);
+    end
+    gen_mode = GEN_NONE;
+    random_stalls = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      recv_starve[channel] = 1'b0;
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_binv();
     logic [LINE_W-1:0] victim_line;
     logic [LINE_W-1:0] line;
@@ -1930,6 +2993,10 @@ module sf_tb;
     int queued;
     longint start;
     int blocked_id;
+
+    sweep_victim_copy();
+    binv_after_older(sweep_lines, sweep_full);
+    reread_victims(sweep_full, 300);
 
     note("binv: filling sets in slices 0 and 1");
     for (int slice = 0; slice < 2; slice++) begin
@@ -2022,24 +3089,35 @@ module sf_tb;
     recv_starve[0] = 1'b0;
     wait_quiet();
 
-    note("binv: filling the back-invalidation queue");
-    exhaust_probe_credits(0);
+    // Every miss sends an ORDER probe, so a starved channel fills the FIFOs long before the queue. The queue
+    // fills from its share of an open channel.
+    note("binv: filling the back-invalidation queue with the channel open");
     gen_budget = 1_000_000;
     miss_rdu_percent = 30;
     gen_mode = GEN_MISS;
-    start = cycle;
-    while (!(held[0][0] == 0 && held[1][0] == 0 && cycle - last_req_credit_cycle > 100) && cycle - start < 3000) begin
-      cycles(1);
-    end
-    gen_mode = GEN_NONE;
     queued = 0;
-    for (int key = 0; key < 2 * SETS; key++) begin
-      queued += exp_binv[key].size();
+    for (int step = 0; step < 800; step++) begin
+      int now_queued;
+      cycles(1);
+      now_queued = 0;
+      for (int key = 0; key < 2 * SETS; key++) begin
+        foreach (exp_binv[key][index]) begin
+          if (exp_binv[key][index].queued_cycle >= 0) begin
+            now_queued++;
+          end
+        end
+      end
+      if (now_queued > queued) begin
+        queued = now_queued;
+      end
     end
-    note($sformatf("binv: request credits stopped with %0d back-invalidations queued", queued));
-    if (queued <= 48) begin
-      fail("biq_fill", $sformatf("queue stopped taking victims at %0d entries", queued));
+    recv_starve[0] = 1'b1;
+    gen_mode = GEN_NONE;
+    note($sformatf("binv: at most %0d back-invalidations queued", queued));
+    if (queued <= 48 || queued > BIQ_DEPTH) begin
+      fail("biq_fill", $sformatf("queue held at most %0d entries, expected 49 to %0d", queued, BIQ_DEPTH));
     end
+    cycles(40);
 
     note("binv: draining, with requests for the last victims");
     recv_starve[0] = 1'b0;
@@ -2143,6 +3221,241 @@ module sf_tb;
     schedule_response(make_flit(OP_PWB, index % CORES, link_of(line), line, 0));
   endtask
 
+  // A core writes a line that it holds unique
+  function automatic void modify(input int core, input logic [LINE_W-1:0] line);
+    if (!copies[copy_key(core, line)].holds || !copies[copy_key(core, line)].unique_copy) begin
+      fail("core_model", $sformatf("core %0d writes line %010h without a unique copy", core, line));
+    end
+    copies[copy_key(core, line)].dirty = 1'b1;
+  endfunction
+
+  // A core drops a clean copy without telling the filter
+  function automatic void drop_silently(input int core, input logic [LINE_W-1:0] line);
+    touch_copy(core, line);
+    copies[copy_key(core, line)].holds = 1'b0;
+  endfunction
+
+  // Check that every read completed and every copy is listed
+  task automatic check_cores(input string label);
+    wait_quiet();
+    foreach (copies[key]) begin
+      logic [LINE_W-1:0] line;
+      int core;
+      entry_t entry;
+      line = key[LINE_W-1:0];
+      core = int'(key[LINE_W+2:LINE_W]);
+      entry = model.get_entry(line);
+      if (copies[key].reading != 0) begin
+        fail("read_incomplete", $sformatf("%s: read of core %0d for line %010h never completed", label, core, line));
+      end
+      if (copies[key].holds && (model.find_way(line) < 0 || !entry.sharers[core])) begin
+        fail("copy_not_listed", $sformatf("%s: core %0d holds line %010h, sharers %02h", label, core, line,
+                                          entry.sharers));
+      end
+      if (copies[key].dirty && !((entry.state == ST_UD || entry.state == ST_SD) && int'(entry.owner) == core)) begin
+        fail("dirty_not_owner", $sformatf("%s: core %0d holds line %010h dirty, state %0d owner %0d", label, core,
+                                          line, entry.state, entry.owner));
+      end
+    end
+    if (after_fill.size() != 0 || ha_held.size() != 0) begin
+      fail("read_incomplete", $sformatf("%s: %0d probes wait for fills and %0d READs are held", label,
+                                        after_fill.size(), ha_held.size()));
+    end
+    note($sformatf("%s: reads complete; so far %0d forwards waited for a fill, %0d PMISS while reading, %0d stale BINV",
+                   label, forwards_waited, pmiss_reading, stale_ignored));
+  endtask
+
+  // A forwarder that dropped its line reads it again while another core's read is forwarded to it. Without
+  // the order markers the two cores waited for each other, in either lookup order.
+  task automatic stale_forwarder(input int slice, input int set, input bit unique_read, input bit c_first);
+    logic [LINE_W-1:0] line;
+    int stale;
+    int reader;
+    stale = 2;
+    reader = 5;
+    line = make_line(slice, set, 30'h0A10_0000 + 2 * unique_read + c_first);
+    tracked[line] = 1'b1;
+    if (c_first) begin
+      note($sformatf("probe_miss: stale forwarder, read %s of core %0d before the forwarder's own read",
+                     unique_read ? "unique" : "shared", reader));
+    end else begin
+      note($sformatf("probe_miss: stale forwarder, read %s of core %0d after the forwarder's own read",
+                     unique_read ? "unique" : "shared", reader));
+    end
+    do_one(make_flit(OP_RDS, stale, link_of(line), line, 0));
+    drop_silently(stale, line);
+    if (c_first) begin
+      enqueue(make_flit(unique_read ? OP_RDU : OP_RDS, reader, link_of(line), line, 0));
+      enqueue(make_flit(OP_RDS, stale, link_of(line), line, 0));
+    end else begin
+      enqueue(make_flit(OP_RDS, stale, link_of(line), line, 0));
+      enqueue(make_flit(unique_read ? OP_RDU : OP_RDS, reader, link_of(line), line, 0));
+    end
+    check_cores("probe_miss: stale forwarder");
+  endtask
+
+  // Back-invalidation of a line that its owner dropped and reads again
+  task automatic stale_binv(input int set, input bit read_first);
+    logic [LINE_W-1:0] lines[$];
+    logic [LINE_W-1:0] spare[$];
+    logic [LINE_W-1:0] victim;
+    logic [LINE_W-1:0] line;
+    int owner;
+    if (read_first) begin
+      note("probe_miss: back-invalidation after the owner's new read is ordered");
+    end else begin
+      note("probe_miss: back-invalidation before the owner's new read is ordered");
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      line = make_line(2, set, 30'h0A20_0000 + way);
+      lines.push_back(line);
+      tracked[line] = 1'b1;
+      enqueue(make_flit(OP_RDS, way, link_of(line), line, 0));
+    end
+    for (int index = 0; index < 4; index++) begin
+      line = make_line(3, set, 30'h0A20_0020 + index);
+      spare.push_back(line);
+      enqueue(make_flit(OP_RDS, index, link_of(line), line, 0));
+    end
+    wait_quiet();
+    exhaust_with(1, spare);
+    victim = lines[plru_victim(model.plru[2][set], '1)];
+    owner = int'(model.get_entry(victim).owner);
+    drop_silently(owner, victim);
+    line = make_line(2, set, 30'h0A20_0010);
+    if (read_first) begin
+      enqueue(make_flit(OP_RDS, owner, link_of(victim), victim, 0));
+      enqueue_after(4, make_flit(OP_RDS, (owner + 3) % CORES, link_of(line), line, 0));
+    end else begin
+      enqueue(make_flit(OP_RDS, (owner + 3) % CORES, link_of(line), line, 0));
+      enqueue_after(HOLD_MARGIN + 20, make_flit(OP_RDS, owner, link_of(victim), victim, 0));
+    end
+    cycles(HOLD_MARGIN + 60);
+    recv_starve[1] = 1'b0;
+    check_cores("probe_miss: back-invalidation");
+  endtask
+
+  // Wait until a core holds a line, or until it does not
+  task automatic wait_copy(input int core, input logic [LINE_W-1:0] line, input bit holds);
+    longint start;
+    start = cycle;
+    touch_copy(core, line);
+    while (copies[copy_key(core, line)].holds != holds) begin
+      @(posedge clk);
+      if (cycle - start > 400) begin
+        fail("core_model", $sformatf("core %0d %s line %010h after 400 cycles", core,
+                                     holds ? "never got" : "still holds", line));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [LINE_W-1:0] tracked_line(input int slice, input int set, input int tag);
+    logic [LINE_W-1:0] line;
+    line = make_line(slice, set, 30'h0A40_0000 + tag);
+    tracked[line] = 1'b1;
+    return line;
+  endfunction
+
+  // Protocol model case "Forward answered from the write-back buffer while the core's own read is pending"
+  task automatic case_eviction_then_read();
+    logic [LINE_W-1:0] line;
+    note("probe_miss: model case, forward to a core whose own read-unique is ordered first");
+    line = tracked_line(1, 96, 0);
+    enqueue(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    enqueue(make_flit(OP_RDS, 0, link_of(line), line, 0));
+    wait_quiet();
+    fill_delay = 60;
+    enqueue(make_flit(OP_EVD, 1, link_of(line), line, 0));
+    enqueue(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    wait_copy(0, line, 1'b0);
+    enqueue(make_flit(OP_RDU, 0, link_of(line), line, 0));
+    check_cores("probe_miss: model case");
+    fill_delay = 3;
+  endtask
+
+  // Protocol model case "Read-unique from a held copy crosses another read-unique". A core reads only a line
+  // that it does not hold, so core 0 drops its copy first.
+  task automatic case_upgrade_race();
+    logic [LINE_W-1:0] line;
+    note("probe_miss: model case, read-unique after a dropped shared copy crosses another read-unique");
+    line = tracked_line(2, 98, 1);
+    do_one(make_flit(OP_RDS, 0, link_of(line), line, 0));
+    wait_copy(0, line, 1'b1);
+    drop_silently(0, line);
+    enqueue(make_flit(OP_RDU, 0, link_of(line), line, 0));
+    enqueue(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    check_cores("probe_miss: model case");
+  endtask
+
+  // Protocol model case "Write-back buffer survives a FWD_U"
+  task automatic case_writeback_after_forward();
+    logic [LINE_W-1:0] line;
+    note("probe_miss: model case, write-back that arrives after the line moved on");
+    line = tracked_line(3, 100, 2);
+    writes_on_fill[copy_key(0, line)] = 1'b1;
+    writes_on_fill[copy_key(1, line)] = 1'b1;
+    enqueue(make_flit(OP_RDU, 0, link_of(line), line, 0));
+    enqueue(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    wait_copy(1, line, 1'b1);
+    enqueue(make_flit(OP_EVD, 1, link_of(line), line, 0));
+    enqueue(make_flit(OP_WB, 0, link_of(line), line, 0));
+    check_cores("probe_miss: model case");
+  endtask
+
+  // Protocol model case "Parked read waits for a write-back announced after it", with one allocatable way
+  task automatic case_read_parked_behind_later_victim();
+    logic [LINE_W-1:0] first;
+    logic [LINE_W-1:0] second;
+    note("probe_miss: model case, parked READ and a later victim of the same line");
+    set_way_mask(32'hFE);
+    first = tracked_line(0, 102, 3);
+    second = tracked_line(0, 102, 4);
+    writes_on_fill[copy_key(1, first)] = 1'b1;
+    writes_on_fill[copy_key(0, second)] = 1'b1;
+    enqueue(make_flit(OP_RDU, 1, link_of(first), first, 0));
+    enqueue(make_flit(OP_RDU, 0, link_of(second), second, 0));
+    wait_copy(0, second, 1'b1);
+    enqueue(make_flit(OP_EVD, 0, link_of(second), second, 0));
+    enqueue(make_flit(OP_RDU, 0, link_of(first), first, 0));
+    wait_copy(1, first, 1'b0);
+    enqueue(make_flit(OP_RDS, 1, link_of(first), first, 0));
+    enqueue(make_flit(OP_RDS, 0, link_of(second), second, 0));
+    check_cores("probe_miss: model case");
+    set_way_mask(32'h0);
+  endtask
+
+  // Protocol model case "Home agent parks the read that the victim's owner is waiting for", with one
+  // allocatable way. The home-agent flit does not mark a READ made by a PMISS, so the bench's home agent
+  // knows it from the lookup.
+  task automatic case_victim_owner_read_parked();
+    logic [LINE_W-1:0] first;
+    logic [LINE_W-1:0] second;
+    logic [LINE_W-1:0] spare[$];
+    note("probe_miss: model case, READ of a PMISS behind a BINV result that names the reader");
+    set_way_mask(32'hFE);
+    first = tracked_line(0, 104, 5);
+    second = tracked_line(0, 104, 6);
+    for (int index = 0; index < 4; index++) begin
+      logic [LINE_W-1:0] line;
+      line = make_line(1, 105 + index, 30'h0A40_0100 + index);
+      spare.push_back(line);
+      enqueue(make_flit(OP_RDS, index, link_of(line), line, 0));
+    end
+    wait_quiet();
+    exhaust_with(0, spare);
+    enqueue(make_flit(OP_RDS, 0, link_of(second), second, 0));
+    enqueue(make_flit(OP_RDU, 1, link_of(second), second, 0));
+    wait_copy(0, second, 1'b1);
+    drop_silently(0, second);
+    enqueue(make_flit(OP_RDS, 0, link_of(second), second, 0));
+    enqueue(make_flit(OP_RDS, 1, link_of(first), first, 0));
+    cycles(40);
+    recv_starve[0] = 1'b0;
+    check_cores("probe_miss: model case");
+    set_way_mask(32'h0);
+  endtask
+
   // Probe misses, hand-off and the self-probe rule
   task automatic test_probe_miss();
     logic [LINE_W-1:0] a;
@@ -2190,6 +3503,32 @@ module sf_tb;
     do_one(make_flit(OP_EVD, 3, link_of(b), b, 0));
     do_one(make_flit(OP_PMISS, 1, link_of(b), b, 6));
     do_one(make_flit(OP_RDS, 2, link_of(b), b, 0));
+
+    note("probe_miss: probe misses with and without the reading flag");
+    do_one(make_flit(OP_RDS, 1, link_of(b), b, 0));
+    do_one(make_request(OP_PMISS, 3'd2, 8'h41, b, 3'd1, 1'b1));
+    do_one(make_flit(OP_RDS, 4, link_of(b), b, 0));
+    do_one(make_request(OP_PMISS, 3'd4, 8'h42, b, 3'd1, 1'b0));
+    do_one(make_request(OP_PMISS, 3'd4, 8'h43, b, 3'd4, 1'b1));
+    do_one(make_flit(OP_RDU, 6, link_of(b), b, 0));
+
+    for (int unique_read = 0; unique_read < 2; unique_read++) begin
+      for (int c_first = 0; c_first < 2; c_first++) begin
+        stale_forwarder(1, 80 + 2 * unique_read + c_first, unique_read, c_first);
+      end
+    end
+    stale_binv(90, 1'b0);
+    stale_binv(92, 1'b1);
+    case_eviction_then_read();
+    case_upgrade_race();
+    case_writeback_after_forward();
+    case_read_parked_behind_later_victim();
+    case_victim_owner_read_parked();
+    if (stale_ignored == 0) begin
+      fail("stale_binv", "no back-invalidation reached a core whose read was unordered");
+    end
+    tracked.delete();
+    copies.delete();
 
     note("probe_miss: random traffic with frequent probe misses");
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2256,6 +3595,12 @@ module sf_tb;
     rst_release_cycle = 0;
     reset_junk = 1'b0;
     junk_credit_cycle = -1;
+    edge_credit = 1'b1;
+    fill_delay = 3;
+    ha_binv_next = 0;
+    stale_ignored = 0;
+    forwards_waited = 0;
+    pmiss_reading = 0;
     presetn = 1'b0;
     credit_start_cycle = 1 << 30;
     last_req_credit_cycle = 0;
@@ -2266,11 +3611,15 @@ module sf_tb;
     alloc_inflight = 0;
     track_ids = 1'b0;
     track_class = -1;
+    watch_ids = 1'b0;
     gen_mode = GEN_NONE;
     gen_budget = 0;
     alloc_allowed = 1'b1;
     miss_rdu_percent = 0;
     miss_tag_next = 0;
+    reread_budget = 0;
+    reread_tag_next = 30'h0400_0000;
+    pair_victims = 0;
     same_link = 0;
     same_gap = 1;
     same_last = 0;
@@ -2353,7 +3702,7 @@ module sf_tb;
     void'(next_random());
     clk_high_ps = int'(period_ns * 1000.0) / 2;
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
-    cycle_limit = 40000;
+    cycle_limit = (test_name == "errors") ? 200_000 : (test_name == "miss_stream") ? 60_000 : 40_000;
     $display("[0] test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     clocks_on = 1'b1;
 
