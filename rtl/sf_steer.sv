@@ -21,7 +21,7 @@ module sf_steer
   input  logic                  hold_match,
   input  logic                  hold_active,
   input  logic                  queue_credit_ok,
-  output logic                  queue_take,
+  output logic                  issued_request,
   input  logic [1:0]            probe_return,
   input  logic [1:0]            result_return,
   input  logic                  scrub_hold,
@@ -50,12 +50,8 @@ module sf_steer
   logic                       req_grant;
   logic                       grant;
   logic                       cleared;
-  logic [1:0]                 probe_returned;
-  logic [1:0]                 result_returned;
   logic [PROBE_CREDIT_W-1:0]  probe_credits;
-  logic [PROBE_CREDIT_W-1:0]  probe_credits_returned;
   logic [RESULT_CREDIT_W-1:0] result_credits;
-  logic [RESULT_CREDIT_W-1:0] result_credits_returned;
   logic [RSP_W-1:0]           issue_data;
   logic [RSP_W-1:0]           slice_fields;
   logic                       issue_clk;
@@ -87,7 +83,6 @@ module sf_steer
 
   assign rsp_take = {rsp_grant && rsp_link, rsp_grant && !rsp_link};
   assign req_take = {req_grant && req_link, req_grant && !req_link};
-  assign queue_take = req_grant;
 
   // Pointers and hold clearance
   always_ff @(posedge clk) begin
@@ -108,31 +103,20 @@ module sf_steer
     end
   end
 
-  // Register the returns from T2 again beside the counters
-  // This keeps the loop from the counters through the grant and back inside the
-  // west strip. Without it the placer can pull the counters towards T2 and put
-  // two crossings of the die into one cycle. It costs one cycle of return delay.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      probe_returned <= '0;
-      result_returned <= '0;
-    end else begin
-      probe_returned <= probe_return;
-      result_returned <= result_return;
-    end
-  end
-
   // Internal credits towards T2
-  assign probe_credits_returned = probe_credits + PROBE_CREDIT_W'(probe_returned);
-  assign result_credits_returned = result_credits + RESULT_CREDIT_W'(result_returned);
+  // The counters take each issue from the request register, one cycle late, so
+  // that no path runs from the grant into them wherever they are placed. A
+  // slice issues at most every other cycle, so in a cycle that may grant, the
+  // request register holds no issue and the counters are exact.
+  assign issued_request = slice_valid && (slice_opcode != OP_PMISS) && (slice_opcode != OP_PWB);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_credits <= PROBE_CREDIT_W'(PROBE_FIFO_DEPTH);
       result_credits <= RESULT_CREDIT_W'(RESULT_FIFO_DEPTH);
     end else begin
-      probe_credits <= req_grant ? probe_credits_returned - 1'b1 : probe_credits_returned;
-      result_credits <= grant ? result_credits_returned - RESULT_CREDIT_W'(2) : result_credits_returned;
+      probe_credits <= probe_credits + PROBE_CREDIT_W'(probe_return) - PROBE_CREDIT_W'(issued_request);
+      result_credits <= result_credits + RESULT_CREDIT_W'(result_return) - (slice_valid ? RESULT_CREDIT_W'(2) : '0);
     end
   end
 

@@ -15,7 +15,7 @@ module sf_victim_copy
   output logic [1:0]            hold_turn,
   output logic [1:0]            hold_match,
   output logic                  hold_active,
-  input  logic [1:0]            queue_take,
+  input  logic [1:0]            queue_issued,
   input  logic [1:0]            queue_return,
   output logic                  queue_credit_ok
 );
@@ -42,10 +42,7 @@ module sf_victim_copy
   logic                            turn;
   logic [KEY_W-1:0]                candidate;
   logic                            match;
-  logic [1:0]                      returned;
-  logic                            departed;
   logic [POOL_W-1:0]               pool;
-  logic [POOL_W-1:0]               pool_returned;
 
   // Staging, one victim per slice
   // The keys come straight from the slice output registers. The queue stages
@@ -103,20 +100,6 @@ module sf_victim_copy
     write_key <= write_second ? {1'b1, stage_key[1]} : {1'b0, stage_key[0]};
   end
 
-  // Register the returns and departures from the east strip again here
-  // This keeps the loop from the pool through the grant and back inside the
-  // west strip wherever the placer puts the registers at T2 and T3. An entry is
-  // then cleared one cycle after its probe has left, which only delays.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      returned <= '0;
-      departed <= 1'b0;
-    end else begin
-      returned <= queue_return;
-      departed <= leave;
-    end
-  end
-
   // Pointers and valid bits
   assign hold_active = (write_ptr != clear_ptr);
 
@@ -130,7 +113,7 @@ module sf_victim_copy
         write_ptr <= write_ptr + 1'b1;
         valid[write_ptr[INDEX_W-1:0]] <= 1'b1;
       end
-      if (departed) begin
+      if (leave) begin
         clear_ptr <= clear_ptr + 1'b1;
         valid[clear_ptr[INDEX_W-1:0]] <= 1'b0;
       end
@@ -181,20 +164,18 @@ module sf_victim_copy
   assign hold_match = {2{match}};
 
   // Queue credits of the pair
-  // Both slices may take in one cycle, so each needs two credits left.
-  assign queue_credit_ok = (pool >= POOL_W'(2));
-
-  assign pool_returned = pool + POOL_W'(returned[0]) + POOL_W'(returned[1]) + POOL_W'(departed);
+  // The pool takes each issue from the request registers, one cycle late, so
+  // that no path runs from the grants into it. Both slices may take in one
+  // cycle, and the other slice's issue of the last cycle may not be counted
+  // yet, so a slice needs three credits left.
+  assign queue_credit_ok = (pool >= POOL_W'(3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool <= POOL_W'(BIQ_DEPTH);
     end else begin
-      case (queue_take)
-        2'b00: pool <= pool_returned;
-        2'b11: pool <= pool_returned - POOL_W'(2);
-        default: pool <= pool_returned - POOL_W'(1);
-      endcase
+      pool <= pool + POOL_W'(queue_return[0]) + POOL_W'(queue_return[1]) + POOL_W'(leave)
+              - POOL_W'(queue_issued[0]) - POOL_W'(queue_issued[1]);
     end
   end
 

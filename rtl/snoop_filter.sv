@@ -93,7 +93,7 @@ module snoop_filter
   logic [3:0][5:0]            hold_tag;
   logic [3:0]                 hold_turn;
   logic [3:0]                 hold_match;
-  logic [3:0]                 queue_take;
+  logic [3:0]                 queue_issued;
   logic [3:0][1:0]            probe_return;
   logic [3:0][1:0]            result_return;
   logic [3:0]                 queue_return;
@@ -335,7 +335,7 @@ module snoop_filter
       .hold_match     (hold_match[s]),
       .hold_active    (hold_active[s/2]),
       .queue_credit_ok(queue_credit_ok[s/2]),
-      .queue_take     (queue_take[s]),
+      .issued_request (queue_issued[s]),
       .probe_return   (probe_return[s]),
       .result_return  (result_return[s]),
       .scrub_hold     (scrub_hold[s]),
@@ -595,7 +595,7 @@ module snoop_filter
       .hold_turn      (hold_turn[2*p +: 2]),
       .hold_match     (hold_match[2*p +: 2]),
       .hold_active    (hold_active[p]),
-      .queue_take     (queue_take[2*p +: 2]),
+      .queue_issued   (queue_issued[2*p +: 2]),
       .queue_return   (queue_return[2*p +: 2]),
       .queue_credit_ok(queue_credit_ok[p])
     );

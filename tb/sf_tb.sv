@@ -2170,17 +2170,28 @@ module sf_tb;
     do_one(make_flit(OP_EVC, 5, link_of(line[3]), make_line(0, 60, 30'h0F00_0011), 0));
     check_counters();
 
-    note("errors: a way waiting for its scrub is not taken again by the write that cancels the scrub");
-    for (int way = 0; way < 3; way++) begin
-      line[way] = make_line(0, 62, 30'h0F00_0100 + way);
-      do_one(make_flit(OP_RDS, way, link_of(line[way]), line[way], 0));
+    // Keep the scrub waiting with back-to-back writes, then write its way, or look up other lines of its set
+    for (int slice = 0; slice < SLICES; slice++) begin
+      note($sformatf("errors: lookups of a set whose scrub waits, slice %0d", slice));
+      for (int way = 0; way < 3; way++) begin
+        line[way] = make_line(slice, 62, 30'h0F00_0100 + way);
+        do_one(make_flit(OP_RDS, way, link_of(line[way]), line[way], 0));
+      end
+      for (int other = 0; other < 2; other++) begin
+        arm_fast(slice, 20, 1'b1, 0, 1'b0);
+        do_one(make_flit(OP_WB, 6, link_of(line[2]), line[2], 0));
+        enqueue(make_flit(OP_WB, 6, link_of(line[0]), line[0], 0));
+        if (other == 0) begin
+          enqueue(make_flit(OP_WB, 6, link_of(line[2]), line[2], 0), 1'b1);
+        end else begin
+          enqueue(make_flit(OP_RDS, 3, link_of(line[0]), make_line(slice, 62, 30'h0F00_0110), 0), 1'b1);
+          enqueue(make_flit(OP_WB, 6, link_of(line[1]), line[1], 0), 1'b1);
+        end
+        wait_quiet();
+        do_one(make_flit(OP_WB, 6, link_of(line[1]), line[1], 0));
+        do_one(make_flit(OP_RDS, 5, link_of(line[2]), line[2], 0));
+      end
     end
-    inject(0, 20, 1'b1, 0, 1'b0);
-    do_one(make_flit(OP_WB, 6, link_of(line[2]), line[2], 0));
-    enqueue(make_flit(OP_WB, 6, link_of(line[0]), line[0], 0));
-    enqueue(make_flit(OP_WB, 6, link_of(line[2]), line[2], 0), 1'b1);
-    wait_quiet();
-    do_one(make_flit(OP_WB, 6, link_of(line[1]), line[1], 0));
     check_counters();
   endtask
 
@@ -2991,7 +3002,6 @@ module sf_tb;
     logic [LINE_W-1:0] line;
     entry_t entry;
     int queued;
-    longint start;
     int blocked_id;
 
     sweep_victim_copy();
