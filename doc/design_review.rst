@@ -284,3 +284,53 @@ counterexample.
      - A set and way held in the scrub register is never taken again, even
        when the lookup writes that way. The write still cancels the scrub.
      - errors, the pipeline model
+
+Protocol model findings
+=======================
+
+Each counterexample of the two Murphi models (``make model``) is written out
+as a step-by-step case under ``tests/cases``. The fix went into the
+specification and the RTL, and the case became a testbench case where the
+table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Case
+     - Fix
+     - Testbench case
+   * - Read-unique from a held copy crosses another read-unique
+     - Order markers: a forward probe names its requester, a read from
+       memory sends an ``ORDER`` probe, and a core holds a later probe of the
+       line until its fill.
+     - probe_miss
+   * - Forward answered from the write-back buffer while the core's own read
+       is pending
+     - Order markers, as above.
+     - probe_miss
+   * - Write-back buffer survives a ``FWD_U``
+     - Assumed core behaviour: a ``FWD_U`` cancels the write-back buffer.
+     - probe_miss
+   * - Home agent parks the read that the victim's owner is waiting for
+     - A ``READ`` produced by a ``PMISS`` is served at once. The slice marks
+       it; carrying the mark in home-agent flit bit 57 is still open at the
+       top.
+     - probe_miss (the bench's home agent keeps its own record)
+   * - Parked read waits for a write-back announced after it
+     - A ``READ`` waits only for ``BINV`` results that reached the home agent
+       before it.
+     - probe_miss
+   * - Correctable error counted twice while the scrub waits
+     - The scrub register is a forwarding source in S3.
+     - errors
+   * - Scrub writes back an entry that a later lookup treated as lost
+     - The scrub register is a forwarding source in S3.
+     - errors (one flip only, since injected bits land only on lookup
+       writes)
+   * - Back-invalidation overtakes an older probe of its line at T3
+     - A back-invalidation leaves only after every older probe of its slice.
+     - not yet a directed case; the bench's general order check covers it
+   * - Probe miss removes the sharer bit of the core's newer read
+     - The ``PMISS`` reading flag (request flit bit 57).
+     - not yet a directed case; the random runs set the flag

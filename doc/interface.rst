@@ -464,8 +464,23 @@ The home agent gives credits without waiting for the filter. A
 which holds the data until then. A ``BINV`` result is always followed by one
 ``WRITEBACK`` result for the same line that names the victim's owner, which
 comes from the owner's ``PWB`` or from a write-back that it had already sent.
-The home agent must hold back the ``READ`` results of that line until that
-``WRITEBACK`` has been taken, because memory is stale until then.
+The home agent must hold back the ``READ`` results of that line that reach it
+after the ``BINV`` result until that ``WRITEBACK`` has been taken, because
+memory is stale until then. A ``READ`` that reached it before the ``BINV``
+result is not held.
+
+A ``READ`` produced by a ``PMISS`` belongs to a read that was ordered before
+any later victim of its line, so the home agent must serve it without waiting
+for an awaited write-back; holding it can deadlock when the victim's owner is
+the reader that waits for it. The slice marks such a result
+(``result_redirect``), and home-agent flit bit 57 is to carry that mark. The
+top does not carry it yet: bit 57 is 0 in every result of this revision, and
+a home agent must tell these results apart by its own record of the probe
+misses until it is added.
+
+The owner named in a dirty ``BINV`` probe always answers with ``PWB``, also
+when its copy is clean, absent or still waiting for its fill, so that the
+``WRITEBACK`` that the home agent waits for always comes.
 
 Registers
 =========

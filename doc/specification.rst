@@ -821,10 +821,14 @@ uncorrectable error there would otherwise be lost without a count or an
 
 An error that is not taken is left for a later read. The scrub register
 writes in the next update slot that has no lookup write, and its write is
-forwarded like a lookup write. A set and way held in the scrub register is
-never taken again, so each error is counted and reported once. A lookup that
-writes that set and way cancels the scrub, and any other lookup of the set
-leaves the pending scrub alone.
+forwarded like a lookup write. While the scrub register is valid, it is also
+a forwarding source in S3, below the write register: a lookup of its set
+takes the held entry for its way in place of the SRAM word and sees no error
+there. A set and way held in the scrub register is therefore never taken
+again, so each error is counted and reported once, and a second bit flip in
+the waiting word cannot make a later lookup treat the entry as lost. A lookup
+that writes that set and way cancels the scrub, and any other lookup of the
+set leaves the pending scrub alone.
 
 After the scrub register has waited 16 cycles, the slice asserts
 ``scrub_hold``. T1 then issues nothing to that slice, which frees the next

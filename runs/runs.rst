@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Each row is one flow run. Slack is at the slow corner (SS 0.63 V 100 C) with
+5% derates, 10% on the SRAMs and the stated uncertainty, on placement
+parasitics with ideal clocks, in the functional mode. Hold, overflow and DRC
+are given where the run reached the stage that measures them. The records
+beside this table give the cause and fix behind each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001 (001_slice_trial_placement)
+     - ``sf_slice``
+     - ``8d56bf2``
+     - global placement
+     - +72.7
+     - 0
+     - not measured
+     - 2 tiles (trial global route on a copy)
+     - not run
+     - 2,067
+   * - 002 (002_top_trial_placement)
+     - ``snoop_filter``
+     - ``8d56bf2``
+     - global placement
+     - -7.7 (functional endpoints; -1381 with unbuffered ``scan_en``)
+     - -14 (functional endpoints)
+     - -209 TNS, fast corner
+     - 0.45% of tiles (placement estimate)
+     - not run
+     - 7,290
+   * - 003 (003_supply_check)
+     - ``sf_slice``
+     - ``5d486ff``
+     - global placement
+     - +72.7
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 2,067
+   * - 004 (004_slice_revised_placement)
+     - ``sf_slice``
+     - ``09555f0``
+     - global placement
+     - +28.3
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 2,108
+   * - 005 (005_top_revised_placement)
+     - ``snoop_filter``
+     - ``1de6ee1``
+     - global placement
+     - -66.7
+     - -462
+     - not measured
+     - not run
+     - not run
+     - not measured
