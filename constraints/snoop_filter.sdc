@@ -136,11 +136,20 @@ if {$mode ne "func"} {
   set_output_delay {*}$pclk_edge -max $test_budget [get_ports "scan_out\[$pclk_chain\]"]
   set_output_delay {*}$pclk_edge -min 0 [get_ports "scan_out\[$pclk_chain\]"]
 } else {
-  # In functional mode the scan outputs show the last flop of each chain to nobody, so
-  # they keep only a one-cycle bound and no budget or hold check.
-  set_max_delay $clk_period -to [get_ports scan_out*]
-  # No hold check on the scan outputs in functional mode, as above
-  set_false_path -hold -to [get_ports scan_out*]
+  # Find the stitched chain outputs
+  # Before the chains are stitched the scan outputs are tied low and have no
+  # path; the stitcher drives each chain output through its own port buffer.
+  set chain_outputs {}
+  if {[llength [get_cells -quiet scan_out_buffer_*]] > 0} {
+    set chain_outputs [get_ports scan_out*]
+  }
+  if {[llength $chain_outputs] > 0} {
+    # In functional mode the scan outputs show the last flop of each chain to nobody, so
+    # they keep only a one-cycle bound and no budget or hold check.
+    set_max_delay $clk_period -to $chain_outputs
+    # No hold check on the scan outputs in functional mode, as above
+    set_false_path -hold -to $chain_outputs
+  }
 }
 
 # Asynchronous resets
