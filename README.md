@@ -10,7 +10,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 This is the trial netlist: the full-size design through global placement at both levels. **The design is not signed off.** No level has a clock tree, routing, GDS or a full `signoff` run yet; the RTL is not frozen. What is closed: the specification with its review table (the plan's findings R1 to R15, an independent review of the specification, S1 to S14, and the protocol models' nine counterexamples), the full RTL at `WAYS` = 8, the reference model and the self-checking testbench (twelve runs, all passing), signoff's lock, design, bench and mutants checks at both levels, and both levels placed on scripted floorplans with scan chains, checked by `make ci`.
 
-What is open, each with its figure in `signoff/pending`: the top misses the placement target of -55 ps by 12 ps (-66.7 ps, the core reset's fan-out across the die, run 005); the slice outline is 2.3:1 rather than about 2:1; home-agent flit bit 57 does not yet carry the probe-miss mark. The message model's exhaustive run does not finish within five minutes yet (`make model`). Not started: clock trees, routing, GDS, hand-off views, the full `signoff` run, flat timing, IR drop, coverage, gate-level runs, the second-stepping ECO.
+What is open, each with its figure in `signoff/pending`: the top misses the placement target of -55 ps by 12 ps (-66.7 ps, the core reset's fan-out across the die, run 005); the slice outline is 2.3:1 rather than about 2:1; home-agent flit bit 57 does not yet carry the probe-miss mark. `make model` passes both protocol models (the message model explored 7.0 million states in 181 s); it runs outside CI. Not started: clock trees, routing, GDS, hand-off views, the full `signoff` run, flat timing, IR drop, coverage, gate-level runs, the second-stepping ECO.
 
 The functional figures come from commit `1de6ee1`; the placement figures from runs 004 (commit `09555f0`) and 005 (commit `1de6ee1`), recorded in [runs/](runs/runs.rst).
 
