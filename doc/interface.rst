@@ -478,9 +478,12 @@ top does not carry it yet: bit 57 is 0 in every result of this revision, and
 a home agent must tell these results apart by its own record of the probe
 misses until it is added.
 
-The owner named in a dirty ``BINV`` probe always answers with ``PWB``, also
-when its copy is clean, absent or still waiting for its fill, so that the
-``WRITEBACK`` that the home agent waits for always comes.
+Each ``BINV`` result awaits exactly one write-back from the victim's owner.
+The owner answers a dirty ``BINV`` probe with ``PWB`` when it holds the line
+dirty, after its fill if its own read is ordered. A write-back that it had
+already sent is the awaited one, and a stale ``BINV`` is ignored. The message
+model verifies this rule. The testbench's cores answer every dirty ``BINV``
+that names them with ``PWB``, which the filter handles the same way.
 
 Registers
 =========

@@ -1,22 +1,48 @@
-# Protocol models: build with rumur, run each with a five-minute limit
+# Protocol model checks
 
-BUILD ?= ../build/model
+BUILD ?= $(abspath ../build/model)
 THREADS ?= 2
 LIMIT ?= 300
-MODELS = sf_messages sf_pipeline
+RUMUR ?= rumur
+CC ?= cc
+RUMUR_FLAGS = --threads $(THREADS) --pack-state off --deadlock-detection stuck \
+	--colour off --counterexample-trace diff
 
-.PHONY: all $(MODELS)
+CHECKS = sf_messages sf_messages_drain sf_pipeline
 
-all: $(MODELS)
+.PHONY: all $(CHECKS)
+.SECONDARY:
 
-$(MODELS): %: %.m
-	@mkdir -p $(BUILD)
-	@echo "model $@: rumur"
-	rumur --threads $(THREADS) --output $(BUILD)/$@.c $<
-	cc -O2 -mcx16 -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
-	@echo "model $@: checking, at most $(LIMIT) s"
-	@timeout $(LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; status=$$?; \
-	  tail -8 $(BUILD)/$@.log; \
-	  if [ $$status -eq 124 ]; then echo "model $@: FAIL, over $(LIMIT) s"; exit 1; fi; \
-	  if [ $$status -ne 0 ]; then echo "model $@: FAIL"; exit 1; fi; \
-	  echo "model $@: pass"
+all: $(CHECKS)
+
+$(BUILD):
+	mkdir -p $@
+
+# The drain variant lets the cores stop sending and requires every read and
+# queue to finish. It uses a one-entry probe FIFO to stay within the limit.
+$(BUILD)/sf_messages_drain.m: sf_messages.m | $(BUILD)
+	sed -e 's/^  DRAIN_CHECK: 0;/  DRAIN_CHECK: 1;/' \
+	    -e 's/^  PROBE_FIFO_DEPTH: 2;/  PROBE_FIFO_DEPTH: 1;/' $< > $@
+	grep -q '^  DRAIN_CHECK: 1;' $@
+	grep -q '^  PROBE_FIFO_DEPTH: 1;' $@
+
+$(BUILD)/%.m: %.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) -O2 -mcx16 -o $@ $< -lpthread
+
+# Fail on an error trace, on a missing verdict and on the time limit.
+$(CHECKS): %: $(BUILD)/%
+	@echo "model $*: checking, limit $(LIMIT) s"
+	@status=0; timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model $*: FAIL, over $(LIMIT) s"; exit 1; fi; \
+	summary=$$(grep -a 'states, .* rules fired' $(BUILD)/$*.log | tail -1); \
+	if [ $$status -ne 0 ] || ! grep -a -q 'No error found' $(BUILD)/$*.log; then \
+	  grep -a -A2 'error trace for the error' $(BUILD)/$*.log | tail -1; \
+	  echo "model $*: FAIL, see $(BUILD)/$*.log"; exit 1; fi; \
+	echo "model $*: PASS,$$summary"
