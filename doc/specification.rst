@@ -1225,7 +1225,7 @@ Two Murphi models check the protocol at the smallest size at which requests
 collide, and ``make model`` runs them with rumur. Both check single
 ownership, data, order and deadlock.
 
-The message model has three cores on the two links and two lines that share
+The message model has two cores, one on each link, and two lines that share
 a directory set of one way, so every allocation of one line displaces the
 other. It holds one slice with the lookup table above, including the
 ``ORDER`` probes and the reading flag, the probe FIFO, the result FIFO, the
@@ -1235,7 +1235,12 @@ the home agent. The cores and the home agent behave as stated in the
 *Cluster Snoop Filter Interface*, section Assumptions on the neighbours. A
 message that a state does not expect is an error. The FIFOs and queues are
 cut to between one and four entries. The model leaves out the second slice
-pair, the second probe channel, errors and the register settings.
+pair, the second probe channel, errors and the register settings, and its
+cores send no ``EVC`` (whose directory update is the ``remove`` of ``EVD``).
+``make model`` runs it twice: once for safety with a two-entry probe FIFO
+(7.0 million states in 175 s), and once as a drain check, in which the cores
+stop sending and every read and queue must finish, with a one-entry probe FIFO
+(7.7 million states in 167 s).
 
 The pipeline model follows one slice cycle by cycle, with the read and update
 slots, the slot wait, the forwarding in S3, the error selection and the scrub
