@@ -356,7 +356,11 @@ Home-agent channel
      - Zero
      - Zero
      - Way
-   * - 63:57
+   * - 57
+     - Probe-miss mark, 1 on a ``READ`` produced by a ``PMISS``, otherwise 0
+     - Zero
+     - Zero
+   * - 63:58
      - Zero
      - Zero
      - Zero
@@ -472,11 +476,9 @@ result is not held.
 A ``READ`` produced by a ``PMISS`` belongs to a read that was ordered before
 any later victim of its line, so the home agent must serve it without waiting
 for an awaited write-back; holding it can deadlock when the victim's owner is
-the reader that waits for it. The slice marks such a result
-(``result_redirect``), and home-agent flit bit 57 is to carry that mark. The
-top does not carry it yet: bit 57 is 0 in every result of this revision, and
-a home agent must tell these results apart by its own record of the probe
-misses until it is added.
+the reader that waits for it. Such a ``READ`` has flit bit 57 set. Bit 57 is
+0 on every other result, including the ``READ`` results of ``RDS`` and ``RDU``
+lookups, so you can tell the two kinds of ``READ`` apart from the flit alone.
 
 Each ``BINV`` result awaits exactly one write-back from the victim's owner.
 The owner answers a dirty ``BINV`` probe with ``PWB`` when it holds the line
@@ -666,7 +668,7 @@ with the clock running.
      - Requests in flight and queued are dropped without output, and the
        directory is initialized again. The link neighbours reset their
        credit state on the same ``rst_n``. Probe and home-agent credits are
-       counted from cycle r + 1, as stated below. The initial credits follow
+       counted from cycle r + 2, as stated below. The initial credits follow
        once the slices have initialized and the configuration has arrived.
      - Answers throughout, and the registers keep their values. Once a copy
        from after the reset has crossed, the error counts read 0 and
@@ -683,10 +685,10 @@ with the clock running.
        values. The error counts and ``STATUS`` read 0 until the first copy
        after the reset has crossed, and then the ``clk``-side values.
 
-Let r be the ``clk`` cycle at whose end ``rst_n`` is first sampled high. Probe
-and home-agent credits are counted from cycle r + 1, and a credit pulse in
-cycle r or earlier is lost. The top's logic leaves reset at the second ``clk``
-edge after the end of cycle r, and the slices at the third. The first request
+Let r be the ``clk`` cycle at whose end ``rst_n`` is first sampled high. The
+top's logic and the slices leave reset together at the third ``clk`` edge
+after the end of cycle r. Probe and home-agent credits are counted from cycle
+r + 2, and a credit pulse in cycle r + 1 or earlier is lost. The first request
 credit comes about 517 cycles after cycle r, once the slices have initialized
 (512 cycles) and the configuration has arrived.
 

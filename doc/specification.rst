@@ -285,6 +285,11 @@ on the west side, and all lookup outputs leave on the east side.
      - 1
      - east
      - Main result
+   * - ``result_redirect``
+     - out
+     - 1
+     - east
+     - The main result is a ``READ`` produced by a ``PMISS``
    * - ``result_type``
      - out
      - 3
@@ -770,7 +775,10 @@ T1 steer
 T2 collect
    One ``sf_collect`` per slice sits in the east strip. The slice output lands
    at the end of cycle 7 in a probe FIFO and a result FIFO. The result FIFO
-   takes the main result and then the ``BINV`` or ``ERROR`` result. The
+   takes the main result and then the ``BINV`` or ``ERROR`` result. Each
+   result entry has one bit for the probe-miss mark, which is copied from
+   ``result_redirect`` for the main result and is 0 for the others.
+   ``sf_ha_arb`` sends it as home-agent flit bit 57. The
    victim's ``BINV`` probe goes towards the pair's queue with the sequence
    stamp of the slice's probe FIFO. T2 completes bits 1:0 of the victim's
    line address, keeps the victim history and checks each entering probe
@@ -991,8 +999,14 @@ side can lose an event but never create one.
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each passes
 through a two-flop synchronizer in its domain and is then used as a
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-reset. The slices receive a registered copy of the ``clk`` reset.
-``test_mode`` makes both synchronizers pass the raw pin.
+reset. Behind the ``clk`` synchronizer the reset is registered once more, in
+three copies. The west copy (``core_reset_west_n``) serves T0, T1, the victim
+copies, the error counters and the ``clk`` side of the register crossings.
+The east copy (``core_reset_east_n``) serves T2, the queues and T3, and the
+third copy serves the slices. The reset therefore crosses the die between
+registers only, and every ``clk`` register of the top and the slices leaves
+reset at the same edge. ``test_mode`` makes both synchronizers pass the raw
+pin, and the copies then register the pin.
 
 A reset of one domain alone leaves the other running:
 

@@ -4,7 +4,7 @@ module sf_collect
   import sf_pkg::*;
 #(
   localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 2,
-  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W
+  localparam int RESULT_W = 1 + 3 + CORE_W + 8 + SET_W + TAG_W
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -16,6 +16,7 @@ module sf_collect
   input  logic [CORES-1:0]    probe_targets,
   input  logic [CORE_W-1:0]   probe_forwarder,
   input  logic                result_valid,
+  input  logic                result_redirect,
   input  logic [2:0]          result_type,
   input  logic [CORE_W-1:0]   out_core,
   input  logic [TXN_W-1:0]    out_txn,
@@ -127,10 +128,11 @@ module sf_collect
 
   // Result entries
   // An error result carries its way in the tag field, which is otherwise zero
-  // for it. The home-agent arbiter adds the slice number.
-  assign main_entry = {out_tag, out_set, out_txn, out_core, result_type};
-  assign binv_entry = {victim_tag, out_set, victim_sharers, victim_owner, RESULT_BINV};
-  assign error_entry = {TAG_W'(error_way), out_set, out_txn, out_core, RESULT_ERROR};
+  // for it. The home-agent arbiter adds the slice number. The top bit is the
+  // probe-miss mark, set only on a main result.
+  assign main_entry = {result_redirect, out_tag, out_set, out_txn, out_core, result_type};
+  assign binv_entry = {1'b0, victim_tag, out_set, victim_sharers, victim_owner, RESULT_BINV};
+  assign error_entry = {1'b0, TAG_W'(error_way), out_set, out_txn, out_core, RESULT_ERROR};
   assign second_valid = (victim_valid && victim_dirty) || error_valid;
   assign second_entry = error_valid ? error_entry : binv_entry;
 

@@ -3,7 +3,7 @@
 module sf_ha_arb
   import sf_pkg::*;
 #(
-  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W
+  localparam int RESULT_W = 1 + 3 + CORE_W + 8 + SET_W + TAG_W
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -26,9 +26,9 @@ module sf_ha_arb
   logic [RESULT_W-1:0] result;
   logic                error;
   logic [LINE_W-1:0]   line;
-  logic [56:0]         result_flit;
+  logic [57:0]         result_flit;
   logic                flit_clk;
-  logic [56:0]         flit;
+  logic [57:0]         flit;
 
   // Credit port register and counter
   always_ff @(posedge clk) begin
@@ -72,12 +72,13 @@ module sf_ha_arb
 
   // Result flit
   // An error result carries its way in the tag field and gets the slice
-  // number above its set.
+  // number above its set. T2 sets the probe-miss mark on main results only.
   assign result = slice_head[pick];
   assign error = (result[2:0] == RESULT_ERROR);
   assign line = line_of(pick, result[51:22], result[21:14]);
-  assign result_flit = error ? {result[22 +: WAY_W], (LINE_W - SET_W - 2)'(0), pick, result[21:0]}
-                             : {WAY_W'(0), line, result[13:0]};
+  assign result_flit[57] = result[RESULT_W-1];
+  assign result_flit[56:0] = error ? {result[22 +: WAY_W], (LINE_W - SET_W - 2)'(0), pick, result[21:0]}
+                                   : {WAY_W'(0), line, result[13:0]};
 
   // Port register
   always_ff @(posedge clk) begin
@@ -99,6 +100,6 @@ module sf_ha_arb
     flit <= result_flit;
   end
 
-  assign channel_flit = {7'd0, flit};
+  assign channel_flit = {6'd0, flit};
 
 endmodule

@@ -42,13 +42,15 @@ module snoop_filter
   localparam int RSP_W = REQ_W + CORE_W + 1;
   localparam int PTR_W = $clog2(BIQ_DEPTH) + 1;
   localparam int PROBE_W = 2 + CORES + CORE_W + SET_W + TAG_W + CORE_W + TXN_W + 2;
-  localparam int RESULT_W = 3 + CORE_W + 8 + SET_W + TAG_W;
+  localparam int RESULT_W = 1 + 3 + CORE_W + 8 + SET_W + TAG_W;
   localparam int INJECT_W = 16;
   localparam int CONFIG_W = 1 + (WAYS - 1) + INJECT_W;
   localparam logic [CONFIG_W-1:0] CONFIG_RESET = CONFIG_W'(1);
 
   // Resets
   logic core_rst_n;
+  logic core_reset_west_n;
+  logic core_reset_east_n;
   logic slice_rst_n;
   logic apb_rst_n;
 
@@ -118,6 +120,7 @@ module snoop_filter
   logic [3:0][CORES-1:0]      probe_targets;
   logic [3:0][CORE_W-1:0]     probe_forwarder;
   logic [3:0]                 result_valid;
+  logic [3:0]                 result_redirect;
   logic [3:0][2:0]            result_type;
   logic [3:0][CORE_W-1:0]     out_core;
   logic [3:0][TXN_W-1:0]      out_txn;
@@ -168,8 +171,14 @@ module snoop_filter
     .rst_n_out(apb_rst_n)
   );
 
-  // Registered reset copy for the slices
+  // Registered reset copies
+  // The west strip, the east strip and the slices each take their own copy, so
+  // the reset crosses the die between registers only. The keep attribute stops
+  // synthesis from merging these equal flops into one.
+  (* keep *)
   always_ff @(posedge clk) begin
+    core_reset_west_n <= core_rst_n;
+    core_reset_east_n <= core_rst_n;
     slice_rst_n <= core_rst_n;
   end
 
@@ -207,7 +216,7 @@ module snoop_filter
     .pclk        (pclk),
     .presetn     (apb_rst_n),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_reset_west_n),
     .scan_en     (scan_en),
     .config_in   ({apb_inject, apb_way_mask, apb_enable}),
     .config_write(apb_config_write),
@@ -237,7 +246,7 @@ module snoop_filter
   // Error counters and status to pclk
   sf_error_counters u_error_counters (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_reset_west_n),
     .corrected        (err_corrected),
     .uncorrected      (err_uncorrected),
     .clear_corrected  (config_events[1]),
@@ -247,7 +256,7 @@ module snoop_filter
   );
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_west_n) begin
       block_ready <= 1'b0;
     end else begin
       block_ready <= config_received && (&init_done);
@@ -260,7 +269,7 @@ module snoop_filter
     .WIDTH(65)
   ) u_status_sync (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_reset_west_n),
     .pclk      (pclk),
     .presetn   (apb_rst_n),
     .scan_en   (scan_en),
@@ -271,7 +280,7 @@ module snoop_filter
   // T0, request link ingress
   sf_ingress u_ingress0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_west_n),
     .scan_en        (scan_en),
     .ready          (block_ready),
     .enable         (enable),
@@ -289,7 +298,7 @@ module snoop_filter
 
   sf_ingress u_ingress1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_west_n),
     .scan_en        (scan_en),
     .ready          (block_ready),
     .enable         (enable),
@@ -321,7 +330,7 @@ module snoop_filter
   for (genvar s = 0; s < 4; s++) begin : g_slice
     sf_steer u_steer (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (core_reset_west_n),
       .scan_en        (scan_en),
       .req_valid      (steer_req_valid[s]),
       .req_data       (steer_req_data[s]),
@@ -351,7 +360,7 @@ module snoop_filter
 
     sf_collect u_collect (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (core_reset_east_n),
       .scan_en        (scan_en),
       .out_valid      (out_valid[s]),
       .out_class_rsp  (out_class_rsp[s]),
@@ -360,6 +369,7 @@ module snoop_filter
       .probe_targets  (probe_targets[s]),
       .probe_forwarder(probe_forwarder[s]),
       .result_valid   (result_valid[s]),
+      .result_redirect(result_redirect[s]),
       .result_type    (result_type[s]),
       .out_core       (out_core[s]),
       .out_txn        (out_txn[s]),
@@ -414,6 +424,7 @@ module snoop_filter
     .probe_targets  (probe_targets[0]),
     .probe_forwarder(probe_forwarder[0]),
     .result_valid   (result_valid[0]),
+    .result_redirect(result_redirect[0]),
     .result_type    (result_type[0]),
     .out_core       (out_core[0]),
     .out_txn        (out_txn[0]),
@@ -456,6 +467,7 @@ module snoop_filter
     .probe_targets  (probe_targets[1]),
     .probe_forwarder(probe_forwarder[1]),
     .result_valid   (result_valid[1]),
+    .result_redirect(result_redirect[1]),
     .result_type    (result_type[1]),
     .out_core       (out_core[1]),
     .out_txn        (out_txn[1]),
@@ -498,6 +510,7 @@ module snoop_filter
     .probe_targets  (probe_targets[2]),
     .probe_forwarder(probe_forwarder[2]),
     .result_valid   (result_valid[2]),
+    .result_redirect(result_redirect[2]),
     .result_type    (result_type[2]),
     .out_core       (out_core[2]),
     .out_txn        (out_txn[2]),
@@ -540,6 +553,7 @@ module snoop_filter
     .probe_targets  (probe_targets[3]),
     .probe_forwarder(probe_forwarder[3]),
     .result_valid   (result_valid[3]),
+    .result_redirect(result_redirect[3]),
     .result_type    (result_type[3]),
     .out_core       (out_core[3]),
     .out_txn        (out_txn[3]),
@@ -560,7 +574,7 @@ module snoop_filter
       .PAIR(p)
     ) u_biq (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (core_reset_east_n),
       .scan_en           (scan_en),
       .victim_valid      (victim_valid[2*p +: 2]),
       .victim_tag        (victim_tag[2*p +: 2]),
@@ -584,7 +598,7 @@ module snoop_filter
     // The copy takes its victims from the slice output registers, not from the queue
     sf_victim_copy u_victim_copy (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (core_reset_west_n),
       .scan_en        (scan_en),
       .victim_valid   (victim_valid[2*p +: 2]),
       .victim_set     (out_set[2*p +: 2]),
@@ -606,7 +620,7 @@ module snoop_filter
     .PAIR(0)
   ) u_probe_arb0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_east_n),
     .scan_en         (scan_en),
     .slice_ready     (probe_ready[1:0]),
     .slice_head      (probe_head[1:0]),
@@ -629,7 +643,7 @@ module snoop_filter
     .PAIR(1)
   ) u_probe_arb1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_east_n),
     .scan_en         (scan_en),
     .slice_ready     (probe_ready[3:2]),
     .slice_head      (probe_head[3:2]),
@@ -651,7 +665,7 @@ module snoop_filter
   // T3, home-agent channel
   sf_ha_arb u_ha_arb (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_east_n),
     .scan_en       (scan_en),
     .slice_ready   (result_ready),
     .slice_head    (result_head),
