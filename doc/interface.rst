@@ -412,8 +412,10 @@ followed by ``EVC``. Only a line obtained by ``RDS`` may be dropped silently.
 A read is ordered when the core receives the probe that names it as the
 requester of that read, a forward probe with its bit set or an ``ORDER``
 probe. Each probe channel delivers probes to a core in the order in which
-the filter sent them. While a core has an ordered read of a line pending, it
-handles any other probe of that line only after the fill has arrived.
+the filter sent them. A core completes a read, and uses or writes its data,
+only once the read is ordered and the fill has arrived. While a core has an
+ordered read of a line pending, it handles any other probe of that line only
+after the fill has arrived.
 
 .. list-table::
    :header-rows: 1
