@@ -314,9 +314,8 @@ table says so.
      - probe_miss
    * - Home agent parks the read that the victim's owner is waiting for
      - A ``READ`` produced by a ``PMISS`` is served at once. The slice marks
-       it; carrying the mark in home-agent flit bit 57 is still open at the
-       top.
-     - probe_miss (the bench's home agent keeps its own record)
+       it, and the top carries the mark in home-agent flit bit 57.
+     - probe_miss
    * - Parked read waits for a write-back announced after it
      - A ``READ`` waits only for ``BINV`` results that reached the home agent
        before it.
@@ -330,7 +329,90 @@ table says so.
        writes)
    * - Back-invalidation overtakes an older probe of its line at T3
      - A back-invalidation leaves only after every older probe of its slice.
-     - not yet a directed case; the bench's general order check covers it
+     - probe_miss
    * - Probe miss removes the sharer bit of the core's newer read
      - The ``PMISS`` reading flag (request flit bit 57).
-     - not yet a directed case; the random runs set the flag
+     - probe_miss
+   * - Two back-invalidations of one line share one awaited write-back
+     - Each ``BINV`` result awaits exactly one write-back from the victim's
+       owner, and a core that holds a line never reads it again, so it
+       evicts before writing.
+     - probe_miss (the case's held-line upgrade is replaced by an
+       eviction, which the interface requires)
+
+Second plan review
+==================
+
+Six further cases were raised against the plan after the protocol revision.
+Each was run as a directed testbench case on the design as it stands. The
+fix column gives the rule that handles the case, and where the rule was
+missing from the documents it was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Request A chooses V, shared clean by cores 1 and 2, as its victim.
+       Core 3's ``RDU`` for V passes T1 before V's copy exists there, misses
+       because the forwarded write has replaced V, and the home agent grants
+       V to core 3 while cores 1 and 2 still hold it.
+     - serious
+     - T2's history of the last four victims holds the probe of core 3's
+       lookup at T3 until V's ``BINV`` probe has left, and a core uses a fill
+       only once its order marker has arrived. Core 3 can therefore write V
+       only after the ``BINV`` probe is ahead of it on the channel. The second
+       rule was implicit in the message model and is now stated in the
+       interface.
+     - binv (victim window, four spacings, channel open and stalled)
+   * - P2
+     - Core 5's ``RDU`` misses, and core 6's ``RDS`` is forwarded to core 5
+       before its fill arrives. A ``PMISS`` would drop core 5 from the entry
+       while it writes the line.
+     - serious
+     - Order markers: core 5 receives its ``ORDER`` probe before the forward
+       probe, so its read is ordered, and it serves the probe after its fill
+       instead of answering ``PMISS``.
+     - probe_miss (probe before fill)
+   * - P3
+     - Core 1 owns L dirty with core 2 as sharer. Core 2 drops L silently,
+       and core 1 sends ``RDU`` to write again. The forward to core 2 misses,
+       and core 1 gets stale data from memory.
+     - none for this design
+     - A core that holds a line never sends ``RDS`` or ``RDU`` for it. To
+       write a shared line it evicts it first, with ``EVD`` when dirty, so
+       memory is updated before its read, and the ``WRITEBACK`` result
+       reaches the home agent ahead of the ``READ``.
+     - probe_miss (dirty owner evicts, then reads unique)
+   * - P4
+     - The scrub register waits to write an invalid word over way 3 of set
+       10. A later miss allocates way 3, and the waiting scrub then
+       overwrites the new entry.
+     - serious
+     - The scrub register is a forwarding source in S3, and a lookup that
+       writes its set and way cancels it. The later miss sees the held word,
+       allocates way 3 and cancels the scrub.
+     - errors (scrub against a newer entry, double and single flip)
+   * - P5
+     - Core 2 holds a line recorded unique clean and writes it silently. As
+       a victim the line gets no ``BINV`` result, so the home agent serves a
+       later read from stale memory.
+     - none for this design
+     - A core writes only a line that it obtained by ``RDU``. A line
+       obtained by ``RDS`` is read-only, even when it is the only copy, so a
+       unique clean victim is clean.
+     - binv (victims in each state)
+   * - P6
+     - Each forward probe reserves a home-agent slot for a possible probe
+       miss, and a served forward never releases it, so T1 stops after a few
+       forwards.
+     - none for this design
+     - No slot is reserved per forward. A ``PMISS`` is a new flit of the
+       probe-response class, which needs only two result entries when T1
+       issues it, and requests always leave one result entry free for it.
+     - starve (72 forwards without a probe miss)

@@ -486,8 +486,7 @@ Each ``BINV`` result awaits exactly one write-back from the victim's owner.
 The owner answers a dirty ``BINV`` probe with ``PWB`` when it holds the line
 dirty, after its fill if its own read is ordered. A write-back that it had
 already sent is the awaited one, and a stale ``BINV`` is ignored. The message
-model verifies this rule. The testbench's cores answer every dirty ``BINV``
-that names them with ``PWB``, which the filter handles the same way.
+model verifies this rule, and the testbench's cores follow it.
 
 Registers
 =========

@@ -4,7 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/bench"
+build=${BENCH_BUILD:-$root/build/bench}
 jobs=${JOBS:-4}
 cd "$root"
 

@@ -372,6 +372,7 @@ package sf_ref_model;
       int set;
       int errors[WAYS];
       bit valid[WAYS];
+      entry_t seen[WAYS];
       entry_t current;
       entry_t updated;
       int write_way;
@@ -403,26 +404,31 @@ package sf_ref_model;
       end
       last_time[s] = now;
 
-      // Read and correct every way
+      // Read and correct every way. A way that waits for its scrub reads as the scrub register's entry with no
+      // error, unless the write register holds a newer word for it.
       for (int way = 0; way < WAYS; way++) begin
-        errors[way] = flip_count(s, set, way);
-        if (back_to_back && last_write_valid[s] && last_write_set[s] == set && last_write_way[s] == way) begin
+        bit forwarded;
+        forwarded = back_to_back && last_write_valid[s] && last_write_set[s] == set && last_write_way[s] == way;
+        seen[way] = entry[s][set][way];
+        errors[way] = forwarded ? 0 : flip_count(s, set, way);
+        if (!forwarded && scrub_valid[s] && scrub_set[s] == set && scrub_way[s] == way) begin
+          seen[way] = scrub_entry[s];
           errors[way] = 0;
         end
-        valid[way] = errors[way] < 2 && entry[s][set][way].state >= ST_UD && entry[s][set][way].state <= ST_SC;
+        valid[way] = errors[way] < 2 && seen[way].state >= ST_UD && seen[way].state <= ST_SC;
       end
 
       // Match the tag
       hit = 1'b0;
       hit_way = -1;
       for (int way = 0; way < WAYS; way++) begin
-        if (!hit && valid[way] && entry[s][set][way].tag == tag) begin
+        if (!hit && valid[way] && seen[way].tag == tag) begin
           hit = 1'b1;
           hit_way = way;
         end
       end
 
-      current = hit ? entry[s][set][hit_way] : '0;
+      current = hit ? seen[hit_way] : '0;
       updated = current;
       write_way = -1;
       touch = 1'b0;
@@ -491,7 +497,7 @@ package sf_ref_model;
             if (alloc_way < 0) begin
               alloc_way = plru_victim(plru[s][set], candidates);
               victim = 1'b1;
-              victim_entry = entry[s][set][alloc_way];
+              victim_entry = seen[alloc_way];
             end
             write_way = alloc_way;
             updated.tag = tag;
@@ -540,6 +546,9 @@ package sf_ref_model;
           end
           has_result = 1'b1;
           main_result = make_result(RESULT_READ, core, txn, line, 3'd0);
+
+          // Mark the READ as a probe-miss redirect
+          main_result[57] = 1'b1;
         end
         OP_PWB: begin
           has_result = 1'b1;

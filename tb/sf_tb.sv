@@ -18,8 +18,8 @@ module sf_tb;
   // Initialization takes 256 update slots, and no request credit comes back before it ends
   localparam int INIT_CYCLES = 512;
 
-  // With rst_n first sampled high at the end of cycle r, probe and home-agent credits count from cycle r+1
-  localparam int CREDIT_START = 1;
+  // With rst_n first sampled high at the end of cycle r, probe and home-agent credits count from cycle r+2
+  localparam int CREDIT_START = 2;
 
   // A configuration write is in use on the clk side within this many pclk cycles
   localparam int CONFIG_PCLK = 20;
@@ -90,6 +90,7 @@ module sf_tb;
     longint due;
     logic [63:0] flit;
     int group;
+    bit back_to_back;
   } response_t;
 
   typedef struct {
@@ -113,6 +114,12 @@ module sf_tb;
     int core;
     logic [79:0] flit;
   } waiting_t;
+
+  typedef struct {
+    longint cycle;
+    int channel;
+    logic [79:0] flit;
+  } pin_t;
 
   // Pins
   logic clk = 1'b0;
@@ -229,6 +236,7 @@ module sf_tb;
   longint recv_granted[CHANNELS];
   longint recv_count[CHANNELS];
   bit recv_starve[CHANNELS];
+  bit recv_one[CHANNELS];
   bit random_stalls;
   longint credit_start_cycle;
 
@@ -257,7 +265,6 @@ module sf_tb;
   int stale_ignored;
   int forwards_waited;
   int pmiss_reading;
-  bit writes_on_fill[logic [LINE_W+2:0]];
 
   // Pending forward and ORDER probes, and BINV probes seen before them
   bit fwd_pending[int];
@@ -319,6 +326,11 @@ module sf_tb;
   // Outputs checked, by kind
   int probes_seen[4];
   int results_seen[8];
+
+  // Probes and results in pin order, kept while a directed case checks their order
+  bit pin_log_on;
+  pin_t pin_log[$];
+  int pmiss_sent;
 
   // Figures
   bit window_on;
@@ -464,8 +476,8 @@ module sf_tb;
       return $sformatf("type %0d dirty %0d targets %02h fwd %0d line %010h req %0d txn %02h raw %020h",
                        flit[1:0], flit[2], flit[10:3], flit[13:11], flit[53:14], flit[56:54], flit[64:57], flit);
     end
-    return $sformatf("type %0d core %0d info %02h line %010h way %0d raw %016h",
-                     flit[2:0], flit[5:3], flit[13:6], flit[53:14], flit[56:54], flit[63:0]);
+    return $sformatf("type %0d core %0d info %02h line %010h way %0d redirect %0d raw %016h",
+                     flit[2:0], flit[5:3], flit[13:6], flit[53:14], flit[56:54], flit[57], flit[63:0]);
   endfunction
 
   // The slice takes flits from different queues (link and class) in an order that depends on arbitration,
@@ -561,6 +573,9 @@ module sf_tb;
 
     model.lookup(item.flit, cycle, item.back_to_back);
     note_request(item.flit);
+    if (item.flit[2:0] == OP_PMISS) begin
+      pmiss_sent++;
+    end
     id = next_id;
     next_id++;
     if (track_ids && (track_class < 0 || track_class == cls)) begin
@@ -683,6 +698,7 @@ module sf_tb;
     response.due = cycle + rsp_delay;
     response.flit = flit;
     response.group = rsp_group.exists(line) ? rsp_group[line] : 0;
+    response.back_to_back = 1'b0;
     rsp_sched.push_back(response);
     rsp_waiting[line_slice(line)][line[9:2]]++;
   endfunction
@@ -753,16 +769,10 @@ module sf_tb;
     copies[copy_key(core, line)].dirty = 1'b0;
   endfunction
 
-  // The owner named by a dirty BINV answers PWB even without dirty data, because the home agent waits for
-  // one write-back after every BINV result.
+  // Invalidate a copy, writing it back first if it is dirty. An owner that already sent its write-back holds no
+  // dirty copy, and that write-back is the one the home agent awaits.
   function automatic void apply_invalidation(input int core, input logic [79:0] flit);
-    logic [LINE_W-1:0] line;
-    line = flit[53:14];
-    if (flit[1:0] == PROBE_BINV && flit[2] && int'(flit[13:11]) == core &&
-        !(copies[copy_key(core, line)].holds && copies[copy_key(core, line)].dirty)) begin
-      write_back_copy(core, line);
-    end
-    invalidate_copy(core, line, 1'b1);
+    invalidate_copy(core, flit[53:14], 1'b1);
   endfunction
 
   function automatic void serve_probe(input int core, input logic [79:0] flit);
@@ -850,12 +860,10 @@ module sf_tb;
     touch_copy(fill.core, fill.line);
     copies[key].reading = 0;
     copies[key].holds = 1'b1;
-    copies[key].dirty = fill.dirty;
     copies[key].unique_copy = fill.unique_copy;
-    if (fill.unique_copy && writes_on_fill.exists(key)) begin
-      copies[key].dirty = 1'b1;
-      writes_on_fill.delete(key);
-    end
+
+    // A line obtained by RDU is installed modified, as the directory records it
+    copies[key].dirty = fill.dirty || fill.unique_copy;
     for (int index = 0; index < after_fill.size(); index++) begin
       if (after_fill[index].core == fill.core && after_fill[index].flit[53:14] == fill.line) begin
         logic [79:0] flit;
@@ -873,9 +881,16 @@ module sf_tb;
     end
   endfunction
 
+  // A core uses a fill only once its read is ordered, so a fill from memory that overtakes the ORDER probe waits
+  function automatic bit fill_unordered(input fill_t fill);
+    logic [LINE_W+2:0] key;
+    key = copy_key(fill.core, fill.line);
+    return copies.exists(key) && copies[key].reading == 1;
+  endfunction
+
   function automatic void release_fills();
     for (int index = 0; index < fills.size(); index++) begin
-      if (fills[index].due <= cycle) begin
+      if (fills[index].due <= cycle && !fill_unordered(fills[index])) begin
         fill_t fill;
         fill = fills[index];
         fills.delete(index);
@@ -885,9 +900,10 @@ module sf_tb;
     end
   endfunction
 
-  // Home agent on tracked lines. A READ waits only for the write-backs announced by earlier BINV results of
-  // its line, and a READ made by a PMISS does not wait, because its lookup is older than those victims.
-  function automatic void home_agent(input logic [63:0] flit, input bit from_pmiss);
+  // Home agent on tracked lines. Each BINV result awaits one write-back of its line from the victim's owner. A
+  // READ waits only for the write-backs awaited by earlier BINV results of its line, and a READ with the
+  // redirect mark (bit 57) waits for none, because its lookup is older than those victims.
+  function automatic void home_agent(input logic [63:0] flit, input bit probe_writeback);
     logic [LINE_W-1:0] line;
     int core;
     line = flit[53:14];
@@ -896,11 +912,19 @@ module sf_tb;
       ha_binv.push_back('{due: ha_binv_next, core: core, line: line, unique_copy: 1'b0, dirty: 1'b0});
       ha_binv_next++;
     end else if (flit[2:0] == RESULT_WRITEBACK) begin
+      bit awaited;
+      awaited = 1'b0;
       foreach (ha_binv[index]) begin
         if (ha_binv[index].line == line && ha_binv[index].core == core) begin
           ha_binv.delete(index);
+          awaited = 1'b1;
           break;
         end
+      end
+
+      // A core writes back in answer to a probe only for a dirty BINV that names it as owner
+      if (probe_writeback && !awaited) begin
+        fail("unawaited_writeback", $sformatf("PWB of core %0d for line %010h follows no BINV result", core, line));
       end
       for (int index = 0; index < ha_held.size(); index++) begin
         if (ha_held[index].line == line && !ha_waits(ha_held[index])) begin
@@ -917,7 +941,7 @@ module sf_tb;
       held_read.line = line;
       held_read.unique_copy = copies[copy_key(core, line)].read_unique;
       held_read.dirty = 1'b0;
-      if (!from_pmiss && ha_waits(held_read)) begin
+      if (!flit[57] && ha_waits(held_read)) begin
         ha_held.push_back(held_read);
       end else begin
         schedule_fill(core, line, held_read.unique_copy, 1'b0);
@@ -951,6 +975,67 @@ module sf_tb;
     end
   endfunction
 
+  function automatic void log_pin(input int channel, input logic [79:0] flit);
+    if (pin_log_on) begin
+      pin_log.push_back('{cycle: cycle, channel: channel, flit: flit});
+    end
+  endfunction
+
+  // First logged probe of a line. A negative type matches any forward or ORDER probe, and a negative requester
+  // matches any requester.
+  function automatic int probe_at(input int kind, input logic [LINE_W-1:0] line, input int requester);
+    foreach (pin_log[index]) begin
+      logic [79:0] flit;
+      flit = pin_log[index].flit;
+      if (pin_log[index].channel != HA && flit[53:14] == line &&
+          ((kind < 0) ? flit[1:0] != PROBE_BINV : int'(flit[1:0]) == kind) &&
+          (requester < 0 || int'(flit[56:54]) == requester)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Logged results of a line, and the first of them. A negative core matches any core.
+  function automatic int results_of(input int kind, input logic [LINE_W-1:0] line, input int core);
+    int count;
+    count = 0;
+    foreach (pin_log[index]) begin
+      if (pin_log[index].channel == HA && int'(pin_log[index].flit[2:0]) == kind &&
+          pin_log[index].flit[53:14] == line && (core < 0 || int'(pin_log[index].flit[5:3]) == core)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int result_at(input int kind, input logic [LINE_W-1:0] line, input int core);
+    foreach (pin_log[index]) begin
+      if (pin_log[index].channel == HA && int'(pin_log[index].flit[2:0]) == kind &&
+          pin_log[index].flit[53:14] == line && (core < 0 || int'(pin_log[index].flit[5:3]) == core)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check that two logged outputs of one channel left in the given order
+  function automatic void expect_order(input string check, input int first, input int second, input string text);
+    if (first < 0 || second < 0) begin
+      fail(check, $sformatf("%s: output not seen (log positions %0d and %0d)", text, first, second));
+    end else if (first > second) begin
+      fail(check, $sformatf("%s: order reversed, cycles %0d and %0d", text, pin_log[first].cycle,
+                            pin_log[second].cycle));
+    end else begin
+      note($sformatf("%s: cycles %0d and %0d", text, pin_log[first].cycle, pin_log[second].cycle));
+    end
+  endfunction
+
+  function automatic void start_pin_log();
+    pin_log.delete();
+    pin_log_on = 1'b1;
+  endfunction
+
   // Scoreboard for probes. A slice's forward and ORDER probes leave in lookup order, so a BINV probe left
   // too early when another probe of its slice follows it ahead of its own lookup's probe.
   function automatic void on_probe(input int channel, input logic [79:0] flit);
@@ -963,6 +1048,7 @@ module sf_tb;
       fail("probe_credit", $sformatf("probe %0d sent without a credit: %s", channel, describe(flit, 1'b1)));
     end
     recv_pending[channel]++;
+    log_pin(channel, flit);
     line = flit[53:14];
     key = key_of(line);
     slice = int'(line_slice(line));
@@ -1015,12 +1101,13 @@ module sf_tb;
   function automatic void on_result(input logic [63:0] flit);
     int key;
     expect_t entry;
-    bit pmiss_read;
+    bit probe_writeback;
     recv_count[HA]++;
     if (recv_count[HA] > recv_granted[HA]) begin
       fail("ha_credit", $sformatf("result sent without a credit: %s", describe({16'd0, flit}, 1'b0)));
     end
     recv_pending[HA]++;
+    log_pin(HA, {16'd0, flit});
     if (flit[2:0] == RESULT_ERROR) begin
       key = int'(flit[23:22]) * SETS + int'(flit[21:14]);
     end else begin
@@ -1044,10 +1131,10 @@ module sf_tb;
     end
     results_seen[flit[2:0]]++;
     check_hold(entry);
-    pmiss_read = info.exists(entry.id) && info[entry.id].opcode == OP_PMISS;
+    probe_writeback = info.exists(entry.id) && info[entry.id].opcode == OP_PWB;
     output_seen(entry);
     if (flit[2:0] != RESULT_ERROR && tracked.exists(flit[53:14])) begin
-      home_agent(flit, pmiss_read);
+      home_agent(flit, probe_writeback);
     end
   endfunction
 
@@ -1371,12 +1458,15 @@ module sf_tb;
           recv_starve[channel] = 1'b1;
         end
       end
-      if (rst_n && cycle >= credit_start_cycle && !recv_starve[channel] && recv_pending[channel] > 0) begin
+      if (rst_n && cycle >= credit_start_cycle && (!recv_starve[channel] || recv_one[channel]) &&
+          recv_pending[channel] > 0) begin
+        recv_one[channel] = 1'b0;
         channel_credit[channel] = 1'b1;
         recv_pending[channel]--;
         recv_granted[channel]++;
       end
-      if ((!rst_n && cycle == junk_credit_cycle) || (edge_credit && rst_n && cycle == rst_release_cycle)) begin
+      if ((!rst_n && cycle == junk_credit_cycle) ||
+          (edge_credit && rst_n && cycle >= rst_release_cycle && cycle < credit_start_cycle)) begin
         channel_credit[channel] = 1'b1;
       end
     end
@@ -1439,7 +1529,6 @@ module sf_tb;
     end
     directed.delete();
     later.delete();
-    writes_on_fill.delete();
     for (int link = 0; link < LINKS; link++) begin
       reread_next[link].delete();
     end
@@ -1658,14 +1747,14 @@ module sf_tb;
   endfunction
 
   // Queue a flit later, out of the forwarding slot of an earlier write
-  function automatic void enqueue_after(input int delay, input logic [63:0] flit);
-    later.push_back('{due: cycle + delay, flit: flit, group: 0});
+  function automatic void enqueue_after(input int delay, input logic [63:0] flit, input bit back_to_back = 1'b0);
+    later.push_back('{due: cycle + delay, flit: flit, group: 0, back_to_back: back_to_back});
   endfunction
 
   function automatic void release_later();
     for (int index = 0; index < later.size(); index++) begin
       if (later[index].due <= cycle) begin
-        enqueue(later[index].flit);
+        enqueue(later[index].flit, later[index].back_to_back);
         later.delete(index);
         index--;
       end
@@ -2376,6 +2465,67 @@ module sf_tb;
     check_counters();
   endtask
 
+  // Review case "scrub register against a newer entry". R1 hits way 0 of a set whose way 3 has an error, which
+  // loads the scrub register with way 3, and R2 reads the set two cycles later and allocates way 3. R2's write
+  // cancels the scrub, so neither the invalid entry nor the corrected old entry may come back over R2's entry.
+  task automatic scrub_against_newer_entry();
+    for (int double_error = 1; double_error >= 0; double_error--) begin
+      logic [LINE_W-1:0] line[4];
+      logic [LINE_W-1:0] newer;
+      int set;
+      int forward;
+      set = double_error ? 46 : 48;
+      note($sformatf("errors: review case, %s error in way 3 while a newer entry allocates way 3",
+                     double_error ? "double-bit" : "single-bit"));
+      for (int way = 0; way < 4; way++) begin
+        line[way] = make_line(2, set, 30'h1100_0400 + 4 * double_error + way);
+        do_one(make_flit(OP_RDS, way, link_of(line[way]), line[way], 0));
+      end
+
+      // Keep only ways 0 and 3 allocatable for the single-bit case, where way 3 stays valid
+      if (!double_error) begin
+        set_way_mask(32'hF6);
+      end
+      if (double_error) begin
+        inject(2, 0, 1'b1, 1, 1'b1);
+      end else begin
+        inject(2, 5, 1'b1, 0, 1'b0);
+      end
+      do_one(make_flit(OP_WB, 3, link_of(line[3]), line[3], 0));
+
+      // R1 hits way 0 and R2 allocates way 3 in the next read slot
+      newer = make_line(2, set, 30'h1100_0410 + double_error);
+      enqueue(make_flit(OP_RDS, 5, link_of(line[0]), line[0], 0));
+      enqueue_after(1, make_flit(OP_RDS, 6, link_of(newer), newer, 0), 1'b1);
+      wait_quiet();
+      if (model.find_way(newer) != 3) begin
+        fail("scrub_setup", $sformatf("newer entry in way %0d, expected way 3", model.find_way(newer)));
+      end
+      cycles(40);
+
+      // R2's entry is still there, with core 6 as owner
+      start_pin_log();
+      do_one(make_flit(OP_RDS, 7, link_of(newer), newer, 0));
+      forward = probe_at(PROBE_FWD_S, newer, 7);
+      if (forward < 0 || pin_log[forward].flit[13:11] != 3'd6) begin
+        fail("scrub_cancel", "read of the newer line did not hit with core 6 as owner");
+      end else begin
+        note("errors: newer entry kept after the cancelled scrub");
+      end
+
+      // The corrected old entry was displaced and stays so
+      if (!double_error) begin
+        do_one(make_flit(OP_RDS, 4, link_of(line[3]), line[3], 0));
+        if (result_at(RESULT_READ, line[3], 4) < 0) begin
+          fail("scrub_cancel", "the displaced entry came back through the scrub");
+        end
+        set_way_mask(32'h0);
+      end
+      pin_log_on = 1'b0;
+    end
+    check_counters();
+  endtask
+
   // Error injection, counting and scrub
   task automatic test_errors();
     logic [LINE_W-1:0] a[4];
@@ -2490,6 +2640,7 @@ module sf_tb;
     inject_after_non_writes();
     arm_during_writes();
     scrub_hold_timing();
+    scrub_against_newer_entry();
 
     note("errors: clearing the counters by writes");
     apb_write(REG_ERR_CORRECTED, 32'h0);
@@ -2554,7 +2705,7 @@ module sf_tb;
     wait_credits(INIT_CYCLES + 1500);
     note($sformatf("reset_clk: request credits back %0d cycles after release", cycle - release_cycle));
 
-    // Each channel had one credit in cycle r, which must not count, and one in cycle r+1, which must
+    // Each channel had a credit in cycles r and r+1, which must not count, and one in cycle r+2, which must
     note("reset_clk: one probe and one home-agent credit counted per channel");
     pmiss_percent = 0;
     pwb_percent = 0;
@@ -2620,6 +2771,38 @@ module sf_tb;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  // With test_mode at 1 the raw presetn pin is the reset, so an access whose setup phase starts with the reset
+  // is not answered. The clk domain runs on, because rst_n stays high.
+  task automatic presetn_in_test_mode();
+    note("reset_pclk: presetn low with test_mode at 1, access in the first cycle of the reset");
+    @(negedge pclk);
+    test_mode = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_CTRL;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #4.5;
+    if (apb_pready !== 1'b0) begin
+      fail("test_mode_reset", "APB answered in the first cycle of a reset that bypasses the synchronizer");
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    // Leave test mode while the reset is still held, then release it as usual
+    repeat (4) @(negedge pclk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(negedge pclk);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after presetn in test mode");
+    reg_expect(REG_WAY_MASK, 32'h0, "WAY_MASK after presetn in test mode");
   endtask
 
   // Reset of the pclk domain alone in mid-traffic
@@ -2705,6 +2888,7 @@ module sf_tb;
     apb_after_release(2);
     reg_expect(REG_WAY_MASK, 32'h0, "WAY_MASK after presetn");
     reg_expect(REG_ERR_INJECT, 32'h0, "ERR_INJECT after presetn");
+    presetn_in_test_mode();
     repeat (CONFIG_PCLK) @(posedge pclk);
     gen_mode = GEN_NONE;
     wait_quiet();
@@ -2719,6 +2903,71 @@ module sf_tb;
     alloc_allowed = 1'b1;
     cycles(200);
     gen_mode = GEN_NONE;
+  endtask
+
+  // Review case "forwards without probe misses". Every forward probe reserves a result entry for the PMISS that
+  // it may cause, so forwards that are all served must give those entries back.
+  task automatic forwards_without_misses();
+    int slice;
+    int misses;
+    int sent;
+    logic [LINE_W-1:0] line;
+    entry_t entry;
+    int requester;
+    int read;
+
+    slice = 1;
+    misses = pmiss_sent;
+    note("starve: 72 forwarded read-shared hits to slice 1, every forwarder serving its probe");
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 12; index++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          line = pool[slice * LINKS + link][index];
+          entry = model.get_entry(line);
+          enqueue(make_flit(OP_RDS, (round == 0) ? other_core(int'(entry.owner)) : (index + round) % CORES, link,
+                            line, 0));
+        end
+      end
+    end
+    wait_quiet();
+
+    // Measure the issue rate of a stream of further forwards to the slice
+    note("starve: issue rate to slice 1 after the forwards");
+    for (int round = 3; round < 7; round++) begin
+      for (int index = 0; index < 12; index++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          line = pool[slice * LINKS + link][index];
+          enqueue(make_flit(OP_RDS, (index + round) % CORES, link, line, 0));
+        end
+      end
+    end
+    cycles(30);
+    sent = int'(window_slice[slice]);
+    window_on = 1'b1;
+    cycles(100);
+    window_on = 1'b0;
+    sent = int'(window_slice[slice]) - sent;
+    note($sformatf("starve: %0d lookups issued to slice 1 in 100 cycles", sent));
+    if (sent < 49) begin
+      fail("forward_credits", $sformatf("slice 1 took %0d lookups in 100 cycles after 72 forwards, expected 50", sent));
+    end
+    wait_quiet();
+    if (pmiss_sent != misses) begin
+      fail("forward_credits", $sformatf("%0d probe misses sent by forwarders that hold the line", pmiss_sent - misses));
+    end
+
+    // A probe miss still gets its READ
+    note("starve: probe miss after the forwards");
+    line = pool[slice * LINKS][0];
+    entry = model.get_entry(line);
+    requester = other_core(int'(entry.owner));
+    start_pin_log();
+    do_one(make_flit(OP_PMISS, requester, link_of(line), line, int'(entry.owner)));
+    pin_log_on = 1'b0;
+    read = result_at(RESULT_READ, line, requester);
+    if (read < 0 || !pin_log[read].flit[57]) begin
+      fail("forward_credits", "probe miss after the forwards gave no READ with the redirect mark");
+    end
   endtask
 
   // Starved probe and home-agent channels with probe misses outstanding
@@ -2805,6 +3054,8 @@ module sf_tb;
     recv_starve[1] = 1'b0;
     recv_starve[HA] = 1'b0;
     wait_quiet();
+
+    forwards_without_misses();
 
     note("starve: random stalls");
     random_stalls = 1'b1;
@@ -2997,6 +3248,153 @@ module sf_tb;
     wait_quiet();
   endtask
 
+  // Review case "victim window". Line V is shared clean by cores 1 and 2, and a read of core 4 in its set takes
+  // it as victim. Core 3's read-unique of V follows 1 to 4 cycles later and passes T1 before the victim copy
+  // holds V, so only the T2 history keeps core 3's ORDER probe behind V's BINV probe. A core that uses its fill
+  // only once its read is ordered then never writes V before the BINV has reached cores 1 and 2. With the
+  // channel open the BINV probe leaves first anyway, so each spacing also runs with probe channel 0 stalled
+  // behind 0 to 3 older forward probes and an earlier victim W of slice 0. W's BINV probe takes the queue's
+  // share of the channel just before V's BINV probe may leave, so core 3's probe then competes with it.
+  task automatic victim_window();
+    logic [LINE_W-1:0] spare[$];
+    logic [LINE_W-1:0] older[$];
+
+    set_way_mask(32'hFE);
+    for (int index = 0; index < 4; index++) begin
+      logic [LINE_W-1:0] line;
+      line = make_line(1, 100 + 2 * index, 30'h1100_0040 + index);
+      spare.push_back(line);
+      enqueue(make_flit(OP_RDS, index, link_of(line), line, 0));
+      line = make_line(0, 160 + index, 30'h1100_0060 + index);
+      older.push_back(line);
+      enqueue(make_flit(OP_RDS, index, link_of(line), line, 0));
+    end
+    wait_quiet();
+
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      for (int ahead = -1; ahead < 4; ahead++) begin
+        logic [LINE_W-1:0] victim;
+        logic [LINE_W-1:0] line;
+        logic [LINE_W-1:0] earlier;
+        int set;
+        set = 100 + 5 * spacing + ahead;
+        victim = make_line(0, set, 30'h1100_0100 + 8 * spacing + ahead + 1);
+        line = make_line(0, set, 30'h1100_0200 + 8 * spacing + ahead + 1);
+        earlier = make_line(0, set + 70, 30'h1100_0280 + 8 * spacing + ahead + 1);
+        tracked[victim] = 1'b1;
+        tracked[line] = 1'b1;
+        if (ahead < 0) begin
+          note($sformatf("binv: victim window, read-unique of the victim %0d cycles after the evicting read", spacing));
+        end else begin
+          note($sformatf("binv: victim window, read-unique of the victim %0d cycles after the evicting read, %s %0d",
+                         spacing, "probe channel 0 stalled, older probes", ahead));
+        end
+
+        // Share V between cores 1 and 2
+        do_one(make_flit(OP_RDS, 1, link_of(victim), victim, 0));
+        do_one(make_flit(OP_RDS, 2, link_of(victim), victim, 0));
+
+        // Stall the channel behind older forward probes of slice 0 and the eviction of W
+        if (ahead >= 0) begin
+          do_one(make_flit(OP_RDS, 5, link_of(earlier), earlier, 0));
+          exhaust_with(0, spare);
+          for (int index = 0; index < ahead; index++) begin
+            entry_t entry;
+            entry = model.get_entry(older[index]);
+            enqueue(make_flit(OP_RDS, other_core(int'(entry.owner)), link_of(older[index]), older[index], 0));
+          end
+          cycles(2 * ahead + 4);
+          enqueue(make_flit(OP_RDS, 6, link_of(earlier), make_line(0, set + 70, 30'h1100_02C0 + 8 * spacing + ahead),
+                            0));
+          cycles(4);
+        end
+
+        // Evict V and read it at once. Spacings 1 and 2 reach the slice two cycles after the evicting read,
+        // while its write is forwarded.
+        start_pin_log();
+        enqueue(make_flit(OP_RDS, 4, link_of(line), line, 0));
+        enqueue_after(spacing, make_flit(OP_RDU, 3, link_of(victim), victim, 0), spacing <= 2);
+        if (ahead >= 0) begin
+          cycles(40);
+          recv_starve[0] = 1'b0;
+        end
+        check_cores("binv: victim window");
+        pin_log_on = 1'b0;
+        expect_order("victim_window", probe_at(PROBE_BINV, victim, -1), probe_at(-1, victim, 3),
+                     $sformatf("binv: victim window %0d: BINV of the victim, then core 3's probe", spacing));
+      end
+    end
+    set_way_mask(32'h0);
+  endtask
+
+  // Review case "unique clean victim". A line obtained by RDS is never written, so its victim gets a clean BINV
+  // probe and no BINV result. A victim in UD or SD gets a dirty BINV probe and a BINV result, which awaits
+  // exactly one write-back of the owner. The last two kinds have the owner write back or evict the line while
+  // the BINV probe waits, and that write-back is the awaited one.
+  task automatic victim_dirty_bit();
+    string states[6] = '{"UC", "SC", "UD", "SD", "UD written back", "UD evicted"};
+    logic [LINE_W-1:0] spare[$];
+
+    set_way_mask(32'hFE);
+    for (int index = 0; index < 4; index++) begin
+      logic [LINE_W-1:0] other;
+      other = make_line(0, 140 + index, 30'h1100_0050 + index);
+      spare.push_back(other);
+      enqueue(make_flit(OP_RDS, index, link_of(other), other, 0));
+    end
+    wait_quiet();
+
+    for (int kind = 0; kind < 6; kind++) begin
+      logic [LINE_W-1:0] victim;
+      logic [LINE_W-1:0] line;
+      bit dirty;
+      int binv;
+      victim = make_line(1, 130 + kind, 30'h1100_0300 + kind);
+      line = make_line(1, 130 + kind, 30'h1100_0310 + kind);
+      tracked[victim] = 1'b1;
+      tracked[line] = 1'b1;
+      dirty = kind >= 2;
+      note($sformatf("binv: victim in state %s", states[kind]));
+
+      // Build the state, then evict it
+      do_one(make_flit(dirty ? OP_RDU : OP_RDS, 1, link_of(victim), victim, 0));
+      if (kind == 1 || kind == 3) begin
+        do_one(make_flit(OP_RDS, 2, link_of(victim), victim, 0));
+      end
+      if (kind >= 4) begin
+        exhaust_with(0, spare);
+      end
+      start_pin_log();
+      enqueue(make_flit(OP_RDS, 7, link_of(line), line, 0));
+      if (kind >= 4) begin
+        cycles(20);
+        enqueue(make_flit((kind == 4) ? OP_WB : OP_EVD, 1, link_of(victim), victim, 0));
+        cycles(20);
+        recv_starve[0] = 1'b0;
+      end
+      check_cores("binv: victim state");
+      pin_log_on = 1'b0;
+
+      binv = probe_at(PROBE_BINV, victim, -1);
+      if (binv < 0) begin
+        fail("victim_probe", $sformatf("no BINV probe for the %s victim %010h", states[kind], victim));
+      end else if (pin_log[binv].flit[2] != dirty) begin
+        fail("victim_probe", $sformatf("BINV probe of the %s victim has dirty bit %0d", states[kind],
+                                       pin_log[binv].flit[2]));
+      end
+      if (results_of(RESULT_BINV, victim, -1) != int'(dirty) ||
+          results_of(RESULT_WRITEBACK, victim, 1) != int'(dirty)) begin
+        fail("victim_result", $sformatf("%0d BINV results and %0d write-backs for the %s victim, expected %0d and %0d",
+                                        results_of(RESULT_BINV, victim, -1), results_of(RESULT_WRITEBACK, victim, 1),
+                                        states[kind], dirty, dirty));
+      end
+      note($sformatf("binv: %s victim gave BINV probe dirty %0d, %0d BINV results and %0d write-backs", states[kind],
+                     (binv < 0) ? 0 : pin_log[binv].flit[2], results_of(RESULT_BINV, victim, -1),
+                     results_of(RESULT_WRITEBACK, victim, 1)));
+    end
+    set_way_mask(32'h0);
+  endtask
+
   task automatic test_binv();
     logic [LINE_W-1:0] victim_line;
     logic [LINE_W-1:0] line;
@@ -3140,6 +3538,11 @@ module sf_tb;
       end
     end
     wait_quiet();
+
+    victim_window();
+    victim_dirty_bit();
+    tracked.delete();
+    copies.delete();
   endtask
 
   // Register access and changes in mid-traffic
@@ -3231,14 +3634,6 @@ module sf_tb;
     schedule_response(make_flit(OP_PWB, index % CORES, link_of(line), line, 0));
   endtask
 
-  // A core writes a line that it holds unique
-  function automatic void modify(input int core, input logic [LINE_W-1:0] line);
-    if (!copies[copy_key(core, line)].holds || !copies[copy_key(core, line)].unique_copy) begin
-      fail("core_model", $sformatf("core %0d writes line %010h without a unique copy", core, line));
-    end
-    copies[copy_key(core, line)].dirty = 1'b1;
-  endfunction
-
   // A core drops a clean copy without telling the filter
   function automatic void drop_silently(input int core, input logic [LINE_W-1:0] line);
     touch_copy(core, line);
@@ -3270,6 +3665,10 @@ module sf_tb;
     if (after_fill.size() != 0 || ha_held.size() != 0) begin
       fail("read_incomplete", $sformatf("%s: %0d probes wait for fills and %0d READs are held", label,
                                         after_fill.size(), ha_held.size()));
+    end
+    foreach (ha_binv[index]) begin
+      fail("writeback_missing", $sformatf("%s: BINV result for line %010h still awaits a write-back of core %0d",
+                                          label, ha_binv[index].line, ha_binv[index].core));
     end
     note($sformatf("%s: reads complete; so far %0d forwards waited for a fill, %0d PMISS while reading, %0d stale BINV",
                    label, forwards_waited, pmiss_reading, stale_ignored));
@@ -3403,8 +3802,6 @@ module sf_tb;
     logic [LINE_W-1:0] line;
     note("probe_miss: model case, write-back that arrives after the line moved on");
     line = tracked_line(3, 100, 2);
-    writes_on_fill[copy_key(0, line)] = 1'b1;
-    writes_on_fill[copy_key(1, line)] = 1'b1;
     enqueue(make_flit(OP_RDU, 0, link_of(line), line, 0));
     enqueue(make_flit(OP_RDU, 1, link_of(line), line, 0));
     wait_copy(1, line, 1'b1);
@@ -3421,8 +3818,6 @@ module sf_tb;
     set_way_mask(32'hFE);
     first = tracked_line(0, 102, 3);
     second = tracked_line(0, 102, 4);
-    writes_on_fill[copy_key(1, first)] = 1'b1;
-    writes_on_fill[copy_key(0, second)] = 1'b1;
     enqueue(make_flit(OP_RDU, 1, link_of(first), first, 0));
     enqueue(make_flit(OP_RDU, 0, link_of(second), second, 0));
     wait_copy(0, second, 1'b1);
@@ -3436,8 +3831,8 @@ module sf_tb;
   endtask
 
   // Protocol model case "Home agent parks the read that the victim's owner is waiting for", with one
-  // allocatable way. The home-agent flit does not mark a READ made by a PMISS, so the bench's home agent
-  // knows it from the lookup.
+  // allocatable way. The READ that core 0's PMISS makes carries the redirect mark, and the home agent serves it
+  // at once.
   task automatic case_victim_owner_read_parked();
     logic [LINE_W-1:0] first;
     logic [LINE_W-1:0] second;
@@ -3456,6 +3851,10 @@ module sf_tb;
     exhaust_with(0, spare);
     enqueue(make_flit(OP_RDS, 0, link_of(second), second, 0));
     enqueue(make_flit(OP_RDU, 1, link_of(second), second, 0));
+
+    // Let only core 0's ORDER probe through, so that core 0 installs its fill while the forward waits
+    cycles(30);
+    recv_one[0] = 1'b1;
     wait_copy(0, second, 1'b1);
     drop_silently(0, second);
     enqueue(make_flit(OP_RDS, 0, link_of(second), second, 0));
@@ -3464,6 +3863,219 @@ module sf_tb;
     recv_starve[0] = 1'b0;
     check_cores("probe_miss: model case");
     set_way_mask(32'h0);
+  endtask
+
+  // Protocol model case "Back-invalidation overtakes an older probe of its line at T3", with one allocatable way.
+  // Core 1's ORDER probe for L1 waits in the probe FIFO while core 0's read displaces L1.
+  task automatic case_binv_overtakes_marker();
+    logic [LINE_W-1:0] first;
+    logic [LINE_W-1:0] second;
+    logic [LINE_W-1:0] spare[$];
+    note("probe_miss: model case, back-invalidation of a line whose ORDER probe is still in the probe FIFO");
+    set_way_mask(32'hFE);
+    first = tracked_line(0, 140, 16);
+    second = tracked_line(0, 140, 17);
+    for (int index = 0; index < 4; index++) begin
+      logic [LINE_W-1:0] line;
+      line = make_line(1, 141 + index, 30'h0A40_0110 + index);
+      spare.push_back(line);
+      enqueue(make_flit(OP_RDS, index, link_of(line), line, 0));
+    end
+    wait_quiet();
+    exhaust_with(0, spare);
+    start_pin_log();
+    enqueue(make_flit(OP_RDU, 1, link_of(second), second, 0));
+    enqueue(make_flit(OP_RDU, 0, link_of(first), first, 0));
+    cycles(40);
+    recv_starve[0] = 1'b0;
+    check_cores("probe_miss: model case");
+    pin_log_on = 1'b0;
+    expect_order("binv_after_marker", probe_at(PROBE_ORDER, second, 1), probe_at(PROBE_BINV, second, -1),
+                 "probe_miss: ORDER probe of core 1, then the BINV of its line");
+    set_way_mask(32'h0);
+  endtask
+
+  // Protocol model case "Probe miss removes the sharer bit of the core's newer read". The forward probe for
+  // core 1 reaches core 0 late, here because probe channel 0 is stalled, after core 0 has evicted the line and
+  // read it again. Core 0 answers PMISS with the reading flag, and the filter must keep it as a sharer.
+  task automatic case_probe_miss_new_reader();
+    logic [LINE_W-1:0] line;
+    logic [LINE_W-1:0] spare[$];
+    int reading_before;
+    note("probe_miss: model case, probe miss from a core whose new read is not yet ordered");
+    line = tracked_line(0, 146, 18);
+    for (int index = 0; index < 4; index++) begin
+      logic [LINE_W-1:0] other;
+      other = make_line(1, 147 + index, 30'h0A40_0120 + index);
+      spare.push_back(other);
+      enqueue(make_flit(OP_RDS, index, link_of(other), other, 0));
+    end
+    do_one(make_flit(OP_RDU, 0, link_of(line), line, 0));
+    wait_copy(0, line, 1'b1);
+    exhaust_with(0, spare);
+    reading_before = pmiss_reading;
+    enqueue(make_flit(OP_RDS, 1, link_of(line), line, 0));
+    cycles(20);
+    enqueue(make_flit(OP_EVD, 0, link_of(line), line, 0));
+    enqueue(make_flit(OP_RDS, 0, link_of(line), line, 0));
+    cycles(30);
+    recv_starve[0] = 1'b0;
+    check_cores("probe_miss: model case");
+    if (pmiss_reading != reading_before + 1) begin
+      fail("pmiss_reading", $sformatf("%0d probe misses with the reading flag, expected 1",
+                                      pmiss_reading - reading_before));
+    end
+
+    // Show the sharers through the targets of a read-unique
+    do_one(make_flit(OP_RDU, 2, link_of(line), line, 0));
+    check_cores("probe_miss: model case");
+  endtask
+
+  // Protocol model case "Two back-invalidations of one line share one awaited write-back", with one
+  // allocatable way. The model's cores upgrade a held line with RDU, which the cores no longer do, so core 0
+  // evicts L0 with EVD before it reads it again, and that EVD is the write-back that the first BINV result
+  // awaits. The read of core 1 must then wait for the PWB that answers the second BINV.
+  task automatic case_two_victims_one_writeback();
+    logic [LINE_W-1:0] first;
+    logic [LINE_W-1:0] second;
+    logic [LINE_W-1:0] spare[$];
+    int stale_before;
+    note("probe_miss: model case, two back-invalidations of one line with the same dirty owner");
+    set_way_mask(32'hFE);
+    first = tracked_line(0, 152, 19);
+    second = tracked_line(0, 152, 20);
+    for (int index = 0; index < 4; index++) begin
+      logic [LINE_W-1:0] other;
+      other = make_line(1, 153 + index, 30'h0A40_0130 + index);
+      spare.push_back(other);
+      enqueue(make_flit(OP_RDS, index, link_of(other), other, 0));
+    end
+
+    // L0 shared with a dirty owner, core 0, and dropped by core 1
+    do_one(make_flit(OP_RDU, 0, link_of(first), first, 0));
+    do_one(make_flit(OP_RDS, 1, link_of(first), first, 0));
+    drop_silently(1, first);
+
+    // First victim of L0, answered by the EVD that core 0 sends before its BINV probe arrives
+    exhaust_with(0, spare);
+    stale_before = stale_ignored;
+    start_pin_log();
+    enqueue(make_flit(OP_RDS, 0, link_of(second), second, 0));
+    enqueue(make_flit(OP_EVD, 0, link_of(first), first, 0));
+    enqueue(make_flit(OP_RDU, 0, link_of(first), first, 0));
+    cycles(40);
+    recv_starve[0] = 1'b0;
+    wait_copy(0, first, 1'b1);
+    wait_quiet();
+    if (stale_ignored == stale_before) begin
+      fail("stale_binv", "core 0 did not see the first BINV of L0 as stale");
+    end
+
+    // Second victim of L0, with core 1's read right behind it
+    if (copies[copy_key(0, second)].holds) begin
+      drop_silently(0, second);
+    end
+    enqueue(make_flit(OP_RDU, 0, link_of(second), second, 0));
+    enqueue_after(1, make_flit(OP_RDU, 1, link_of(first), first, 0));
+    check_cores("probe_miss: model case");
+    pin_log_on = 1'b0;
+    if (results_of(RESULT_BINV, first, 0) != 2 || results_of(RESULT_WRITEBACK, first, 0) != 2) begin
+      fail("writeback_count", $sformatf("L0 had %0d BINV results and %0d write-backs of core 0, expected 2 and 2",
+                                        results_of(RESULT_BINV, first, 0), results_of(RESULT_WRITEBACK, first, 0)));
+    end
+    do_one(make_flit(OP_RDS, 2, link_of(first), first, 0));
+    check_cores("probe_miss: model case");
+    set_way_mask(32'h0);
+  endtask
+
+  // Review case "probe before fill". Core 6's read is forwarded to core 5 before core 5's own fill has come
+  // from memory. Core 5's read is already ordered, so it waits for the fill and serves the probe.
+  task automatic probe_before_fill();
+    logic [LINE_W-1:0] line;
+    entry_t entry;
+    int waited;
+    int misses;
+    int forward;
+    note("probe_miss: review case, forward probe that reaches its forwarder before the forwarder's fill");
+    line = tracked_line(1, 158, 21);
+    waited = forwards_waited;
+    misses = pmiss_sent;
+    fill_delay = 80;
+    start_pin_log();
+    enqueue(make_flit(OP_RDU, 5, link_of(line), line, 0));
+    enqueue(make_flit(OP_RDS, 6, link_of(line), line, 0));
+    wait_quiet();
+    fill_delay = 3;
+    expect_order("order_before_forward", probe_at(PROBE_ORDER, line, 5), probe_at(PROBE_FWD_S, line, 6),
+                 "probe_miss: ORDER probe of core 5, then the forward probe to it");
+    if (forwards_waited != waited + 1 || pmiss_sent != misses) begin
+      fail("forward_wait", $sformatf("%0d forwards waited for a fill and %0d PMISS sent, expected 1 and 0",
+                                     forwards_waited - waited, pmiss_sent - misses));
+    end
+    entry = model.get_entry(line);
+    if (entry.state != ST_SD || entry.owner != 3'd5 || entry.sharers != 8'h60) begin
+      fail("forward_wait", $sformatf("entry state %0d owner %0d sharers %02h, expected SD, 5, 60", entry.state,
+                                     entry.owner, entry.sharers));
+    end
+
+    // Probe core 5 as owner
+    do_one(make_flit(OP_RDU, 7, link_of(line), line, 0));
+    pin_log_on = 1'b0;
+    forward = probe_at(PROBE_FWD_U, line, 7);
+    if (forward < 0 || pin_log[forward].flit[13:11] != 3'd5 || pin_log[forward].flit[10:3] != 8'hE0) begin
+      fail("forward_wait", "read-unique of core 7 did not probe core 5 as owner with targets 5, 6 and 7");
+    end
+    check_cores("probe_miss: review case");
+  endtask
+
+  // Review case "dirty owner wants to write". Core 1 owns the line dirty and shares it with core 2, which has
+  // dropped it. Core 1 evicts with EVD and then reads unique, and core 2 answers the forward with PMISS.
+  task automatic dirty_owner_writes();
+    logic [LINE_W-1:0] line;
+    entry_t entry;
+    int misses;
+    int read;
+    int forward;
+    note("probe_miss: review case, dirty owner of a shared line evicts it and reads it unique");
+    line = tracked_line(2, 160, 22);
+    do_one(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    do_one(make_flit(OP_RDS, 2, link_of(line), line, 0));
+    drop_silently(2, line);
+    misses = pmiss_sent;
+    start_pin_log();
+    enqueue(make_flit(OP_EVD, 1, link_of(line), line, 0));
+    enqueue(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    wait_quiet();
+    read = result_at(RESULT_READ, line, 1);
+    expect_order("writeback_before_read", result_at(RESULT_WRITEBACK, line, 1), read,
+                 "probe_miss: WRITEBACK of core 1, then the READ after core 2's PMISS");
+    if (pmiss_sent != misses + 1 || read < 0 || !pin_log[read].flit[57]) begin
+      fail("dirty_owner", "the READ of core 1 did not come from a PMISS with the redirect mark");
+    end
+    entry = model.get_entry(line);
+    if (entry.state != ST_UD || entry.owner != 3'd1) begin
+      fail("dirty_owner", $sformatf("entry state %0d owner %0d, expected UD and 1", entry.state, entry.owner));
+    end
+    do_one(make_flit(OP_RDS, 3, link_of(line), line, 0));
+    forward = probe_at(PROBE_FWD_S, line, 3);
+    if (forward < 0 || pin_log[forward].flit[13:11] != 3'd1) begin
+      fail("dirty_owner", "read of core 3 did not probe core 1 as owner");
+    end
+    check_cores("probe_miss: review case");
+
+    // The cores never send this: an owner that wants to write a line that it shares must evict it first. It
+    // only checks the table row of an RDU hit by the owner, on a line that no core model follows.
+    note("probe_miss: review case, read-unique of the recorded dirty owner without an eviction");
+    line = make_line(2, 162, 30'h0A40_0140);
+    do_one(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    do_one(make_flit(OP_RDS, 2, link_of(line), line, 0));
+    do_one(make_flit(OP_RDU, 1, link_of(line), line, 0));
+    forward = probe_at(PROBE_FWD_U, line, 1);
+    if (forward < 0 || pin_log[forward].flit[13:11] != 3'd2 || pin_log[forward].flit[10:3] != 8'h06) begin
+      fail("owner_upgrade", "read-unique of the owner did not forward from core 2 with targets 1 and 2");
+    end
+    do_one(make_flit(OP_RDS, 3, link_of(line), line, 0));
+    pin_log_on = 1'b0;
   endtask
 
   // Probe misses, hand-off and the self-probe rule
@@ -3534,6 +4146,11 @@ module sf_tb;
     case_writeback_after_forward();
     case_read_parked_behind_later_victim();
     case_victim_owner_read_parked();
+    case_binv_overtakes_marker();
+    case_probe_miss_new_reader();
+    case_two_victims_one_writeback();
+    probe_before_fill();
+    dirty_owner_writes();
     if (stale_ignored == 0) begin
       fail("stale_binv", "no back-invalidation reached a core whose read was unordered");
     end
@@ -3611,6 +4228,8 @@ module sf_tb;
     stale_ignored = 0;
     forwards_waited = 0;
     pmiss_reading = 0;
+    pmiss_sent = 0;
+    pin_log_on = 1'b0;
     presetn = 1'b0;
     credit_start_cycle = 1 << 30;
     last_req_credit_cycle = 0;
@@ -3675,6 +4294,7 @@ module sf_tb;
       recv_granted[channel] = 0;
       recv_count[channel] = 0;
       recv_starve[channel] = 1'b0;
+      recv_one[channel] = 1'b0;
     end
     for (int kind = 0; kind < 4; kind++) begin
       probes_seen[kind] = 0;
