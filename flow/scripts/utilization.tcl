@@ -10,8 +10,8 @@ set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set core [$block getCoreArea]
 
 # Sum the standard cells and collect the macro keep-outs
-# Taps and end caps count as cells. Each macro's outline grows by the halo and
-# is clipped to the core.
+# Taps and end caps count as cells, filler and decap cells do not. Each
+# macro's outline grows by the halo and is clipped to the core.
 set cell_area 0.0
 set boxes {}
 foreach inst [$block getInsts] {
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
       [expr {max([$core yMin], [$box yMin] - $halo * $dbu)}] \
       [expr {min([$core xMax], [$box xMax] + $halo * $dbu)}] \
       [expr {min([$core yMax], [$box yMax] + $halo * $dbu)}]]
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   }
 }

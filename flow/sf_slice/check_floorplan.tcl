@@ -156,10 +156,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # Check the utilization
+# The 53% target holds for the routed design. Cells grew 16% from global
+# placement to routing, so the placed design must lie near 45.6%.
 puts "check: utilization"
 source $::env(FLOW_SCRIPTS)/utilization.tcl
-if {abs($utilization_pct - 53.0) > 3.0} {
-  fail [format "utilization %.1f%% is more than 3 points from 53%%" $utilization_pct]
+set placed_target [expr {53.0 / 1.16}]
+if {abs($utilization_pct - $placed_target) > 3.0} {
+  fail [format "utilization %.1f%% at placement is more than 3 points from %.1f%%" \
+    $utilization_pct $placed_target]
 }
 
 # Find the port behind a net through buffers and inverters

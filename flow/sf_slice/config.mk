@@ -33,12 +33,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The SRAM row sets the width: eight 16.72 um macros and four pin channels of
-# about 6 um. The height then gives 53% utilization of the core left after the
-# macros and their 2 um halos, for about 2,100 um2 of cells at global
-# placement. The outline is 371 x 0.432 um by 255 rows, so it stays on the
+# about 6 um. The height gives 53% utilization of the core left after the
+# macros and their 2 um halos on the routed design, whose cells came out 16%
+# larger than at global placement (about 2,450 um2 against 2,110 um2). The
+# outline is 371 x 0.432 um by 34 x 2.16 um (272 rows), so it stays on the
 # site, row and M4/M5 track grids wherever the top places it.
-export DIE_AREA = 0 0 160.272 68.85
-export CORE_AREA = 1.08 1.08 159.192 67.77
+export DIE_AREA = 0 0 160.272 73.44
+export CORE_AREA = 1.08 1.08 159.192 72.36
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -57,12 +58,45 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clear_blockages.tcl
+export PRE_RESIZE_TCL = $(SLICE_SCRIPTS)/sram_fanout.tcl
 export SCAN_CHAINS := $(shell sed -nE 's/.*localparam +int +SLICE_SCAN_CHAINS *= *([0-9]+).*/\1/p' $(REPO_ROOT)/rtl/sf_pkg.sv)
 
 # Clock tree
+# The SRAM clock pins leave the net before the tree is built and join the
+# register tree after it, so that the builder puts no SRAM on a macro tree of
+# its own. BUFx12 has half the input load of BUFx16f and BUFx24 (1.25 against
+# 2.44 fF), which keeps each tree level light, and its 368 fF limit is several
+# times the largest cluster and trunk wire of a block this small.
 # The port budgets count from the mean clock arrival, so the repair after the
 # tree runs in POST_CTS_TCL with the SDC read again. ORFS has unset SDC_FILE by
 # then, hence CONSTRAINTS_SDC.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(SLICE_SCRIPTS)/clock_tree_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export POST_CTS_TCL = $(SLICE_SCRIPTS)/clock_tree_post.tcl
+
+# Leaf clusters
+# The tree builder stops splitting a net once a region holds no more sinks
+# than the cluster size. At the default, and still at 16, a leaf of the input
+# register spanned 50 to 60 um, and its clock pins saw 85 to 95 ps edges at
+# the typical corner, against the 60 ps that sign-off allows on ASAP7.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 20
+
+# Repair margins
+# 5 ps of hold covers the few picoseconds by which hold inside a block reads
+# worse in the top's flat timing. At 15 ps the repair buffered about 1,500
+# scan links that already held with 5 to 15 ps to spare. Sign-off extraction
+# read up to 340 ps of slew on nets that the flow had left just under the
+# library's 320 ps.
+export HOLD_SLACK_MARGIN = 5
+export SLEW_MARGIN = 20
+
+# Global route
+# Antenna repair runs in the hook, which also judges whether to route.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/global_route_post.tcl
+
+# Final report and GDS
+export POST_FINAL_REPORT_TCL = $(SLICE_SCRIPTS)/final_report.tcl
+export GDS_ALLOW_EMPTY = fakeram.*
