@@ -5,8 +5,10 @@ NUM_CORES ?= 8
 SLICE_FLOW = $(MAKE) --no-print-directory -f flow/sf_slice/Makefile NUM_CORES=$(NUM_CORES)
 SLICE_RESULTS = build/sf_slice/results/asap7/sf_slice/base
 TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
+CHECK_STAGE ?= final
 
-.PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean
+.PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
+	slice-final top-final signoff checks check-selftest
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
@@ -15,6 +17,11 @@ help:
 	@echo "make function     signoff lock, design, bench and mutants at both levels"
 	@echo "make slice-place  the slice flow through global placement, then its floorplan check"
 	@echo "make top-place    the top flow through global placement, then its floorplan check"
+	@echo "make slice-final  the slice flow to GDS and its hand-off views"
+	@echo "make top-final    the top flow to GDS on the slice's views"
+	@echo "make signoff      both levels to GDS, signoff in full at each, then make checks (hours)"
+	@echo "make checks       the project's own checks on the final databases of both levels"
+	@echo "make check-selftest  each of those checks on a bad input, expecting it to fail"
 
 ci:
 	bash ci/checks.sh
@@ -44,5 +51,28 @@ top-place:
 top-early:
 	signoff run signoff/snoop_filter.toml --early $(TOP_RESULTS)/3_3_place_gp.odb --out build/signoff-early/snoop_filter
 
+slice-final:
+	$(SLICE_FLOW) final views
+
+top-final:
+	bash flow/snoop_filter/run.sh finish
+
+# Run every step, so that one failure does not hide the next
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory slice-final || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	signoff run signoff/sf_slice.toml --out build/signoff-full/sf_slice || status=1; \
+	signoff run signoff/snoop_filter.toml --out build/signoff-full/snoop_filter || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+checks:
+	CHECK_STAGE=$(CHECK_STAGE) bash checks/all.sh
+
+check-selftest:
+	bash checks/selftest.sh
+
 clean:
-	rm -rf build/sf_slice build/snoop_filter build/signoff-function build/signoff-early build/bench build/model
+	rm -rf build/sf_slice build/snoop_filter build/signoff-function build/signoff-early build/bench build/model \
+	  build/signoff-full build/checks

@@ -26,8 +26,8 @@ run_check() {
 }
 
 # Function checks at both levels
-run_check slice-function signoff run signoff/sf_slice.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/sf_slice-function
-run_check top-function signoff run signoff/snoop_filter.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/snoop_filter-function
+run_check slice-function signoff run signoff/sf_slice.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/sf_slice-function
+run_check top-function signoff run signoff/snoop_filter.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/snoop_filter-function
 
 # Slice flow through global placement, then its floorplan and scan targets
 run_check slice-place make --no-print-directory -f flow/sf_slice/Makefile NUM_CORES="$jobs" flow
@@ -37,6 +37,11 @@ run_check slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/r
 # Top synthesis on the placed slice's views, then its constraints
 run_check top-synth bash flow/snoop_filter/run.sh 1_synth
 run_check top-early signoff run signoff/snoop_filter.toml --early build/snoop_filter/results/asap7/snoop_filter/base/1_2_yosys.v --out build/ci/snoop_filter-early
+
+# Project checks that need no routed database, then every check on its bad input
+run_check latency tclsh checks/latency.tcl build/ci/snoop_filter-function/bench/run.test=workload.log
+run_check fourstate bash checks/fourstate.sh
+run_check check-selftest bash checks/selftest.sh
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

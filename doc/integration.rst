@@ -189,6 +189,99 @@ low while it is 1.
 bypassing the synchronizers, so a tester controls the resets directly. The
 chain lengths are fixed by scan insertion and are recorded with each run.
 
+Project checks
+==============
+
+Sign-off does not measure every target of the block. The scripts under
+``checks/`` measure the rest on the final databases of both levels, and
+``make checks`` runs them all. ``make signoff`` builds both levels from a
+clean checkout, runs ``signoff`` in full at each level with its reports under
+``build/signoff-full/``, and then runs ``make checks``. It takes hours.
+
+Each check prints its progress and ends with a PASS or FAIL line that gives
+the figure and its limit. A missing database, netlist, log or report section,
+an unreadable line and a tool that stops are failures. The logs are kept in
+``build/checks/``, and every tool runs with at most two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured
+     - Limit
+   * - ``slice-utilization``
+     - Area of the slice's cells that have a signal pin, over the core area
+       less the macros with their 2 um halos. Tap, fill and decap cells are
+       not counted.
+     - 50 to 56%
+   * - ``top-channels``
+     - Widest gap between neighbouring slices of the column
+     - 12 um
+   * - ``top-aspect``, ``slice-aspect``
+     - Long side of the die over its short side
+     - 1.0 to 1.1 (top), 1.8 to 2.2 (slice)
+   * - ``top-slvt``, ``slice-slvt``
+     - SLVT cells among the cells that have a signal pin, for each level
+     - 25%
+   * - ``latency``
+     - ``req_to_probe_cycles`` and ``slice_req_to_probe_cycles`` of a passing
+       workload run of the testbench
+     - 10 and 6 cycles
+   * - ``fourstate``
+     - Unknown or floating values on the control outputs in an Icarus run of
+       the RTL
+     - none
+   * - ``scan``
+     - Length and content of every scan chain of both levels in a shift
+       simulation of the final netlists
+     - as traced
+   * - ``flat-timing``
+     - Setup and hold WNS of the top and its slices timed flat at SS and FF
+     - 0 ps
+
+The utilization target is 53%. The band of 3 points on each side is the one
+that the floorplan check applies at placement. Cells that grow by more than
+about 6% of their area after placement therefore need a new slice outline.
+
+The control outputs of ``fourstate`` are ``req0_credit``,
+``req0_rsp_credit``, ``req1_credit``, ``req1_rsp_credit``, ``probe0_valid``,
+``probe1_valid``, ``ha_valid``, ``apb_pready`` and ``apb_pslverr``. They are
+sampled at every falling edge of ``clk`` and of ``pclk``, from the first
+rising edge at which the reset of their domain has reached the registers
+(the slices' copy of the core reset, or the APB reset) until the end of the
+run. After initialization the run sends 16 requests on both links and makes
+four register accesses, and it fails unless at least one probe and one result
+come out.
+
+``scan`` traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through
+the netlist, into the slices' netlists at the top, and counts its flip-flops
+and inversions. ASAP7 scan flip-flops have only ``QN``, so a chain with an
+odd count inverts. Verilator then simulates the netlist on cell models
+written from the kit's Liberty, with ``scan_en`` and ``test_mode`` held at 1
+and both clocks running together. Liberty describes the clock gate by a
+state table, which gives no model, so the trace writes one. Every chain's
+output must repeat its pseudo-random input after exactly the traced number
+of cycles.
+
+``flat-timing`` reads both levels' final netlists and SPEF (the slice's once
+for each of ``u_slice0`` to ``u_slice3``), the kit's Liberty of one corner
+with the SRAM views, and the top's constraints in ``func`` mode, in one sta
+session for each corner. It reports WNS, TNS and the worst paths across a
+slice boundary. It also fails when a driver with loads has no parasitics or
+only some of them, because such a net would be timed without its wire.
+
+To check the latest stage of each level while the flow runs, use
+``make checks CHECK_STAGE=latest``. The scan and flat timing checks then
+write a netlist from each level's latest database, and flat timing runs
+without parasitics and with ideal clocks. Each output names the stage that
+it measured.
+
+``make check-selftest`` runs each check on a bad input and passes only when
+each one fails with its expected line. The bad inputs are the ``check_*``
+files under ``tests/cases``, and the Icarus run drives a request valid
+unknown. CI runs the self-test, the latency check on CI's own workload run
+and the four-state run.
+
 Second stepping
 ===============
 
