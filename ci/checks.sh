@@ -34,8 +34,8 @@ run_check slice-place make --no-print-directory -f flow/sf_slice/Makefile NUM_CO
 run_check slice-floorplan make --no-print-directory -f flow/sf_slice/Makefile NUM_CORES="$jobs" check
 run_check slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/results/asap7/sf_slice/base/3_3_place_gp.odb --out build/ci/sf_slice-early
 
-# Top synthesis on the placed slice's views, then its constraints
-run_check top-synth bash flow/snoop_filter/run.sh 1_synth
+# Top synthesis on views of the placed slice, then its constraints
+run_check top-synth bash flow/snoop_filter/run.sh --early-views 1_synth
 run_check top-early signoff run signoff/snoop_filter.toml --early build/snoop_filter/results/asap7/snoop_filter/base/1_2_yosys.v --out build/ci/snoop_filter-early
 
 # Project checks that need no routed database, then every check on its bad input

@@ -116,7 +116,12 @@ set_output_delay {*}$pclk_edge -max $apb_budget $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 
 # Test ports
-set_input_delay {*}$clk_edge -max $test_budget [get_ports {scan_en test_mode}]
+# The flow's own mode runs the functional clock with the test controls free. Their setup
+# at 1.111 ns is no real path (func holds them constant, shift runs at 10 ns), so that mode
+# keeps only their hold check.
+if {$mode ne "flow"} {
+  set_input_delay {*}$clk_edge -max $test_budget [get_ports {scan_en test_mode}]
+}
 set_input_delay {*}$clk_edge -min 0 [get_ports {scan_en test_mode}]
 # The last chain holds the pclk flops, so its ports count from pclk.
 set pclk_chain [expr {[llength [get_ports scan_in*]] - 1}]

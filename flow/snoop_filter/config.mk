@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = snoop_filter
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW := $(PROJECT_ROOT)/flow/snoop_filter
-export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/snoop_filter/slice
+# The routed slice's views; run.sh points this at early views of an unrouted slice on request.
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/sf_slice/views
 
 # Sources and constraints
 # The slice is read from its abstract, so its own sources stay out of this list.
@@ -23,7 +24,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The slice is a hardened block here, and the queue memory comes from the platform.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_VIEWS)/sf_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/sf_slice_slow.lib
+# The platform's SRAMs have no layout, but the slice's own must be merged into the top.
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(wildcard $(SLICE_VIEWS)/sf_slice.gds)
 
 # Corners
 export CORNER = WC
@@ -75,6 +78,7 @@ export SLICE_SCAN_CHAINS = $(shell sed -nE 's/.*localparam +int +SLICE_SCAN_CHAI
 export PLACE_DENSITY = 0.60
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEGALIZE_TCL)
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -82,4 +86,11 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export LEGALIZE_TCL = $(TOP_FLOW)/legalize.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SLICE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_REORDER_TCL = $(TOP_FLOW)/scan_reorder.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_corners.tcl
