@@ -139,5 +139,7 @@ multiple of 2.16 um so that it stays on the M4 track grid), for 52.5%.
 .. image:: images/006_slice_route.png
    :width: 600
 
-Not run: detailed route, fill, extraction and sign-off, because the judge
-stopped the flow before detailed routing. Run 008 carries them out.
+The picture shows the slice at global route, with its clock tree and repair
+buffers placed. Not run: detailed route, fill, extraction and sign-off,
+because the judge stopped the flow before detailed routing. Run 008 carries
+them out on the taller outline.

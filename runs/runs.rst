@@ -3,8 +3,10 @@ Runs
 ====
 
 Each row is one flow run. Slack is at the slow corner (SS 0.63 V 100 C) with
-5% derates, 10% on the SRAMs and the stated uncertainty, on placement
-parasitics with ideal clocks, in the functional mode. Hold, overflow and DRC
+5% derates, 10% on the SRAMs and the stated uncertainty, in the functional
+mode. Up to global placement it is taken on placement parasitics with ideal
+clocks, after that with the built tree on the parasitics of the stage
+reached. Hold, overflow and DRC
 are given where the run reached the stage that measures them. The records
 beside this table give the cause and fix behind each run.
 
@@ -71,3 +73,33 @@ beside this table give the cause and fix behind each run.
      - not run
      - not run
      - not measured
+   * - 006 (006_slice_route)
+     - ``sf_slice``
+     - ``09555f0``
+     - global route (stopped by the judge)
+     - -68.2
+     - -94
+     - +3.3 (fast corner)
+     - 0
+     - not run
+     - 2,449
+   * - 007 (007_top_route)
+     - ``snoop_filter``
+     - ``bba1512``
+     - global route (detailed routing unfinished at landing)
+     - +64.1 at global placement, +0.5 at global route
+     - 0
+     - not measured
+     - 0
+     - not run
+     - not measured
+   * - 008 (008_slice_final)
+     - ``sf_slice``
+     - ``09555f0``
+     - GDS, views and sign-off (SIGNOFF FAIL on clocks, structure, record)
+     - +25.8 (+31.8 at sign-off)
+     - 0
+     - +0.7 (fast corner)
+     - 0
+     - 0
+     - 2,444

@@ -49,3 +49,14 @@ reason = "scan flops are swapped in after floorplan and chains are stitched afte
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Ports that the interface fixes wider than the slice uses
+[[allow]]
+what = "constant_output"
+names = ["result_type[2]"]
+reason = "a slice's main result is READ (1) or WRITEBACK (2); the port carries the 3-bit result code that the top's FIFO stores"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_way_mask[0]"]
+reason = "WAY_MASK bit 0 always reads 0, so way 0 is always a candidate and the slice never reads that bit"

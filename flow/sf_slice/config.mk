@@ -76,11 +76,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_SCRIPTS)/clock_tree_post.tcl
 
 # Leaf clusters
-# The tree builder stops splitting a net once a region holds no more sinks
-# than the cluster size. At the default, and still at 16, a leaf of the input
-# register spanned 50 to 60 um, and its clock pins saw 85 to 95 ps edges at
-# the typical corner, against the 60 ps that sign-off allows on ASAP7.
-export CTS_CLUSTER_SIZE = 8
+# Left to the buffer's load limit, leaves spanned up to 90 um and 16 clock
+# pins saw 95 ps edges at the typical corner, against the 60 ps that sign-off
+# allows on ASAP7. These limits brought it to 9 pins and 85 ps. The rest lie
+# on the last level of the input register's H-tree, whose split stops at 15
+# sinks whatever the cluster size.
+export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 
 # Repair margins

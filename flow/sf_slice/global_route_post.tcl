@@ -6,9 +6,8 @@ repair_antennas -iterations 5 -ratio_margin 10
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Judge whether to route
-# Global route stops on any overflow by itself. Setup at the slow corner
-# must be within 20 ps, because detailed routing takes most of the run and
-# recovers only a few tens of picoseconds.
+# Global route stops on any overflow by itself. Setup at the slow corner must
+# lie within 20 ps before the long detailed route starts.
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -57,10 +57,8 @@ foreach inst [$block getInsts] {
 }
 
 # Drive each channel's pins of one input from one buffer at its mouth
-# A strong buffer beside the source drives the four mouths. Driven by the
-# source gate itself, the mouth buffers saw 160 ps edges and the write data
-# lost 200 ps. A branch buffer between two mouths instead made the wires run
-# back on themselves and overflowed the band.
+# A strong buffer beside the source drives the four mouths, because driven by
+# the source gate itself the mouth buffers saw 160 ps edges.
 set driver_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set buffers {}
 set added 0
