@@ -1080,7 +1080,7 @@ middle of the east edge, and the 70 um of edge south of it is kept free of
 other pins for the second stepping. APB, test, clocks and resets use the
 north edge. Each slice is then one hop from the ingress and from the egress.
 
-Four slices of about 2.3:1 stacked without wide strips would give a top of
+Four slices of about 2:1 stacked without wide strips would give a top of
 about 1:2. A 2 x 2 grid would be 2:1 the other way and would make half of the
 requests and probes cross a slice. The column with wide strips keeps both the
 square outline and the data flow.
@@ -1088,7 +1088,7 @@ square outline and the data flow.
 Slice
 -----
 
-The slice is 160.272 x 68.85 um, about 2.3:1. Its width is set by the SRAM
+The slice is 160.272 x 73.44 um, about 2.2:1. Its width is set by the SRAM
 row and its height by the utilization target. Its SRAMs stand in one row
 along the north edge as four mirrored pairs, each placed MY then R0. The
 macros have all their pins on the left edge (M4), so the two macros of a pair
@@ -1111,26 +1111,26 @@ SRAM row
    M3 and M5 tracks. A channel then offers 168 M3 tracks and 126 M5 tracks for
    the 278 signal pins of its pair, and M5 also passes over the macros, which
    block only M1 to M4. The row is 44 um tall with its lower halo, which
-   leaves a logic band 22.65 um high.
+   leaves a logic band 27.24 um high.
 
 Slice area
-   Utilization is the placed standard-cell area over the core area less the
-   macros with their 2 um halos. The blocked pin channels count as free area.
-   The slice logic came out at 12,685 cells and 2,067 um2 placed, about half
-   the planned area. At 53% it needs 2,067 / 0.53 = 3,900 um2 of free area.
-   The row with its halos takes 149.92 x 44.04 = 6,603 um2, that is the core
-   width less the 2.05 um of each channel between the halos. The core
-   therefore needs about 10,500 um2, 66.4 um high. On the 0.27 um row grid
-   the die is 255 rows, 68.85 um, and the core 66.69 um. That gives
-   10,545 - 6,603 = 3,942 um2 of free area and 52.4% utilization at global
-   placement. Note that the channels take no cells, so the logic band itself
-   is filled to about 58%.
+   Utilization is the routed standard-cell area, fill and taps aside, over
+   the core area less the macros with their 2 um halos. The blocked pin
+   channels count as free area. The routed slice has 15,547 cells and
+   2,444 um2, about 16% more than at global placement, so at 53% it needs
+   2,444 / 0.53 = 4,610 um2 of free area. The row with its halos takes
+   149.92 x 44.04 = 6,603 um2, that is the core width less the 2.05 um of
+   each channel between the halos. The core therefore needs about 11,200 um2,
+   71 um high. The die is 272 rows of 0.27 um, 73.44 um, a multiple of
+   2.16 um so that it stays on the row and M4 track grids, and the core is
+   71.28 um high. That gives 11,270 - 6,600 = 4,670 um2 of free area and
+   52.3% utilization after routing, or about 45.7% at global placement.
 
 Top outline
    The width is 100 + 160.272 + 100 um plus core margins of 2.16 um, 364.6 um,
-   rounded to 365 um. The column is 4 x 68.85 um plus three channels of
-   10 um, 305.4 um, and the north strip of 25 um and the margins bring the
-   height to 335 um.
+   rounded to 365 um. The column is 4 x 73.44 um plus three channels of
+   10 um, 323.8 um, and the north strip of 25 um and the margins bring the
+   height to about 354 um. The flow derives both from the slice's abstract.
 
 T1 to slice wire
    The slices stand 78.85 um apart along the column, so the farthest slice's

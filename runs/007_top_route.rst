@@ -1,24 +1,28 @@
 =====================================================
-Run 007: top through clock tree and global route
+Run 007: top through clock tree, routing and GDS
 =====================================================
 
-This run took the top RTL of commit ``bba1512`` from synthesis towards GDS on the
-routed slice's views of run 006 (``bash flow/snoop_filter/run.sh``, 8 threads), and reached detailed routing.
-The run script now keys each stage on the content of its inputs, so a stage
-reruns only when its settings, hooks, constraints, RTL or slice views change.
+This run took the top RTL of commit ``bba1512`` from synthesis towards GDS on
+the routed slice's views of run 008 (``bash flow/snoop_filter/run.sh``, 8
+threads). The run script keys each stage on the content of its inputs, so a
+stage reruns only when its settings, hooks, constraints, RTL or slice views
+change, and it works on a copy of the slice's views, because the slice flow
+clears them whenever it reruns. The slice of run 008 is taller (73.44 um), and
+the top outline follows it at 365 x 354 um.
 
 Clock tree
 ==========
 
-With the stock tree builder the slices and the queue memories share one macro
-tree apart from the registers. The builder balanced the slices by their views'
-insertion with a chain of about 160 delay buffers in front of every register,
-and the mean register arrival came out at 893 ps at the slow corner. Paths
-between the gated and the ungated registers then carried the 5% derates on
-about 800 ps of unshared clock, and hold repair met 9,400 endpoints. Its own
-legalization also failed (``DPL-0036`` on ``delaybuf_77_clk`` and
-``delaybuf_177_clk``), because the builder had put two delay buffers in a
-rowless slice channel.
+With the stock tree builder the slices share one macro tree with the clock
+gates, apart from the registers. In a development run on views of the slice at
+its clock-tree stage, the builder balanced the slices by their views'
+insertion with 158 delay buffers in front of every ungated register, and the
+mean register arrival came out at 893 ps at the slow corner. Paths between the
+gated and the ungated registers then carried the 5% derates on about 800 ps of
+unshared clock, and hold repair found 9,764 endpoints within its 15 ps margin.
+The builder's own legalization also failed (``DPL-0036`` on
+``delaybuf_77_clk`` and ``delaybuf_177_clk``), because it had put two delay
+buffers in a rowless slice channel.
 
 The macros now leave the tree before it is built (``pre_cts.tcl``) and come
 back after it (``post_cts.tcl``):
@@ -34,20 +38,46 @@ back after it (``post_cts.tcl``):
   nearby, or get a branch of their own. A branch that crosses the slice column
   had left the probe channel 0 registers 144 ps late.
 - The scan chains are restitched leaf by leaf, so that a chain crosses between
-  clock branches about 1,250 times instead of at most of its 9,800 hops.
+  clock branches about 1,240 times instead of at most of its 9,800 hops. In
+  the development runs this took the hold endpoints from 9,407 to 4,083.
 
 Blockages over the three slice channels keep the tree's buffers out of them.
 The flow's own mode now leaves the test controls without a setup budget at the
 functional period, where ``scan_en`` into the slices had read -1,711 ps on a
 path that is constant in ``func`` and runs at 10 ns in ``shift``.
 
-Result at global route
-======================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless stated)
+     - Stock tree, development views
+     - Run 007
+   * - Mean register clock arrival
+     - 893 ps (585 ps fast)
+     - 630 ps (426 ps fast)
+   * - Delay buffers from the tree builder
+     - 158
+     - 67
+   * - Slice registers from the mean
+     - -24 to -62 ps
+     - -4 to +4 ps (-12 to -3 ps fast)
+   * - Worst port register from the mean
+     - -52 ps
+     - -41 ps (+34 ps fast)
+   * - Hold endpoints after the tree (15 ps margin)
+     - 9,764
+     - 3,043
+   * - Hold buffers after the tree and at global route
+     - not reached
+     - 4,604 and 511
+
+Placement and global route
+==========================
 
 Placement with the registered reset copies met the placement target: the
 worst setup slack at global placement is +64.1 ps at the slow corner
 (placement parasitics, ideal clocks), against -66.7 ps in run 005. The path
-that set run 005 is gone; the worst path now ends at
+that set run 005 is gone, and the worst path now ends at
 ``g_slice[0].u_collect.probe_return[0]``.
 
 .. code-block:: text
@@ -55,20 +85,19 @@ that set run 005 is gone; the worst path now ends at
    report: 39486 standard cells (taps aside), LVT 13389, RVT 23576, SLVT 2521 (6.4%)
    worst slack max 64.11
 
-After the tree and the repair, global route had no overflow on any layer
-(M2 8.1%, M3 10.2% of the resource used), and the repair at global route
-inserted 511 hold buffers and left setup at +0.54 ps:
+Global route had no overflow on any layer (5.1% of the resource used), and
+the repair there inserted 511 hold buffers and left setup at +0.54 ps in the
+flow's own mode, which holds the request inputs and probe outputs to the
+second stepping's 610 ps and 560 ps:
 
 .. code-block:: text
 
+   Total         13226216        674915            5.10%             0 /  0 /  0
    [INFO RSZ-0046] Found 1031 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 511 hold buffers.
-   global route report_worst_slack
-   worst slack max 0.54
+   globalroute__timing__setup__ws 0.542122
 
-Detailed routing was still running, about an hour in, when this record was
-written, so the run has no routed database, GDS, extracted timing or sign-off
-run yet. The picture shows the top at global route.
+ROUTE_RESULTS
 
-.. image:: images/007_top_global_route.png
+.. image:: images/007_top_route.png
    :width: 450

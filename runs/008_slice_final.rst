@@ -39,7 +39,12 @@ sinks within 20 um, 9 pins remain, up to 85 ps. They sit on the last level
 of two H-trees (the input register's gated tree and the ungated tree), whose
 leaves still span 50 to 90 um, because the builder stops splitting a net at
 15 sinks. A cluster size of 8 was tried and changed nothing there, while it
-moved the fast-corner slew of 15 data pins over 320 ps, so it was dropped.
+moved the fast-corner slew of 15 data pins over 320 ps, so it was dropped. A
+twin buffer for every leaf wider than 25 um, on the same parent net, was tried
+in the clock-tree hook as well. It split eight leaves by sink count, which
+left the far half of the ungated leaf still 88 um wide and the input
+register's leaf unsplit at 73 ps, and setup fell to +0.5 ps at the slow
+corner, so it was dropped too.
 
 The same pass showed 38 data pins up to 340 ps of slew at the slow corner,
 just over the library's 320 ps. A slew margin of 20% in the repair removed
@@ -79,8 +84,11 @@ Sign-off
 ========
 
 ``signoff run signoff/sf_slice.toml -j 4 --out build/so/slice_full`` took
-15 minutes and ended with SIGNOFF FAIL. 26 checks passed, among them slack,
-electrical, parasitics, routing, drc, lvs, ir, power, equiv and rtl:
+15 minutes on the routed database and ended with SIGNOFF OPEN: 27 checks
+passed, among them slack, electrical, parasitics, routing, drc, lvs, ir,
+power, equiv, rtl, gatesim and structure (with the configuration's two
+``[[allow]]`` entries for ``result_type[2]`` and ``cfg_way_mask[0]``), and
+what failed is on the pending list:
 
 .. code-block:: text
 
@@ -100,11 +108,6 @@ electrical, parasitics, routing, drc, lvs, ir, power, equiv and rtl:
    * - clocks, port skew (func, SS)
      - 55.59 ps against 55.55 ps at ``u_port.inject_mask[22]``
      - the same leaf, 56 ps after the mean
-   * - structure
-     - ``result_type[2]`` constant, ``cfg_way_mask[0]`` unread
-     - the RTL, as the specification has it (bit 0 of the mask is ignored,
-       and the result type is only READ or WRITEBACK), with no ``[[allow]]``
-       entry in the configuration
    * - record
      - no row for ``sf_slice`` in ``runs/signoff.csv``
      - no recorded run yet

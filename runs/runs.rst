@@ -96,7 +96,7 @@ beside this table give the cause and fix behind each run.
    * - 008 (008_slice_final)
      - ``sf_slice``
      - ``09555f0``
-     - GDS, views and sign-off (SIGNOFF FAIL on clocks, structure, record)
+     - GDS, views and sign-off (SIGNOFF OPEN on clocks and record)
      - +25.8 (+31.8 at sign-off)
      - 0
      - +0.7 (fast corner)

@@ -2,8 +2,10 @@
 include = "signoff/snoop_filter.limits.toml"
 design = "design.json"
 
-# The slice's own sign-off run, whose DRC and LVS stand for the slice's layout here
+# The routed slice's views, and its own sign-off run, whose DRC and LVS stand for
+# the slice's layout here. A run on a kept set of views names both with -D.
 [vars]
+slice_views = "build/sf_slice/views"
 slice_signoff = "build/signoff-full/sf_slice"
 
 [files]
@@ -29,12 +31,11 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# The routed slice's views, as the slice flow writes them
 [[macro]]
 name = "sf_slice"
-lef = "build/sf_slice/views/sf_slice.lef"
-gds = "build/sf_slice/views/sf_slice.gds"
-lib = { slow = "build/sf_slice/views/sf_slice_slow.lib", fast = "build/sf_slice/views/sf_slice_fast.lib", typical = "build/sf_slice/views/sf_slice_typical.lib" }
+lef = "$slice_views/sf_slice.lef"
+gds = "$slice_views/sf_slice.gds"
+lib = { slow = "$slice_views/sf_slice_slow.lib", fast = "$slice_views/sf_slice_fast.lib", typical = "$slice_views/sf_slice_typical.lib" }
 report = "$slice_signoff/report.json"
 
 [[inserted]]

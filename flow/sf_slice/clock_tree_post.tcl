@@ -68,6 +68,7 @@ foreach entry $::sram_clock_pins {
   set x [expr {$px < ([$mouth xMin] + [$mouth xMax]) / 2 ? [$mouth xMin] : [$mouth xMax] - round(0.5 * $dbu)}]
   set y [expr {[$mouth yMin] - round(3.0 * $dbu)}]
 
+  # Find the nearest register leaf
   set nearest ""
   set best 1e12
   foreach leaf $leaves {
@@ -79,6 +80,7 @@ foreach entry $::sram_clock_pins {
     }
   }
 
+  # Add the buffer and hang the SRAM on it
   set index [llength $srams]
   set buffer [odb::dbInst_create $block [[lindex $nearest 0] getMaster] clkbuf_sram_$index]
   $buffer setLocation $x $y
@@ -89,6 +91,8 @@ foreach entry $::sram_clock_pins {
   $pin connect $net
   lappend srams [list $sram $buffer [lindex $nearest 1]]
 }
+
+# Join the new buffers to the supplies
 global_connect
 
 # Read the budgets against the built tree

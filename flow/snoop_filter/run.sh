@@ -183,6 +183,24 @@ for stage in "${stages[@]}"; do
     echo "$key" > "$stamps/$stage.sha256"
     echo "snoop_filter: $stage done in $(( $(date +%s) - start )) s"
   fi
+
+  # Judge the global route before detailed routing
+  # Detailed routing starts only from a route without overflow and with setup
+  # within 20 ps of met, in the flow's own mode.
+  if [ "$stage" = grt ] && [ "$target" != grt ] && ! python3 - "$work/logs/asap7/snoop_filter/base/5_1_grt.json" \
+      "$work/logs/asap7/snoop_filter/base/5_1_grt.log" <<'EOF'
+import json, re, sys
+metrics = json.load(open(sys.argv[1]))
+setup = metrics["globalroute__timing__setup__ws"]
+totals = re.findall(r"^Total\s+\d+\s+\d+\s+\S+\s+(\d+) / +(\d+) / +(\d+)", open(sys.argv[2]).read(), re.M)
+overflow = int(totals[-1][2]) if totals else -1
+print(f"snoop_filter: global route judged: overflow {overflow}, setup WNS {setup:.1f} ps")
+sys.exit(0 if overflow == 0 and setup >= -20.0 else 1)
+EOF
+  then
+    echo "snoop_filter: global route not good enough to route"
+    exit 1
+  fi
   previous_key=$key
   previous_products=()
   for product in ${products[$stage]}; do

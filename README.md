@@ -17,7 +17,7 @@ Closed:
 - RTL at `WAYS` = 8: the core reset now reaches each strip through its own register, and home-agent flit bit 57 carries the probe-miss mark (commit `bba1512`).
 - Testbench: twelve runs, all passing in 13.9 s of run time; coverage 100% of lines and 99.7% of branches at the top (the one branch left is the saturation of a 32-bit counter), 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice.
 - Top placement: +64.1 ps at global placement (target no worse than -55 ps), with the registered reset copies.
-- Slice: routed to GDS on a 160.272 x 73.44 um outline (2.18:1, 52.3% utilization after macros and halos), +31.8 ps setup and +0.7 ps hold at sign-off; drc, lvs, routing, ir, power, equiv, rtl, crossings, gatesim and slack pass (run 008).
+- Slice: routed to GDS on a 160.272 x 73.44 um outline (2.18:1, 52.3% utilization after macros and halos), +31.8 ps setup and +0.7 ps hold at sign-off; its full `signoff` run ends SIGNOFF OPEN, with 27 checks passed (among them drc, lvs, routing, ir, power, equiv, rtl, crossings, gatesim and slack) and only the two pending items below failing (run 008).
 - The project's own checks (`make checks`, `make check-selftest`): utilization, channels, aspect ratios, SLVT share, latency, four-state simulation, scan shift through every chain, flat timing. Each fails on its bad input.
 - CI runs the function checks with coverage and mutants at both levels, the slice flow through global placement with its floorplan and scan check, `signoff --early` at both levels, the latency and four-state checks and the checks' self-test. A run from a clean clone passed in 18 minutes.
 
