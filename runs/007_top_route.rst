@@ -1,6 +1,6 @@
-=====================================================
-Run 007: top through clock tree, routing and GDS
-=====================================================
+===============================================================
+Run 007: top through clock tree and global route, route stopped
+===============================================================
 
 This run took the top RTL of commit ``bba1512`` from synthesis towards GDS on
 the routed slice's views of run 008 (``bash flow/snoop_filter/run.sh``, 8
@@ -85,6 +85,11 @@ that set run 005 is gone, and the worst path now ends at
    report: 39486 standard cells (taps aside), LVT 13389, RVT 23576, SLVT 2521 (6.4%)
    worst slack max 64.11
 
+The placed top passes the floorplan check (365 x 354 um, aspect 1.03,
+channels of 9.98 to 10.03 um, no other pin in the 70 um below the home-agent
+port), and ``signoff run --early`` on it passed lock, taps, exceptions,
+constrained and sdc (SIGNOFF PARTIAL, as an early run always is).
+
 Global route had no overflow on any layer (5.1% of the resource used), and
 the repair there inserted 511 hold buffers and left setup at +0.54 ps in the
 flow's own mode, which holds the request inputs and probe outputs to the
@@ -97,7 +102,54 @@ second stepping's 610 ps and 560 ps:
    [INFO RSZ-0032] Inserted 511 hold buffers.
    globalroute__timing__setup__ws 0.542122
 
-ROUTE_RESULTS
+Detailed routing
+================
 
-.. image:: images/007_top_route.png
+Detailed routing started from that global route and ran at 8 threads with
+about 20 GB of memory. Its first passes left many markers on M2 and M3,
+although those layers are only 8% and 10% used over the die. The markers are
+local, and the picture shows the strips' logic packed in dense clusters
+beside the slice column:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18170.    (pass 0, 34 minutes)
+   [INFO DRT-0199]   Number of violations = 2522.     (pass 1, 47 minutes)
+   eolKeepOut  M2 816   Metal Spacing  M3 430   Recheck  M2 227
+   [INFO DRT-0199]   Number of violations = 1839.     (pass 2, 26 minutes)
+
+At about a quarter fewer markers a pass, the route would have needed many more
+passes, and the slice had meanwhile been routed again, so these views no longer
+match its latest layout. The run was stopped two hours into detailed routing.
+It has no routed database, no fill, no extracted final timing, no GDS and no
+sign-off run. The next attempt should run on the new slice views and spread
+the strips' logic over their large free area (a lower placement density)
+rather than wait longer on the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time at 8 threads
+   * - Synthesis
+     - 110 s
+   * - Floorplan and power grid
+     - 128 s
+   * - Global placement with scan stitching
+     - 418 s
+   * - Repair and detailed placement
+     - 186 s
+   * - Clock tree and repair
+     - 468 s
+   * - Global route and repair
+     - 716 s
+   * - Detailed routing
+     - stopped after 118 minutes
+
+Not run: detailed routing to the end, fill, the final report with extracted
+parasitics at each corner, IR drop, GDS merge with the slice, and
+``signoff run signoff/snoop_filter.toml``. The power feed points in the
+sign-off configuration come from the 365 x 354 um floorplan of this run.
+
+.. image:: images/007_top_global_route.png
    :width: 450

@@ -86,13 +86,13 @@ beside this table give the cause and fix behind each run.
    * - 007 (007_top_route)
      - ``snoop_filter``
      - ``bba1512``
-     - global route (detailed routing unfinished at landing)
+     - detailed routing (stopped: 1,839 markers after three passes)
      - +64.1 at global placement, +0.5 at global route
      - 0
-     - not measured
+     - +14.5 at global route (flow's own mode)
      - 0
      - not run
-     - not measured
+     - 7,950 (standard cells at global route)
    * - 008 (008_slice_final)
      - ``sf_slice``
      - ``09555f0``

@@ -25,7 +25,7 @@ Open, each in `signoff/pending` where signoff judges it:
 
 - Slice clock slew at the typical corner, 85.5 ps on 9 of 2,804 register clock pins against 60 ps, and one port register 55.6 ps from the mean clock arrival against 55.55 ps (run 008).
 - Slice sign-off record: no row in `runs/signoff.csv` yet.
-- Top: detailed routing, GDS, the full `signoff` run, IR drop, and flat timing on extracted parasitics. Flat timing has run only on the top's global-route netlist with ideal clocks and no parasitics, where it failed hold at the fast corner by 7 ps; that figure is not a sign-off figure.
+- Top: detailed routing was stopped after two hours with 1,839 markers left after three passes (run 007), so there is no GDS, full `signoff` run, IR drop or flat timing on extracted parasitics yet. The next attempt runs on the new slice views with the strips' logic spread at a lower placement density. Flat timing has run only on the top's global-route netlist with ideal clocks and no parasitics, where it failed hold at the fast corner by 7 ps; that figure is not a sign-off figure.
 - `make signoff` has not yet run end to end, and the RTL freeze waits for the top's sign-off run.
 - Not started: the second stepping and its ECO.
 
