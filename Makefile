@@ -8,7 +8,7 @@ TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
 CHECK_STAGE ?= final
 
 .PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
-	slice-final top-final signoff checks check-selftest
+	slice-final top-final signoff signoff-slice signoff-top checks check-selftest
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
@@ -54,18 +54,26 @@ top-early:
 slice-final:
 	$(SLICE_FLOW) final views
 
-top-final:
+top-final: slice-final
 	bash flow/snoop_filter/run.sh finish
 
 # Run every step, so that one failure does not hide the next
+# The slice's sign-off (4 threads) runs beside the top's flow (8 threads); the
+# top's sign-off follows both, since its levels check reads the slice's report.
+# Each sign-off run writes its figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 8
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory slice-final || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
-	signoff run signoff/sf_slice.toml --out build/signoff-full/sf_slice || status=1; \
-	signoff run signoff/snoop_filter.toml --out build/signoff-full/snoop_filter || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+signoff-slice: slice-final
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff-full/sf_slice
+
+signoff-top: top-final signoff-slice
+	signoff run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter
 
 checks:
 	CHECK_STAGE=$(CHECK_STAGE) bash checks/all.sh

@@ -1,6 +1,8 @@
 # Top-level sign-off configuration
 include = "signoff/snoop_filter.limits.toml"
 design = "design.json"
+# The top holds four slices, so each tool gets three times its time-out
+patience = 3
 
 # The routed slice's views, and its own sign-off run, whose DRC and LVS stand for
 # the slice's layout here. A run on a kept set of views names both with -D.

@@ -38,7 +38,7 @@ SYNTH_INPUTS = flow/sf_slice/config.mk constraints/sf_slice.sdc $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/sf_slice/macro_place.tcl flow/sf_slice/pins.tcl flow/sf_slice/pdn.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/clear_blockages.tcl flow/sf_slice/sram_fanout.tcl
-CTS_INPUTS = flow/sf_slice/clock_tree_pre.tcl flow/sf_slice/clock_tree_post.tcl \
+CTS_INPUTS = flow/sf_slice/clock_tree_pre.tcl flow/sf_slice/clock_tree_post.tcl flow/sf_slice/leaf_split.tcl \
 	flow/scripts/post_cts.tcl
 GRT_INPUTS = flow/sf_slice/global_route_post.tcl
 ROUTE_INPUTS =

@@ -1,5 +1,8 @@
 # Clock tree completion
 
+# Split the wide leaves first, so that the SRAM taps below see the final tree
+source $::env(SLICE_SCRIPTS)/leaf_split.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -80,17 +80,22 @@ export POST_CTS_TCL = $(SLICE_SCRIPTS)/clock_tree_post.tcl
 # pins saw 95 ps edges at the typical corner, against the 60 ps that sign-off
 # allows on ASAP7. These limits brought it to 9 pins and 85 ps. The rest lie
 # on the last level of the input register's H-tree, whose split stops at 15
-# sinks whatever the cluster size.
+# sinks whatever the cluster size. The clock tree hook then splits every leaf
+# that spans more than LEAF_SPLIT_SPAN um by place, into groups of at most
+# LEAF_SPLIT_GROUP um, each with a twin of the leaf buffer (leaf_split.tcl).
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
+export LEAF_SPLIT_SPAN = 45
+export LEAF_SPLIT_GROUP = 35
 
 # Repair margins
-# 5 ps of hold covers the few picoseconds by which hold inside a block reads
-# worse in the top's flat timing. At 15 ps the repair buffered about 1,500
-# scan links that already held with 5 to 15 ps to spare. Sign-off extraction
+# Hold inside a block reads 4 to 6 ps worse in the top's flat timing than
+# alone. With a margin of 5 ps the routed slice kept only 0.7 ps at the fast
+# corner (run 008), so the margin is 10 ps. At 15 ps the repair buffered about
+# 1,500 scan links that already held with 5 to 15 ps to spare. Sign-off extraction
 # read up to 340 ps of slew on nets that the flow had left just under the
 # library's 320 ps.
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 
 # Global route

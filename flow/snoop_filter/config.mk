@@ -75,7 +75,15 @@ export TOP_SCAN_CHAINS = $(shell sed -nE 's/.*localparam +int +TOP_SCAN_CHAINS *
 export SLICE_SCAN_CHAINS = $(shell sed -nE 's/.*localparam +int +SLICE_SCAN_CHAINS *= *([0-9]+).*/\1/p' $(PROJECT_ROOT)/rtl/sf_pkg.sv)
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The strips hold about 11% of their area in cells. At the platform's density
+# of 0.60 the placer packed the strips' logic in dense clusters beside the
+# slice column, and detailed routing left 1,839 local M2 and M3 markers after
+# three passes and two hours (run 007). A lower density spreads the clusters
+# over the free area, and a site of padding on each side of every cell leaves
+# room for M1 and M2 pin access.
+export PLACE_DENSITY = 0.35
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEGALIZE_TCL)
