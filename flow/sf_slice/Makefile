@@ -34,6 +34,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RTL_FILES := $(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(REPO_ROOT)/designs/sf_slice.json'))['files']))")
 SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS)
+
+# Settings of the finish stage alone
+# They stay out of config.mk, which feeds every stage's digest, so that a
+# change here reruns only the finish stage on the routed database.
+FINAL_SLEW_MARGIN = 5
+
 SYNTH_INPUTS = flow/sf_slice/config.mk constraints/sf_slice.sdc $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/sf_slice/macro_place.tcl flow/sf_slice/pins.tcl flow/sf_slice/pdn.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl
@@ -42,7 +48,7 @@ CTS_INPUTS = flow/sf_slice/clock_tree_pre.tcl flow/sf_slice/clock_tree_post.tcl 
 	flow/scripts/post_cts.tcl
 GRT_INPUTS = flow/sf_slice/global_route_post.tcl
 ROUTE_INPUTS =
-FINISH_INPUTS = flow/sf_slice/final_report.tcl flow/scripts/utilization.tcl
+FINISH_INPUTS = flow/sf_slice/final_report.tcl flow/sf_slice/final_slew.tcl flow/scripts/utilization.tcl
 VIEWS_INPUTS = flow/sf_slice/views.tcl constraints/sf_slice.sdc
 
 # Chain the stage digests
@@ -55,7 +61,7 @@ PLACE_DIGEST := $(call digest,$(FLOORPLAN_DIGEST),$(PLACE_INPUTS))
 CTS_DIGEST := $(call digest,$(PLACE_DIGEST),$(CTS_INPUTS))
 GRT_DIGEST := $(call digest,$(CTS_DIGEST),$(GRT_INPUTS))
 ROUTE_DIGEST := $(call digest,$(GRT_DIGEST),$(ROUTE_INPUTS))
-FINISH_DIGEST := $(call digest,$(ROUTE_DIGEST),$(FINISH_INPUTS))
+FINISH_DIGEST := $(call digest,$(ROUTE_DIGEST) FINAL_SLEW_MARGIN=$(FINAL_SLEW_MARGIN),$(FINISH_INPUTS))
 VIEWS_DIGEST := $(call digest,$(FINISH_DIGEST),$(VIEWS_INPUTS))
 
 .PHONY: all flow final views check early image stamps clean orfs-%
@@ -76,7 +82,7 @@ final: stamps
 	$(ORFS) 5_1_grt
 	@grep -q '^global_route_post: PASS' $(REPORTS)/5_1_grt_judge.rpt || \
 	  { cat $(REPORTS)/5_1_grt_judge.rpt; echo "final: global route not good enough to route"; exit 1; }
-	$(ORFS) finish
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(SLICE)/final_slew.tcl FINAL_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) finish
 
 # Write the hand-off views, one corner a session
 views: final
