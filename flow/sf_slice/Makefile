@@ -48,7 +48,7 @@ CTS_INPUTS = flow/sf_slice/clock_tree_pre.tcl flow/sf_slice/clock_tree_post.tcl 
 	flow/scripts/post_cts.tcl
 GRT_INPUTS = flow/sf_slice/global_route_post.tcl
 ROUTE_INPUTS =
-FINISH_INPUTS = flow/sf_slice/final_report.tcl flow/sf_slice/final_slew.tcl flow/scripts/utilization.tcl
+FINISH_INPUTS = flow/sf_slice/final_report.tcl flow/sf_slice/final_slew.tcl flow/sf_slice/final_slew_find.tcl flow/scripts/utilization.tcl
 VIEWS_INPUTS = flow/sf_slice/views.tcl constraints/sf_slice.sdc
 
 # Chain the stage digests

@@ -1,35 +1,26 @@
 # Slew repair on the routed slice
 
-# Extract the routed wires
+# Find the drivers of slow nets
 # Sign-off found eleven pins of one 58-load net 0.2 to 2.3 ps over the
 # library's 320 ps at the slow corner, after the repair's 20% margin at global
-# route. Each driver that still comes within FINAL_SLEW_MARGIN percent of the
-# limit on the extracted wires takes its SLVT flavour, which has the same
-# footprint and pins, so no wire changes.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/final_slew.spef
-write_spef $spef
-read_spef $spef
-set_propagated_clock [all_clocks]
-
-# Find the drivers of the slow nets
-set limit [expr {320.0 * (1.0 - $::env(FINAL_SLEW_MARGIN) / 100.0)}]
+# route. The wires are extracted in a process of its own, because extraction
+# drops the router's patches from the database that this stage then writes.
+set ::env(SLEW_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
+set ::env(SLEW_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+set found [exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 $::env(SLICE_SCRIPTS)/final_slew_find.tcl \
+  2> $::env(LOG_DIR)/6_final_slew.log]
 set drivers {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $limit} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    if {[$driver is_top_level_port]} continue
-    set inst [get_full_name [$driver instance]]
-    if {![dict exists $drivers $inst] || [dict get $drivers $inst] < $slew} {
-      dict set drivers $inst $slew
-    }
+foreach line [split $found "\n"] {
+  if {[regexp {^slow_driver (\S+) (\S+)$} $line -> name slew]} {
+    dict set drivers $name $slew
   }
+}
+if {![regexp {final_slew: (\d+) drivers} $found -> count] || $count != [dict size $drivers]} {
+  error "final_slew: the slew search gave no complete list\n$found"
 }
 
 # Swap each to its SLVT flavour
+# It has the same footprint and pins, so no wire changes.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0
@@ -49,4 +40,5 @@ dict for {name slew} $drivers {
   incr swapped
   puts [format "final_slew: %s from %s to %s, %.1f ps" $name [$master getName] $twin_name $slew]
 }
-puts [format "final_slew: %d drivers over %.0f ps, %d swapped" [dict size $drivers] $limit $swapped]
+puts [format "final_slew: %d drivers within %s%% of 320 ps, %d swapped" [dict size $drivers] \
+  $::env(FINAL_SLEW_MARGIN) $swapped]
