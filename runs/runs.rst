@@ -103,3 +103,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 2,444
+   * - 009 (009_slice_slew)
+     - ``sf_slice``
+     - ``09555f0``
+     - GDS, views and sign-off (SIGNOFF OPEN on electrical; the re-run after the fix was cut off with its machine)
+     - +12.2 (+17.1 at sign-off)
+     - 0
+     - +6.7 (fast corner)
+     - 0
+     - 0
+     - 2,503
