@@ -14,6 +14,8 @@ fi
 target=${1:-gds}
 shift || true
 export NUM_CORES=${NUM_CORES:-8}
+# TOP_WORK moves the build folder, for a development run beside the main one.
+work=${TOP_WORK:-$root/build/snoop_filter}
 
 # Name the stages in flow order
 stages=(synth floorplan place_gp place cts grt route final gds)
@@ -92,7 +94,7 @@ if [ "$views_kind" = final ]; then
   # Copy the views for this run
   # The slice flow clears its views whenever it reruns a stage, so the top works on
   # a copy that stays put until the next run.
-  copy=$root/build/snoop_filter/slice_views
+  copy=$work/slice_views
   rm -rf "$copy"
   mkdir -p "$copy"
   for view in $needed; do
@@ -101,7 +103,7 @@ if [ "$views_kind" = final ]; then
   echo "snoop_filter: using a copy of the routed slice views in $views"
   views=$copy
 else
-  views=$root/build/snoop_filter/early_views
+  views=$work/early_views
   slice_odb=${SLICE_EARLY_ODB:-}
   for stage in 6_final 5_route 4_cts 3_place 3_3_place_gp; do
     if [ -z "$slice_odb" ] && [ -f "$slice_results/$stage.odb" ]; then
@@ -134,7 +136,6 @@ else
 fi
 
 # Collect the flow settings
-work=$root/build/snoop_filter
 results=$work/results/asap7/snoop_filter/base
 objects=$work/objects/asap7/snoop_filter/base
 stamps=$work/stamps
