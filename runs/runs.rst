@@ -113,3 +113,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 2,503
+   * - 010 (010_slice_signoff)
+     - ``sf_slice``
+     - ``09555f0``
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +12.2 (+17.1 at sign-off)
+     - 0
+     - +6.7 (fast corner)
+     - 0
+     - 0
+     - 2,503
