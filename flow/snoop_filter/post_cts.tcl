@@ -391,15 +391,95 @@ proc pin_score {pin} {
                     abs([dict get $arrival clk fast] * 1e12 - $::mean(fast)))}]
 }
 
+# Bring late clock gates forward
+# The registers behind a clock gate share its subtree, and a subtree that comes
+# out late as a whole cannot be mended leaf by leaf: a register moved onto the
+# gate's own net delays every register below it. A gate whose port registers
+# run more than 20 ps late, on the average of both corners, takes its clock
+# from the tree net within 150 um whose arrival lies nearest to that much ahead
+# of its own clock pin, through a buffer of its own beside that net's driver
+# when the net is more than 20 um away.
+set gates {}
+foreach pin $::port_pins {
+  if {![dict exists $arrivals $pin]} {
+    continue
+  }
+  set gate [net_driver [branch_root [[sta::sta_to_db_pin $pin] getNet]]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  dict lappend gates [$gate getName] [expr {([dict get $arrivals $pin slow] * 1e12 - $::mean(slow) \
+    + [dict get $arrivals $pin fast] * 1e12 - $::mean(fast)) / 2.0}]
+}
+set gates_moved 0
+dict for {name offsets} $gates {
+  set late [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {$late <= 20.0} {
+    continue
+  }
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set own_net [$clock_pin getNet]
+  lassign [clock_arrival [get_pins $name/CLK]] slow fast
+  set own [expr {($slow - $::mean(slow) + $fast - $::mean(fast)) / 2.0}]
+  set target [expr {$own - $late}]
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach net [tree_nets [branch_root $own_net]] {
+    set distance [leaf_distance $net $x $y]
+    if {[net_driver $net] eq "NULL" || $distance > 150.0} {
+      continue
+    }
+    set offset [source_offset $net]
+    if {$offset eq ""} {
+      continue
+    }
+    # A net more than 20 um away feeds the gate through a buffer of its own, about 20 ps
+    set expected [expr {$distance > 20.0 ? $offset + 20.0 : $offset}]
+    if {$best eq "" || abs($expected - $target) < abs($best_expected - $target)} {
+      set best $net
+      set best_expected $expected
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || abs($best_expected - $target) >= abs($own - $target) - 10.0} {
+    puts [format "post_cts:   gate %s: %d port registers %+.1f ps late, clock pin %+.1f ps, no earlier tree net within 150 um" \
+      $name [llength $offsets] $late $own]
+    continue
+  }
+  if {$best_distance > 20.0} {
+    lassign [[net_driver $best] getLocation] driver_x driver_y
+    clock_buffer ${name}_clock $best [list $clock_pin] [expr {$driver_x / $::dbu}] [expr {$driver_y / $::dbu}]
+  } else {
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  incr gates_moved
+  puts [format "post_cts: clock gate %s, %d port registers %+.1f ps late, clock from %s (%+.1f ps) to %s (%.0f um, %+.1f ps expected, target %+.1f ps)" \
+    $name [llength $offsets] $late [$own_net getName] $own [$best getName] $best_distance $best_expected $target]
+}
+puts "post_cts: $gates_moved clock gates moved to earlier tree nets"
+estimate_parasitics -placement
+set arrivals [measure_mean]
+report_port_registers $arrivals
+set ::leaf_offsets {}
+dict for {pin corners} $arrivals {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach corner {slow fast} {
+    dict lappend ::leaf_offsets [$net getName] [expr {[dict get $corners $corner] * 1e12 - $::mean($corner)}]
+  }
+}
+
 # Move the port registers that are far from the mean onto a better tree net
-# A register more than 35 ps off at either corner joins the tree net, below the
-# same clock gate or none, that sits closest to the mean: a leaf within 40 um, by
-# the average of its registers, or a net up to three buffers above such a leaf
-# whose driver is within 80 um, by the arrival at the buffer that it feeds. No
-# net takes more than eight moved registers, so that its own delay stays put.
+# A register more than 35 ps off at either corner joins the leaf within 40 um,
+# below the same clock gate or none, whose registers sit closest to the mean on
+# average, when that is at least 10 ps nearer. No leaf takes more than eight
+# moved registers, so that its own delay stays put. Nets above the leaves are
+# not taken: a register moved onto one delays every register below it, and
+# such moves took the registers behind one clock gate from 45 to 117 ps late.
 set moved 0
+set moves {}
 set taken {}
-set ancestor_scores {}
 foreach pin $::port_pins {
   if {![dict exists $arrivals $pin]} {
     continue
@@ -417,26 +497,16 @@ foreach pin $::port_pins {
     if {![dict exists $::leaf_offsets [$leaf getName]] || [leaf_distance $leaf $x $y] > 40.0} {
       continue
     }
-    set candidates [list $leaf [leaf_score [$leaf getName]]]
-    set child $leaf
-    for {set level 0} {$level < 3} {incr level} {
-      set driver [net_driver $child]
-      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
+    set drives_buffers 0
+    foreach load [$leaf getITerms] {
+      if {![$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set drives_buffers 1
       }
-      set parent [[$driver findITerm A] getNet]
-      if {[net_driver $parent] eq "NULL"} {
-        break
-      }
-      if {[leaf_distance $parent $x $y] <= 80.0} {
-        if {![dict exists $ancestor_scores [$parent getName]]} {
-          dict set ancestor_scores [$parent getName] \
-            [pin_score [get_pins -of [get_cells [$driver getName]] -filter "direction == input"]]
-        }
-        lappend candidates $parent [dict get $ancestor_scores [$parent getName]]
-      }
-      set child $parent
     }
+    if {$drives_buffers} {
+      continue
+    }
+    set candidates [list $leaf [leaf_score [$leaf getName]]]
     foreach {net score} $candidates {
       if {$score < $best_score && (![dict exists $taken [$net getName]] || [dict get $taken [$net getName]] < 8)} {
         set best $net
@@ -445,9 +515,11 @@ foreach pin $::port_pins {
     }
   }
   if {$best ne ""} {
+    set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $best
     dict incr taken [$best getName]
+    lappend moves [list $pin $iterm $old_net $best $own $best_score]
     incr moved
   }
 }
@@ -455,13 +527,56 @@ puts "post_cts: $moved port registers moved to other leaves"
 estimate_parasitics -placement
 set arrivals [measure_mean]
 
+# Take back the moves that did not pay
+# A moved register loads its new net, and so delays it and the registers
+# already on it. Each round measures again and returns to its own net every
+# moved register that is now no nearer the mean than before its move, and
+# every register moved onto a leaf whose port registers now lie beyond 45 ps.
+for {set round 0} {$round < 4} {incr round} {
+  set kept {}
+  set returned 0
+  # A leaf whose own port registers now lie beyond 45 ps gives back all that it took
+  set overloaded {}
+  foreach pin $::port_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[dict exists $taken [$net getName]] && [pin_score $pin] > 45.0} {
+      dict set overloaded [$net getName] 1
+    }
+  }
+  foreach move $moves {
+    lassign $move pin iterm old_net new_net own expected
+    set now [pin_score $pin]
+    puts [format "post_cts:   %s from %s to %s: %.1f ps before, %.1f ps expected, %.1f ps now" \
+      [get_full_name $pin] [$old_net getName] [$new_net getName] $own $expected $now]
+    if {$now >= $own - 5.0 || [dict exists $overloaded [$new_net getName]]} {
+      dict incr taken [$new_net getName] -1
+      $iterm disconnect
+      $iterm connect $old_net
+      incr returned
+    } else {
+      lappend kept $move
+    }
+  }
+  set moves $kept
+  puts "post_cts: round $round, $returned moved port registers returned to their own nets"
+  estimate_parasitics -placement
+  set arrivals [measure_mean]
+  if {$returned == 0} {
+    break
+  }
+}
+report_port_registers $arrivals
+
 # Give the port registers that are still late a branch of their own
 # A leaf can only be as early as its branch, and a branch that crosses the slice
 # column came out over 100 ps late. Each register still more than 35 ps late takes
-# the latest tree net within 60 um that runs 30 to 150 ps ahead of the mean, and
-# the registers that share such a net get one new buffer from it. Each round adds
-# one more buffer before every branch still more than 15 ps early.
+# the latest tree net within 60 um that runs 30 to 150 ps ahead of the mean, or
+# failing that within 150 um, and the registers that share such a net get one
+# new buffer from it: beside them, or beside the net's driver when it is more
+# than 60 um away, so that the long wire loads only the new buffer. Each round
+# adds one more buffer before every branch still more than 15 ps early.
 set branches {}
+set branch_far {}
 foreach pin $::port_pins {
   if {![dict exists $arrivals $pin]} {
     continue
@@ -474,24 +589,30 @@ foreach pin $::port_pins {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [[$iterm getInst] getLocation] x y
   set best ""
-  foreach net [tree_nets [branch_root [$iterm getNet]]] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [leaf_distance $net $x $y] > 60.0} {
-      continue
+  foreach radius {60.0 150.0} {
+    foreach net [tree_nets [branch_root [$iterm getNet]]] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [leaf_distance $net $x $y] > $radius} {
+        continue
+      }
+      set times [clock_arrival [get_pins -of [get_cells [$driver getName]] -filter "direction == output"]]
+      if {$times eq ""} {
+        continue
+      }
+      lassign $times slow fast
+      set offset [expr {($slow - $::mean(slow) + $fast - $::mean(fast)) / 2.0}]
+      if {$offset >= -150.0 && $offset <= -30.0 && ($best eq "" || $offset > $best_offset)} {
+        set best $net
+        set best_offset $offset
+      }
     }
-    set times [clock_arrival [get_pins -of [get_cells [$driver getName]] -filter "direction == output"]]
-    if {$times eq ""} {
-      continue
-    }
-    lassign $times slow fast
-    set offset [expr {($slow - $::mean(slow) + $fast - $::mean(fast)) / 2.0}]
-    if {$offset >= -150.0 && $offset <= -30.0 && ($best eq "" || $offset > $best_offset)} {
-      set best $net
-      set best_offset $offset
+    if {$best ne ""} {
+      break
     }
   }
   if {$best ne ""} {
     dict lappend branches [$best getName] [list $iterm $pin]
+    dict set branch_far [$best getName] [expr {[leaf_distance $best $x $y] > 60.0}]
   }
 }
 set branch_nets {}
@@ -510,6 +631,11 @@ dict for {net_name members} $branches {
   }
   set x [expr {$sum_x / [llength $loads] / $::dbu}]
   set y [expr {$sum_y / [llength $loads] / $::dbu}]
+  if {[dict get $branch_far $net_name]} {
+    lassign [[net_driver [$block findNet $net_name]] getLocation] x y
+    set x [expr {$x / $::dbu}]
+    set y [expr {$y / $::dbu}]
+  }
   set net [clock_buffer port_clock_$index [$block findNet $net_name] $loads $x $y]
   lappend branch_nets $net $loads [lindex $members 0 1] $x $y
   incr late_count [llength $loads]
@@ -535,6 +661,24 @@ for {set round 0} {$round < 4 && [llength $branch_nets] > 0} {incr round} {
 estimate_parasitics -placement
 set arrivals [measure_mean]
 report_port_registers $arrivals
+foreach pin $::port_pins {
+  if {![dict exists $arrivals $pin]} {
+    continue
+  }
+  set slow [expr {[dict get $arrivals $pin slow] * 1e12 - $::mean(slow)}]
+  set fast [expr {[dict get $arrivals $pin fast] * 1e12 - $::mean(fast)}]
+  if {max(abs($slow), abs($fast)) <= 45.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set root [branch_root $net]
+  set gate [net_driver $root]
+  lassign [[$iterm getInst] getLocation] x y
+  puts [format "post_cts:   late %s %+.1f/%+.1f ps, leaf %s (%d pins, driver %.1f um away), root %s by %s, at %.1f %.1f" \
+    [get_full_name $pin] $slow $fast [$net getName] [llength [$net getITerms]] [leaf_distance $net $x $y] \
+    [$root getName] [expr {$gate eq "NULL" ? "port" : [[$gate getMaster] getName]}] [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
 report_clock_skew -setup
 report_clock_skew -hold
 
