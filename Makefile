@@ -54,8 +54,11 @@ top-early:
 slice-final:
 	$(SLICE_FLOW) final views
 
+# The top's detailed routing takes 11 threads: beside it runs only the slice's
+# sign-off with 4.
+TOP_ROUTE_CORES ?= 11
 top-final: slice-final
-	bash flow/snoop_filter/run.sh finish
+	ROUTE_CORES=$(TOP_ROUTE_CORES) bash flow/snoop_filter/run.sh finish
 
 # Run every step, so that one failure does not hide the next
 # The slice's sign-off (4 threads) runs beside the top's flow (8 threads); the

@@ -14,6 +14,8 @@ fi
 target=${1:-gds}
 shift || true
 export NUM_CORES=${NUM_CORES:-8}
+# Detailed routing may take more threads than the other stages (ROUTE_CORES).
+route_cores=${ROUTE_CORES:-$NUM_CORES}
 # TOP_WORK moves the build folder, for a development run beside the main one.
 work=${TOP_WORK:-$root/build/snoop_filter}
 
@@ -157,7 +159,7 @@ tools="$(openroad -version 2>/dev/null | head -1) $(yosys -V) $(klayout -v 2>/de
 # so a fresh checkout over an existing build folder keeps the stages that still match.
 previous_key=none
 previous_products=()
-echo "snoop_filter: flow to $target with $NUM_CORES threads on the $views_kind slice views"
+echo "snoop_filter: flow to $target with $NUM_CORES threads ($route_cores in detailed routing) on the $views_kind slice views"
 for stage in "${stages[@]}"; do
   key=$(python3 flow/snoop_filter/stage_key.py --vars "$objects/vars.sh" \
     --stage "${settings_stage[$stage]}" --root "$root" --work "$work" --flow-home "$FLOW_HOME" \
@@ -173,8 +175,12 @@ for stage in "${stages[@]}"; do
     echo "snoop_filter: $stage running"
     rm -f "$stamps/$stage.sha256"
     start=$(date +%s)
+    cores=$NUM_CORES
+    if [ "$stage" = route ]; then
+      cores=$route_cores
+    fi
     # shellcheck disable=SC2086
-    "${orfs[@]}" ${steps[$stage]}
+    "${orfs[@]}" NUM_CORES="$cores" ${steps[$stage]}
     for product in ${products[$stage]}; do
       if [ ! -f "$results/$product" ]; then
         echo "snoop_filter: $stage wrote no $product"
