@@ -138,11 +138,14 @@ else
 fi
 
 # Collect the flow settings
+# The flow runs without the caller's make flags. Under make -j2 the steps of a
+# stage, which name no products of each other, ran side by side, and the fill
+# step failed before detailed routing had written its database.
 results=$work/results/asap7/snoop_filter/base
 objects=$work/objects/asap7/snoop_filter/base
 stamps=$work/stamps
 mkdir -p "$stamps"
-orfs=(make --no-print-directory -C "$FLOW_HOME"
+orfs=(env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C "$FLOW_HOME"
   DESIGN_CONFIG="$root/flow/snoop_filter/config.mk"
   WORK_HOME="$work"
   SLICE_VIEWS="$views"
