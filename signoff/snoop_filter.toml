@@ -41,16 +41,64 @@ lib = { slow = "$slice_views/sf_slice_slow.lib", fast = "$slice_views/sf_slice_f
 report = "$slice_signoff/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+reason = "scan flops are swapped in after floorplan and chains are stitched after global placement. The chains reach the slices' scan_in pins only at layout, and a slice ignores scan_in while its scan_en is 0, as its own equiv proves."
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized in its own domain"
+
+# Constant outputs and unread inputs
+[[allow]]
+what = "constant_output"
+names = ["apb_pslverr"]
+reason = "the register file never signals an error, so PSLVERR is tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["ha_flit[58]", "ha_flit[59]", "ha_flit[60]", "ha_flit[61]", "ha_flit[62]", "ha_flit[63]"]
+reason = "home-agent flit bits 63:58 are zero in every flit type"
+
+[[allow]]
+what = "constant_output"
+names = ["probe0_flit[65]", "probe0_flit[66]", "probe0_flit[67]", "probe0_flit[68]", "probe0_flit[69]", "probe0_flit[70]", "probe0_flit[71]", "probe0_flit[72]", "probe0_flit[73]", "probe0_flit[74]", "probe0_flit[75]", "probe0_flit[76]", "probe0_flit[77]", "probe0_flit[78]", "probe0_flit[79]", "probe1_flit[65]", "probe1_flit[66]", "probe1_flit[67]", "probe1_flit[68]", "probe1_flit[69]", "probe1_flit[70]", "probe1_flit[71]", "probe1_flit[72]", "probe1_flit[73]", "probe1_flit[74]", "probe1_flit[75]", "probe1_flit[76]", "probe1_flit[77]", "probe1_flit[78]", "probe1_flit[79]"]
+reason = "probe flit bits 79:65 are zero in every flit type"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_flit[58]", "req0_flit[59]", "req0_flit[60]", "req0_flit[61]", "req0_flit[62]", "req0_flit[63]", "req1_flit[58]", "req1_flit[59]", "req1_flit[60]", "req1_flit[61]", "req1_flit[62]", "req1_flit[63]"]
+reason = "request flit bits 63:58 are zero, and no field is read from them"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[15]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register has a writable field at these write-data bits"
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.received", "u_status_sync.request", "u_status_sync.acknowledge", "u_status_sync.running"]
+reason = "request and acknowledge of the four-phase handshakes between pclk and clk, and the clk side's running flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.hold"]
+to = ["u_config_sync.config_out", "u_config_sync.events_out"]
+reason = "held configuration and events, written only while no request is out and taken on clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.hold"]
+to = ["u_status_sync.status_out"]
+reason = "held status snapshot, written only while no request is out and taken on pclk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.result_type"]
+to = ["g_slice[*].u_collect.u_result_fifo.g_entry[*].word"]
+reason = "result_type bit 2 is tied low inside the slice, so the slice's timing view has no arc for it and the pin reads as unclocked"
 
 # Supply feed points
 # The chip's upper grid has 16 um pads, 50 um apart for each rail, with the VSS pads
