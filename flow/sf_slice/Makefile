@@ -102,6 +102,10 @@ views: final
 	  cp $(REPO_ROOT)/constraints/sf_slice.sdc $(VIEWS)/sf_slice.sdc; \
 	  touch $(VIEWS)/views.done; \
 	fi
+	@# The flow writes the GDS again with a new date in its header whenever it remakes
+	@# the merge, and the top's sign-off asks for the very file that the slice's judged.
+	@cmp -s $(RESULTS)/6_final.gds $(VIEWS)/sf_slice.gds || { echo "views: GDS refreshed"; \
+	  cp $(RESULTS)/6_final.gds $(VIEWS)/sf_slice.gds; }
 	@ls -l $(VIEWS)
 
 check: $(PLACED)
