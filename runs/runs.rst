@@ -123,3 +123,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 2,503
+   * - 011 (011_top_signoff)
+     - ``snoop_filter``
+     - ``bba1512``
+     - GDS and sign-off (SIGNOFF FAIL: slew, slack and four configuration items)
+     - +17.4 register to register; -31.0 on the ``scan_out[1]`` budget at sign-off
+     - -31.0
+     - -3.7 (fast corner)
+     - 0
+     - 0
+     - 7,897 (standard cells)
