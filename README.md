@@ -33,6 +33,14 @@ Open, each in `signoff/pending` where signoff judges it:
 - The RTL freeze stands on a top that is not yet signed off, and the next `make signoff` must run from an empty build folder in one pass.
 - Not started: the second stepping and its ECO.
 
+Known weaknesses, which no check fails on:
+
+- The testbench's victim-window cases are timed to the probe arbiter's share, so a change of arbitration can leave them testing less than they name.
+- The reference model estimates when a scrub write lands, rather than following the slice's pipeline.
+- The four-state check reads two internal reset names, and the scan shift check runs in Verilator, which has no unknown values.
+- The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top), and the top's power counts each slice only as its Liberty view states.
+- Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
+
 The functional figures come from commit `bba1512` (RTL) with the testbench of commit `21c2646`. The layout and sign-off figures come from `make signoff` at commit `80db4db` (runs 010 and 011, recorded in [runs/](runs/runs.rst)), which was not one clean pass. The slice's stages were built from an empty build folder by `make signoff-slice` at commit `4bc84d9` and reused by their content keys. The top's stages up to global route were made at commits `e6c38b7` to `35ba157` (the clock tree and global route in a second work tree of the same content), and its detailed routing by `make signoff` at commit `a1759b0`, whose route stage was finished by a copy of the flow script after its fill step had failed beside detailed routing. The final and GDS stages, both sign-off runs and the project's checks came from `make signoff` at commit `80db4db`. Run 011 gives the details.
 
 ## Targets and measured results
