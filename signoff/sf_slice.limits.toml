@@ -34,3 +34,7 @@ min = 0.5
 [[goal]]
 figure = "bench_max_slice_req_to_probe_cycles"   # worst over the runs that print it
 max = 6
+
+[[goal]]
+figure = "die_area_um2"    # outline at 53% of the area left after macros and halos (160.272 x 73.44 um at RTL freeze)
+max = 11800

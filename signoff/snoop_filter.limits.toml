@@ -75,3 +75,7 @@ min = 2.0
 [[goal]]
 figure = "bench_max_req_to_probe_cycles"   # worst over the runs that print it
 max = 10
+
+[[goal]]
+figure = "die_area_um2"    # about square, from the slice column (365 x 354 um at RTL freeze)
+max = 129300
