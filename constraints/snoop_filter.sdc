@@ -140,6 +140,12 @@ if {$mode ne "func"} {
   set_input_delay {*}$pclk_edge -min 0 [get_ports "scan_in\[$pclk_chain\]"]
   set_output_delay {*}$pclk_edge -max $test_budget [get_ports "scan_out\[$pclk_chain\]"]
   set_output_delay {*}$pclk_edge -min 0 [get_ports "scan_out\[$pclk_chain\]"]
+  # The flow's own mode also keeps the functional one-cycle bound below, which is
+  # the tighter one. Without it the flow never saw that bound, and a chain output
+  # that crosses the die missed it by 31 ps at sign-off (run 011).
+  if {$mode eq "flow" && [llength [get_cells -quiet scan_out_buffer_*]] > 0} {
+    set_max_delay $clk_period -to [get_ports scan_out*]
+  }
 } else {
   # Find the stitched chain outputs
   # Before the chains are stitched the scan outputs are tied low and have no

@@ -96,8 +96,8 @@ reason = "held status snapshot, written only while no request is out and taken o
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.result_type"]
-to = ["g_slice[*].u_collect.u_result_fifo.g_entry[*].word"]
+from = ["u_slice*.result_type[2]"]
+to = ["g_slice[*].u_collect.u_result_fifo.g_entry[*].word[2]"]
 reason = "result_type bit 2 is tied low inside the slice, so the slice's timing view has no arc for it and the pin reads as unclocked"
 
 # Supply feed points

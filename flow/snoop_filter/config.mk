@@ -86,7 +86,10 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Routing
+# Long nets on M2 read about a third slower once extracted than the global
+# route's estimate (run 011), so the global router assigns layers by resistance.
 export PRE_GLOBAL_ROUTE_TCL = $(LEGALIZE_TCL)
+export ENABLE_RESISTANCE_AWARE = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -99,6 +102,16 @@ export LEGALIZE_TCL = $(TOP_FLOW)/legalize.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SLICE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_REORDER_TCL = $(TOP_FLOW)/scan_reorder.tcl
+
+# ECO on the routed database
+# The flow repairs on global-route parasitics. The ECO stage times the routed
+# database on its own extraction and repairs what is still missed there: pins
+# over 90% of their slew limit where any pin is over it, and setup or hold
+# within 5 ps of a miss, so that the final extraction keeps a little margin.
+export ECO_TCL = $(TOP_FLOW)/eco.tcl
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_corners.tcl

@@ -20,10 +20,10 @@ route_cores=${ROUTE_CORES:-$NUM_CORES}
 work=${TOP_WORK:-$root/build/snoop_filter}
 
 # Name the stages in flow order
-stages=(synth floorplan place_gp place cts grt route final gds)
+stages=(synth floorplan place_gp place cts grt route eco final gds)
 declare -A aliases=(
   [1_synth]=synth [2_floorplan]=floorplan [3_3_place_gp]=place_gp [3_place]=place
-  [4_cts]=cts [5_1_grt]=grt [5_route]=route [6_final]=final [finish]=gds
+  [4_cts]=cts [5_1_grt]=grt [5_route]=route [5_4_eco]=eco [6_final]=final [finish]=gds
 )
 declare -A steps=(
   [synth]="do-yosys-canonicalize do-yosys do-1_synth"
@@ -33,7 +33,8 @@ declare -A steps=(
   [cts]="do-cts"
   [grt]="do-5_1_grt"
   [route]="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
-  [final]="do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report"
+  [eco]="run"
+  [final]="do-6_1_fill.sdc do-6_final.sdc do-6_report"
   [gds]="do-gds"
 )
 declare -A products=(
@@ -44,12 +45,13 @@ declare -A products=(
   [cts]="4_cts.odb 4_cts.sdc"
   [grt]="5_1_grt.odb 5_1_grt.sdc"
   [route]="5_route.odb 5_route.sdc"
+  [eco]="6_1_fill.odb"
   [final]="6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef"
   [gds]="6_final.gds"
 )
 declare -A settings_stage=(
   [synth]=synth [floorplan]=floorplan [place_gp]=place [place]=place
-  [cts]=cts [grt]=grt [route]=route [final]=final [gds]=final
+  [cts]=cts [grt]=grt [route]=route [eco]="route final eco" [final]=final [gds]=final
 )
 target=${aliases[$target]:-$target}
 if [ -z "${steps[$target]:-}" ]; then
@@ -179,11 +181,18 @@ for stage in "${stages[@]}"; do
     rm -f "$stamps/$stage.sha256"
     start=$(date +%s)
     cores=$NUM_CORES
-    if [ "$stage" = route ]; then
+    if [ "$stage" = route ] || [ "$stage" = eco ]; then
       cores=$route_cores
     fi
+    # The ECO stage is a script of this flow, run in the flow's setting; it
+    # writes the database that the final stage reads in place of the fill step.
+    eco_args=()
+    if [ "$stage" = eco ]; then
+      rm -f "$results/6_1_fill.odb"
+      eco_args=(RUN_SCRIPT="$root/flow/snoop_filter/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE_CORES="$cores")
+    fi
     # shellcheck disable=SC2086
-    "${orfs[@]}" NUM_CORES="$cores" ${steps[$stage]}
+    "${orfs[@]}" NUM_CORES="$cores" "${eco_args[@]}" ${steps[$stage]}
     for product in ${products[$stage]}; do
       if [ ! -f "$results/$product" ]; then
         echo "snoop_filter: $stage wrote no $product"

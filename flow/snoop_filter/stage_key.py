@@ -37,6 +37,11 @@ STAGES = {
     "LEGALIZE_TCL": ["cts"],
     "SLICE_CLOCK_BUFFER": ["cts"],
     "SCAN_REORDER_TCL": ["cts"],
+    "ENABLE_RESISTANCE_AWARE": ["grt"],
+    "ECO_TCL": ["eco"],
+    "ECO_SLEW_MARGIN": ["eco"],
+    "ECO_SETUP_MARGIN": ["eco"],
+    "ECO_HOLD_MARGIN": ["eco"],
 }
 
 
@@ -64,7 +69,7 @@ def read_settings(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vars", required=True, help="vars.sh written by the flow's vars target")
-    parser.add_argument("--stage", required=True, help="flow stage whose settings count")
+    parser.add_argument("--stage", required=True, help="flow stages whose settings count, separated by spaces")
     parser.add_argument("--root", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--flow-home", required=True)
@@ -84,7 +89,7 @@ def main():
         if name in IGNORED:
             continue
         stages = STAGES.get(name) or known.get(name, {}).get("stages")
-        if stages and "All stages" not in stages and arguments.stage not in stages:
+        if stages and "All stages" not in stages and not set(arguments.stage.split()) & set(stages):
             continue
         value = settings[name].replace("${FLOW_HOME}", arguments.flow_home)
         value = re.sub(r"-threads \S+", "", value)

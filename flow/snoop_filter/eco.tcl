@@ -1,0 +1,180 @@
+# Top ECO on the routed database
+#
+# The flow repairs slew, setup and hold on global-route parasitics. This stage
+# times the routed database on its own extraction at both corners, repairs what
+# is still missed there, and routes only the nets that the repair touched. The
+# clock tree stays as it is: its buffers and nets are kept from every edit, so
+# that the next stepping's ECO starts from the same tree. With nothing missed,
+# the routed database passes through unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set margin_slew $::env(ECO_SLEW_MARGIN)
+set margin_setup $::env(ECO_SETUP_MARGIN)
+set margin_hold $::env(ECO_HOLD_MARGIN)
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+
+proc note {text} {
+  puts "eco: $text"
+  puts $::report $text
+  flush $::report
+}
+
+# Extract the routed wires and read them into both corners
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner [get_scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Report the misses that this stage repairs
+proc report_misses {label} {
+  foreach corner [get_scenes] {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+    note [format "%s: %s setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+  }
+  note "$label: [sta::max_slew_violation_count] pins over their slew limit"
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  report_checks -path_delay max -group_path_count 3 -format end -digits 1
+  report_checks -path_delay min -group_path_count 3 -format end -digits 1
+  note [sta::redirect_string_end]
+}
+
+extract 5_4_eco_before
+report_misses before
+
+# Decide whether anything needs repair
+set needed 0
+foreach corner [get_scenes] {
+  if {[sta::time_sta_ui [sta::worst_slack_scene $corner max]] < $margin_setup} {
+    set needed 1
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_scene $corner min]] < $margin_hold} {
+    set needed 1
+  }
+}
+if {[sta::max_slew_violation_count] > 0} {
+  set needed 1
+}
+if {!$needed} {
+  note "nothing to repair: the routed database is kept as it is"
+  close $report
+  exec cp $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
+# Keep the clock tree and the slices out of every edit
+# Clock nets, the tree's buffers and the hardened slices are marked don't-touch.
+# The clock gates stay free for a buffer on their enable, and no other clock gate
+# can replace them, since the flow bars ICG cells from repair.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set_dont_touch [get_nets [$net getName]]
+    incr kept
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+note "kept $kept clock nets and their drivers out of the repair"
+
+# Keep every placed cell where it stands
+# Only the cells that the repair adds or resizes are legalized; they are
+# unlocked again afterwards.
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner [get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
+# Repair slew, then setup, then hold
+repair_design -slew_margin $margin_slew -verbose
+repair_timing -setup -setup_margin $margin_setup -verbose
+repair_timing -hold -hold_margin $margin_hold -setup_margin 0 -verbose
+
+# Lock the untouched cells around legalization
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+
+# Count what changed
+set added 0
+set resized 0
+set shifted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before_cells $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location ne [$inst getLocation]} {
+    incr shifted
+  }
+}
+note "repair added $added cells, resized $resized and moved $shifted"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set_thread_count $::env(ECO_ROUTE_CORES)
+set route_args "-verbose 1"
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+set markers [detailed_route_num_drvs]
+note "detailed routing left $markers markers"
+if {$markers > 0} {
+  error "eco: detailed routing left $markers markers"
+}
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract 5_4_eco_after
+report_misses after
+close $report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
