@@ -22,7 +22,10 @@ override NUM_CORES := 8
 # repair can size the scan flops.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run the flow without the caller's make flags
+# Under make -j2 the flow's steps, which name some of their products only as side
+# effects, started out of order and stopped ('no rule to make 2_1_floorplan.sdc').
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(SLICE)/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) \
