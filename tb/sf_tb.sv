@@ -3248,13 +3248,116 @@ module sf_tb;
     wait_quiet();
   endtask
 
+  // Wait until T1 has taken every directed request, so that later requests to the slice are looked up after them
+  task automatic wait_taken(input string label);
+    longint start;
+    start = cycle;
+    while (directed.size() != 0 || later.size() != 0 || tx_q[0][0].size() != 0 || tx_q[1][0].size() != 0 ||
+           held[0][0] != REQ_CREDITS || held[1][0] != REQ_CREDITS) begin
+      if (cycle - start > 200) begin
+        fail("victim_window", $sformatf("%s: requests not taken by T1 within 200 cycles", label));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Wait for a logged READ result. The lookup pushed its probe into the slice's probe FIFO along with it.
+  task automatic wait_read(input logic [LINE_W-1:0] line, input int core, input string label);
+    longint start;
+    start = cycle;
+    while (result_at(RESULT_READ, line, core) < 0) begin
+      if (cycle - start > 200) begin
+        fail("victim_window", $sformatf("%s: no READ for core %0d, line %010h, within 200 cycles", label, core,
+                                        line));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Feed probe channel 0 one credit at a time until the given probe has left. The filter then holds no credit,
+  // so whatever is queued behind it waits.
+  task automatic release_until(input int kind, input logic [LINE_W-1:0] line, input string label);
+    longint start;
+    start = cycle;
+    while (probe_at(kind, line, -1) < 0) begin
+      if (cycle - start > 200) begin
+        fail("victim_window", $sformatf("%s: probe type %0d for line %010h not seen within 200 cycles", label, kind,
+                                        line));
+        break;
+      end
+      if (recv_count[0] == recv_granted[0]) begin
+        recv_one[0] = 1'b1;
+      end
+      cycles(1);
+    end
+    recv_one[0] = 1'b0;
+  endtask
+
+  // Count the channel 0 probes logged between two log positions
+  function automatic int probes_between(input int first, input int second);
+    int count;
+    count = 0;
+    for (int index = first + 1; index < second; index++) begin
+      if (pin_log[index].channel == 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Check that a stalled run hit its window. W's BINV probe leaves behind its marker and the older probes
+  // alone, V's BINV probe takes the slot after V's marker, and core 3's probe, queued before that marker left,
+  // follows directly.
+  function automatic void check_window(input string label, input int ahead, input logic [LINE_W-1:0] earlier,
+                                       input logic [LINE_W-1:0] line, input logic [LINE_W-1:0] victim);
+    int early_binv;
+    int marker;
+    int binv;
+    int probe;
+    int read;
+    early_binv = probe_at(PROBE_BINV, earlier, -1);
+    marker = probe_at(PROBE_ORDER, line, 4);
+    binv = probe_at(PROBE_BINV, victim, -1);
+    probe = probe_at(-1, victim, 3);
+    read = result_at(RESULT_READ, victim, 3);
+    if (early_binv < 0 || marker < 0 || binv < 0 || probe < 0 || read < 0) begin
+      fail("victim_window", $sformatf("%s: outputs not seen (log positions %0d, %0d, %0d, %0d and %0d)", label,
+                                      early_binv, marker, binv, probe, read));
+      return;
+    end
+    note($sformatf("%s: V's BINV probe %0d cycles and %0d probes after W's, core 3's probe %0d cycles after it",
+                   label, pin_log[binv].cycle - pin_log[early_binv].cycle, probes_between(early_binv, binv) + 1,
+                   pin_log[probe].cycle - pin_log[binv].cycle));
+    if (probes_between(-1, early_binv) != ahead + 1) begin
+      fail("victim_window", $sformatf("%s: W's BINV probe left after %0d probes, expected %0d", label,
+                                      probes_between(-1, early_binv), ahead + 1));
+    end
+    if (marker < early_binv || binv < marker || probes_between(early_binv, binv) != 1) begin
+      fail("victim_window", $sformatf("%s: V's BINV probe left %0d probes after W's, expected 2, behind V's marker",
+                                      label, probes_between(early_binv, binv) + 1));
+    end
+    if (read > marker) begin
+      fail("victim_window", $sformatf("%s: core 3's probe not queued when V's marker left in cycle %0d", label,
+                                      pin_log[marker].cycle));
+    end
+    if (probe < binv || probes_between(binv, probe) != 0) begin
+      fail("victim_window", $sformatf("%s: core 3's probe left %0d probes after V's BINV probe, expected 1", label,
+                                      probes_between(binv, probe) + 1));
+    end
+  endfunction
+
   // Review case "victim window". Line V is shared clean by cores 1 and 2, and a read of core 4 in its set takes
   // it as victim. Core 3's read-unique of V follows 1 to 4 cycles later and passes T1 before the victim copy
   // holds V, so only the T2 history keeps core 3's ORDER probe behind V's BINV probe. A core that uses its fill
   // only once its read is ordered then never writes V before the BINV has reached cores 1 and 2. With the
-  // channel open the BINV probe leaves first anyway, so each spacing also runs with probe channel 0 stalled
-  // behind 0 to 3 older forward probes and an earlier victim W of slice 0. W's BINV probe takes the queue's
-  // share of the channel just before V's BINV probe may leave, so core 3's probe then competes with it.
+  // channel open the BINV probe leaves first anyway, so each spacing also runs with probe channel 0 stalled.
+  // The stalled runs are paced by what the pins show, not by cycle counts. The channel is fed one credit at a
+  // time until an earlier victim W of slice 0 has left behind 0 to 3 older forward probes. W's BINV probe leaves
+  // as the only probe waiting, so the queue has just been served whatever the arbiter's share. V's marker and
+  // core 3's probe are queued while the channel is stalled again, and once it opens, V's BINV probe competes
+  // with core 3's probe one slot after W's. check_window fails the run if that order is not seen.
   task automatic victim_window();
     logic [LINE_W-1:0] spare[$];
     logic [LINE_W-1:0] older[$];
@@ -3276,11 +3379,15 @@ module sf_tb;
         logic [LINE_W-1:0] victim;
         logic [LINE_W-1:0] line;
         logic [LINE_W-1:0] earlier;
+        logic [LINE_W-1:0] successor;
+        string label;
         int set;
         set = 100 + 5 * spacing + ahead;
         victim = make_line(0, set, 30'h1100_0100 + 8 * spacing + ahead + 1);
         line = make_line(0, set, 30'h1100_0200 + 8 * spacing + ahead + 1);
         earlier = make_line(0, set + 70, 30'h1100_0280 + 8 * spacing + ahead + 1);
+        successor = make_line(0, set + 70, 30'h1100_02C0 + 8 * spacing + ahead);
+        label = $sformatf("binv: victim window %0d, older probes %0d", spacing, ahead);
         tracked[victim] = 1'b1;
         tracked[line] = 1'b1;
         if (ahead < 0) begin
@@ -3298,30 +3405,40 @@ module sf_tb;
         if (ahead >= 0) begin
           do_one(make_flit(OP_RDS, 5, link_of(earlier), earlier, 0));
           exhaust_with(0, spare);
+          start_pin_log();
           for (int index = 0; index < ahead; index++) begin
             entry_t entry;
             entry = model.get_entry(older[index]);
             enqueue(make_flit(OP_RDS, other_core(int'(entry.owner)), link_of(older[index]), older[index], 0));
           end
-          cycles(2 * ahead + 4);
-          enqueue(make_flit(OP_RDS, 6, link_of(earlier), make_line(0, set + 70, 30'h1100_02C0 + 8 * spacing + ahead),
-                            0));
-          cycles(4);
+          wait_taken(label);
+          enqueue(make_flit(OP_RDS, 6, link_of(successor), successor, 0));
+          wait_read(successor, 6, label);
+
+          // Let the older probes and W's marker out, then W's BINV probe as the only one left
+          release_until(PROBE_BINV, earlier, label);
+        end else begin
+          start_pin_log();
         end
 
         // Evict V and read it at once. Spacings 1 and 2 reach the slice two cycles after the evicting read,
         // while its write is forwarded.
-        start_pin_log();
         enqueue(make_flit(OP_RDS, 4, link_of(line), line, 0));
         enqueue_after(spacing, make_flit(OP_RDU, 3, link_of(victim), victim, 0), spacing <= 2);
+
+        // Open the channel once V's marker and core 3's probe are queued
         if (ahead >= 0) begin
-          cycles(40);
+          wait_read(line, 4, label);
+          wait_read(victim, 3, label);
           recv_starve[0] = 1'b0;
         end
         check_cores("binv: victim window");
         pin_log_on = 1'b0;
         expect_order("victim_window", probe_at(PROBE_BINV, victim, -1), probe_at(-1, victim, 3),
                      $sformatf("binv: victim window %0d: BINV of the victim, then core 3's probe", spacing));
+        if (ahead >= 0) begin
+          check_window(label, ahead, earlier, line, victim);
+        end
       end
     end
     set_way_mask(32'h0);
