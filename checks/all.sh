@@ -7,11 +7,17 @@ cd "$root"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export CHECK_STAGE=${CHECK_STAGE:-final}
 export CHECK_THREADS=${CHECK_THREADS:-2}
+export TOP_VARIANT=${TOP_VARIANT:-base}
 openroad="openroad -no_init -no_splash -exit -threads $CHECK_THREADS"
 passed=0
 failed=0
 failures=()
-echo "checks: databases at stage '$CHECK_STAGE'"
+echo "checks: databases at stage '$CHECK_STAGE', top variant '$TOP_VARIANT'"
+
+# Take the second stepping's constraints with its database
+if [ "$TOP_VARIANT" = stepping_b ]; then
+  export SDC=build/snoop_filter_b/constraints/snoop_filter.sdc
+fi
 
 # Run one check and count its verdict
 check() {
@@ -30,6 +36,12 @@ check top-aspect env LEVEL=top $openroad checks/aspect_ratio.tcl
 check slice-aspect env LEVEL=slice $openroad checks/aspect_ratio.tcl
 check top-slvt env LEVEL=top $openroad checks/slvt_share.tcl
 check slice-slvt env LEVEL=slice $openroad checks/slvt_share.tcl
+
+# Pins of the second stepping against the first
+if [ "$TOP_VARIANT" = stepping_b ]; then
+  check pin-offset env FIRST_ODB=build/snoop_filter/results/asap7/snoop_filter/base/6_final.odb \
+    SECOND_ODB=build/snoop_filter/results/asap7/snoop_filter/stepping_b/6_final.odb $openroad checks/pin_offset.tcl
+fi
 
 # Find the workload run's log: sign-off's, else the local bench's, else run the bench
 log=${LATENCY_LOG:-}

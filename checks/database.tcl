@@ -6,10 +6,13 @@ set check_root [file normalize [file join [file dirname [info script]] ..]]
 # With CHECK_STAGE=final only 6_final is accepted.
 proc open_database {level} {
   set root $::check_root
-  set results [dict get {
-    slice build/sf_slice/results/asap7/sf_slice/base
-    top build/snoop_filter/results/asap7/snoop_filter/base
-  } $level]
+  set variant base
+  if {[info exists ::env(TOP_VARIANT)] && $::env(TOP_VARIANT) ne ""} {
+    set variant $::env(TOP_VARIANT)
+  }
+  set results [dict get [list \
+    slice build/sf_slice/results/asap7/sf_slice/base \
+    top build/snoop_filter/results/asap7/snoop_filter/$variant] $level]
   set path ""
   if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
     set path $::env(ODB)

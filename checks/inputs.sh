@@ -11,7 +11,7 @@ level_inputs() {
       views=build/sf_slice/views/sf_slice
       ;;
     top)
-      results=build/snoop_filter/results/asap7/snoop_filter/base
+      results=build/snoop_filter/results/asap7/snoop_filter/${TOP_VARIANT:-base}
       views=""
       ;;
   esac

@@ -14,7 +14,7 @@ if [ $# -lt 2 ]; then
 fi
 name=$1
 shift
-logs=$root/build/checks/logs
+logs=${CHECK_LOGS:-$root/build/checks/logs}
 mkdir -p "$logs"
 
 # Run the check, keeping its output

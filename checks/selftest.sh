@@ -41,6 +41,11 @@ expect_fail 'aspect: FAIL slice' selftest-slice-aspect \
 expect_fail 'slvt: FAIL' selftest-slvt \
   env LEVEL=slice ODB="$(database slvt_heavy)" openroad -no_init -no_splash -exit checks/slvt_share.tcl
 
+# Second stepping pins
+expect_fail 'pin-offset: FAIL' selftest-pin-offset \
+  env FIRST_ODB="$(database pins_unmoved)" SECOND_ODB="$build/pins_unmoved.odb" \
+  openroad -no_init -no_splash -exit checks/pin_offset.tcl
+
 # Bench figures
 expect_fail 'latency: FAIL req_to_probe_cycles 11' selftest-latency-slow \
   tclsh checks/latency.tcl $cases/check_latency_slow.txt

@@ -38,6 +38,10 @@ run_check slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/r
 run_check top-synth bash flow/snoop_filter/run.sh --early-views 1_synth
 run_check top-early signoff run signoff/snoop_filter.toml --early build/snoop_filter/results/asap7/snoop_filter/base/1_2_yosys.v --out build/ci/snoop_filter-early
 
+# Second stepping: its patch still applies and its configuration reads
+run_check stepping-b-patch patch --dry-run --quiet -p1 -i eco/stepping_b.sdc.patch
+run_check stepping-b-config signoff validate signoff/snoop_filter_b.toml
+
 # Project checks that need no routed database, then every check on its bad input
 run_check latency tclsh checks/latency.tcl build/ci/snoop_filter-function/bench/run.test=workload.log
 run_check fourstate bash checks/fourstate.sh

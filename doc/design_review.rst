@@ -416,3 +416,143 @@ missing from the documents it was added.
        probe-response class, which needs only two result entries when T1
        issues it, and requests always leave one result entry free for it.
      - starve (72 forwards without a probe miss)
+
+Second stepping review
+======================
+
+The plan for the second stepping's ECO (*Cluster Snoop Filter
+Specification*, section Second stepping) was reviewed against the
+customer's requirements before its script was written. The findings and the
+changes that followed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A home-agent port register that lies south of its old pin gets a
+       shorter wire after the move and loses some of its FF hold slack, and
+       the plan gave no hold figure for these ports.
+     - low
+     - The script reports setup and hold of every port group at both
+       corners before the move and after routing.
+     - the script's port report, sign-off slack
+   * - B2
+     - ``ha_credit`` can get a shorter input wire in the same way.
+     - low
+     - As B1.
+     - as B1
+   * - B3
+     - A miss at the new budgets on the start database, or one that the
+       route brings, would be carried through without a repair and found
+       only at sign-off.
+     - medium
+     - The script stops with the figure on any negative slack after the
+       route. It makes no repair, so a miss is listed in the pending list
+       and any fix (sizing in the first stage of ingress) is a new step.
+     - the script's final timing at both corners
+   * - B4
+     - A patch that set the new delays without ``-max`` would also raise
+       the minimum delays and hide the probe outputs' 6.4 ps of hold.
+     - medium
+     - The patch changes only the figures that feed ``-max``. The minimum
+       delays stay at 0.
+     - the script's hold report on the probe outputs
+   * - B5
+     - Upsizing for setup can break hold at FF on a short path through the
+       same cells.
+     - medium
+     - The script sizes and buffers nothing.
+     - sign-off hold at FF, frozen figures
+   * - B6
+     - Resizing a register or clock gate changes a clock net's load and
+       moves the arrival at every sink on it.
+     - medium
+     - No cell is sized or added, so the clock nets keep their loads.
+     - sign-off port skew, frozen ``clock_tree``
+   * - B7
+     - A pin of another interface between the old and new positions would
+       change the pin order along the edge.
+     - medium
+     - The script stops if any other pin lies on the east edge between the
+       old and new spans.
+     - frozen ``pin_order``
+   * - B8
+     - With no cell changed, a frozen table without ``netlist`` and
+       ``base_layers`` proves less than the ECO guarantees.
+     - medium
+     - The table keeps ``netlist``, ``placement`` and ``base_layers`` as
+       well, and the fill is left untouched.
+     - frozen keeps
+   * - B9
+     - Separate bounds on moved and resized cells would allow 2,000 in all.
+     - low
+     - The goals bound removed cells at 0 and the sum of moved and resized
+       cells at 1,000.
+     - sign-off goals
+   * - B10
+     - Removing and replacing every filler counts thousands of cells as
+       changed.
+     - medium
+     - The script leaves the fill as it is.
+     - frozen ``base_layers``, ``cells_added``
+   * - B11
+     - A check against exactly 70 um would fail on the on-track shift of
+       69.984 um.
+     - low
+     - The script checks that the shift is a whole number of M4 tracks, and
+       the project's pin check allows half a track around 70 um.
+     - ``make checks`` on the second stepping
+   * - B12
+     - Another pin, wire or obstruction at the new pin positions would
+       short a pin or leave it without access.
+     - high
+     - The script stops if another pin lies in the stretch. Other wires
+       there are routed again by the detailed router.
+     - routing markers, sign-off DRC and LVS
+   * - B13
+     - Detailed routing on a routed block can rip up neighbouring nets.
+     - medium
+     - The router must end with no marker, and the number of rerouted nets
+       is recorded.
+     - frozen ``nets_rerouted``, sign-off DRC
+   * - B14
+     - The moved pins meet new spacing and end-of-line checks at the edge.
+     - low
+     - The pins keep their shapes and pitch.
+     - sign-off DRC and antenna
+   * - B15
+     - The longer wires raise slew and load on each home-agent net.
+     - low
+     - The script reports the pins over their slew limit after routing.
+     - sign-off slew and capacitance
+   * - B16
+     - The locked port entries state 500 ps, so sign-off's budget check
+       cannot read 610 and 560 ps from the configuration.
+     - high
+     - The stepping's SDC carries the new budgets, and sign-off's slack
+       check times them. The documents state that the locked entries bind
+       first.
+     - sign-off slack in ``func`` on the patched SDC
+   * - B17
+     - The pin move changes the top's LEF, SDC and Liberty.
+     - medium
+     - ``make views`` writes the second stepping's views too.
+     - ``make views``
+   * - B18
+     - None. No register changes, so equivalence and latency carry over.
+     - low
+     - The frozen ``netlist`` keep also compares the netlist with the
+       first stepping's.
+     - sign-off equiv and rtl, frozen ``netlist``
+   * - B19
+     - A patch that no longer applies would show only in ``make signoff``.
+     - low
+     - CI applies the patch in a dry run and validates the stepping's
+       configuration.
+     - CI

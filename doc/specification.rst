@@ -1232,6 +1232,110 @@ The slice's input and output delays are therefore 60% of the period in
 ``func``. In ``shift`` all ports of both levels are held to 50% of the 10 ns
 period.
 
+Second stepping
+===============
+
+The second stepping is the first stepping's routed top after one ECO for the
+next stepping of the cluster interconnect. Its RTL, slices, clock tree and
+outline are those of the first stepping, and it is signed off against the
+same limits.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First stepping
+     - Second stepping
+   * - Request input delay (``req0_*`` and ``req1_*`` inputs) in ``func``
+     - 500 ps
+     - 610 ps
+   * - Probe output delay (``probe0_*`` and ``probe1_*`` outputs) in ``func``
+     - 500 ps
+     - 560 ps
+   * - Home-agent pins (``ha_valid``, ``ha_flit[63:0]``, ``ha_credit``)
+     - Middle of the east edge
+     - 69.984 um further south, on the same edge and layer and in the same
+       order
+
+The shift is 1,458 M4 tracks of 0.048 um, the whole number of tracks nearest
+to 70 um, so every pin stays on its track. Every other budget, every other
+pin and the ``shift`` mode stay as they are.
+
+Constraints
+-----------
+
+The stepping's SDC is the first stepping's with one change, kept as a patch
+in ``eco/``, which make applies to a copy. The first stepping's flow already
+repairs against 610 and 560 ps in its own mode, and the patch makes ``func``
+use them too. The locked port budgets of sign-off state the first stepping's
+figures, so the stepping's SDC carries the new ones.
+
+Measured start
+--------------
+
+Timed on the routed top of run 011 with its own extraction and the
+stepping's SDC in ``func``, the worst setup slack is 65 ps on the request
+inputs, 366 ps on the probe outputs, 533 ps on the home-agent outputs and
+282 ps on ``ha_credit`` at SS, and the worst hold slack 6.4 ps on the probe
+outputs at FF. The 70 um of extra M4 wire on a home-agent path (about
+1.4 kOhm and 12 fF) costs a few picoseconds against that slack, and makes
+the ``ha_credit`` input path longer, which only helps its hold check.
+
+The script
+----------
+
+``eco/stepping_b.tcl`` runs on a copy of the first stepping's final top
+database in the flow's own setting, as a variant of the top's flow
+(``make top-b``):
+
+1. Time the copy with the stepping's SDC at both corners on its own
+   extraction, and report the setup and hold slack of each port group.
+2. Find the 66 home-agent ports by name, and stop unless each lies on the
+   east edge and no other pin lies on that edge between the old and new
+   positions. Move each pin south by the shift, with its own layer and size.
+3. Remove the wires of the nets of those ports and only those, route them
+   again from an incremental global route, and route in detail. The router
+   must end with no marker.
+4. Time the result on its own extraction at both corners, report each port
+   group again, and stop on any negative slack.
+5. Join the supplies and hand the database to the flow's final report and
+   GDS steps.
+
+The script sizes, adds and removes no cell, and leaves the fill as it is.
+The measured slack leaves no path that needs a repair. A miss found in step
+4 stops the build, and its fix would be a new step of the plan.
+
+What stays
+----------
+
+* No clock-tree cell is added, moved or resized, so the clock arrivals at
+  the port registers, and their skew, stay as signed off.
+* The four slices keep their views, places and orientation.
+* No register is added or removed, so every latency is unchanged.
+* The outline and every pin other than the home-agent pins stay where they
+  are.
+* At most 300 cells are added at the top, and at most 1,000 are moved or
+  resized. The script itself adds, moves and resizes none.
+
+The first stepping's RTL, SDC and flow scripts stay as they are, so that make
+still rebuilds the first stepping's database.
+
+Sign-off
+--------
+
+The stepping has its own sign-off configuration with the same locked limits.
+Its ``frozen`` table starts from the first stepping's final database and
+keeps the ports, the netlist, the logic, the clock tree, the placement, the
+cells and fill of the base layers, the pin order and the outline. Its goals
+are at most 300 cells added, none removed, and at most 1,000 cells moved or
+resized in all. Equivalence with the frozen RTL, the testbench on its
+netlist, flat timing across the hierarchy and the project's own checks (pin
+sides with the home-agent offset, latency) run on it as on the first
+stepping.
+
 Protocol models
 ===============
 
