@@ -8,7 +8,7 @@ TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
 CHECK_STAGE ?= final
 
 .PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
-	slice-final top-final signoff signoff-slice signoff-top checks check-selftest
+	slice-final top-final top-b views signoff signoff-slice signoff-top signoff-b checks checks-b check-selftest
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
@@ -19,8 +19,11 @@ help:
 	@echo "make top-place    the top flow through global placement, then its floorplan check"
 	@echo "make slice-final  the slice flow to GDS and its hand-off views"
 	@echo "make top-final    the top flow to GDS on the slice's views"
-	@echo "make signoff      both levels to GDS, signoff in full at each, then make checks (hours)"
+	@echo "make top-b        the second stepping's ECO on the top's final database, to GDS"
+	@echo "make signoff      both levels and the second stepping to GDS, signoff in full, then the checks (hours)"
 	@echo "make checks       the project's own checks on the final databases of both levels"
+	@echo "make checks-b     the same checks on the second stepping, and its pin positions"
+	@echo "make views        hand-off views of the slice and both steppings of the top, in build/views"
 	@echo "make check-selftest  each of those checks on a bad input, expecting it to fail"
 
 ci:
@@ -68,8 +71,9 @@ SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 8
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-b || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-b || status=1; \
 	exit $$status
 
 signoff-slice: slice-final
@@ -78,8 +82,24 @@ signoff-slice: slice-final
 signoff-top: top-final signoff-slice
 	signoff run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter
 
+# The second stepping starts from the first stepping's final top database.
+top-b: top-final
+	ROUTE_CORES=$(TOP_ROUTE_CORES) bash eco/stepping_b.sh
+
+signoff-b: top-b signoff-slice
+	signoff run signoff/snoop_filter_b.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter_b
+
+# Views for chip integration: GDS, LEF, Liberty at three corners, netlist, SPEF
+# and the SDC of each mode, one session a view
+views: slice-final top-final top-b
+	bash flow/scripts/handoff_views.sh
+
 checks:
 	CHECK_STAGE=$(CHECK_STAGE) bash checks/all.sh
+
+checks-b:
+	CHECK_STAGE=final TOP_VARIANT=stepping_b CHECK_LOGS=$(CURDIR)/build/checks-b/logs \
+	  FLAT_BUILD=$(CURDIR)/build/checks-b/flat SCAN_BUILD=$(CURDIR)/build/checks-b/scan bash checks/all.sh
 
 check-selftest:
 	bash checks/selftest.sh

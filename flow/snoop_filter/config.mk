@@ -108,6 +108,7 @@ export SCAN_REORDER_TCL = $(TOP_FLOW)/scan_reorder.tcl
 # database on its own extraction and repairs what is still missed there: pins
 # over 90% of their slew limit where any pin is over it, and setup or hold
 # within 5 ps of a miss, so that the final extraction keeps a little margin.
+export ECO_EXTRACT_TCL = $(TOP_FLOW)/eco_extract.tcl
 export ECO_TCL = $(TOP_FLOW)/eco.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 5

@@ -1,11 +1,4 @@
 # Top ECO on the routed database
-#
-# The flow repairs slew, setup and hold on global-route parasitics. This stage
-# times the routed database on its own extraction at both corners, repairs what
-# is still missed there, and routes only the nets that the repair touched. The
-# clock tree stays as it is: its buffers and nets are kept from every edit, so
-# that the next stepping's ECO starts from the same tree. With nothing missed,
-# the routed database passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -22,15 +15,9 @@ proc note {text} {
   flush $::report
 }
 
-# Extract the routed wires and read them into both corners
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner [get_scenes] {
-    read_spef -corner $corner $spef
-  }
+# Read the routed wires' parasitics into both corners
+foreach corner [get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 # Report the misses that this stage repairs
@@ -48,7 +35,6 @@ proc report_misses {label} {
   note [sta::redirect_string_end]
 }
 
-extract 5_4_eco_before
 report_misses before
 
 # Decide whether anything needs repair
@@ -103,11 +89,32 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Record each routed net's pins
+# A net whose pins change keeps a wire that no longer fits them, so its wire is
+# removed and the net routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner [get_scenes] {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 # Repair slew, then setup, then hold
@@ -151,6 +158,32 @@ foreach inst [$block getInsts] {
 }
 note "repair added $added cells, resized $resized and moved $shifted"
 
+# Remove the wires of the touched nets
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $before_cells $inst_name] || [lindex [dict get $before_cells $inst_name] 0] ne [[$inst getMaster] getName]
+          || [lindex [dict get $before_cells $inst_name] 1] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+note "removed the wires of $touched touched nets"
+
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set_thread_count $::env(ECO_ROUTE_CORES)
@@ -174,7 +207,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract 5_4_eco_after
-report_misses after
 close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -184,15 +184,17 @@ for stage in "${stages[@]}"; do
     if [ "$stage" = route ] || [ "$stage" = eco ]; then
       cores=$route_cores
     fi
-    # The ECO stage is a script of this flow, run in the flow's setting; it
-    # writes the database that the final stage reads in place of the fill step.
-    eco_args=()
+    # Run the ECO's two scripts in the flow's setting
+    # The ECO writes the database that the final stage reads in place of the fill step.
     if [ "$stage" = eco ]; then
       rm -f "$results/6_1_fill.odb"
-      eco_args=(RUN_SCRIPT="$root/flow/snoop_filter/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE_CORES="$cores")
+      "${orfs[@]}" NUM_CORES="$cores" RUN_SCRIPT="$root/flow/snoop_filter/eco_extract.tcl" \
+        RUN_LOG_NAME_STEM=5_4_eco_extract run
+      "${orfs[@]}" NUM_CORES="$cores" RUN_SCRIPT="$root/flow/snoop_filter/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE_CORES="$cores" run
+    else
+      # shellcheck disable=SC2086
+      "${orfs[@]}" NUM_CORES="$cores" ${steps[$stage]}
     fi
-    # shellcheck disable=SC2086
-    "${orfs[@]}" NUM_CORES="$cores" "${eco_args[@]}" ${steps[$stage]}
     for product in ${products[$stage]}; do
       if [ ! -f "$results/$product" ]; then
         echo "snoop_filter: $stage wrote no $product"

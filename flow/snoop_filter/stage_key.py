@@ -38,6 +38,7 @@ STAGES = {
     "SLICE_CLOCK_BUFFER": ["cts"],
     "SCAN_REORDER_TCL": ["cts"],
     "ENABLE_RESISTANCE_AWARE": ["grt"],
+    "ECO_EXTRACT_TCL": ["eco"],
     "ECO_TCL": ["eco"],
     "ECO_SLEW_MARGIN": ["eco"],
     "ECO_SETUP_MARGIN": ["eco"],

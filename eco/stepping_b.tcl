@@ -1,0 +1,183 @@
+# Second stepping ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set step $::env(ECO_STEP)
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/stepping_b_$step.rpt w]
+
+proc note {text} {
+  puts "stepping_b: $text"
+  puts $::report $text
+  flush $::report
+}
+
+# Read the stepping's constraints in the flow's own mode
+# That mode holds both the functional budgets of the stepping and the shift
+# paths' hold checks.
+set ::clock_tree_built 1
+read_sdc $::env(STEPPING_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+# Report the worst slack of each port group
+set groups {
+  request_inputs {req0_valid req0_flit* req1_valid req1_flit*}
+  request_outputs {req0_credit req0_rsp_credit req1_credit req1_rsp_credit}
+  probe_outputs {probe0_valid probe0_flit* probe1_valid probe1_flit*}
+  probe_inputs {probe0_credit probe1_credit}
+  home_agent_outputs {ha_valid ha_flit*}
+  home_agent_input {ha_credit}
+}
+proc port_slack {label} {
+  set worst {}
+  foreach {group patterns} $::groups {
+    set ports [get_ports $patterns]
+    foreach corner [get_scenes] {
+      foreach {side check} {max setup min hold} {
+        if {[string match *inputs $group] || [string match *input $group]} {
+          set paths [find_timing_paths -from $ports -path_delay $side -scenes $corner]
+        } else {
+          set paths [find_timing_paths -to $ports -path_delay $side -scenes $corner]
+        }
+        set slack 1e9
+        foreach path $paths {
+          set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+        }
+        note [format "%s: %-20s %s %-5s %7.1f ps" $label $group $corner $check $slack]
+        dict set worst $group $corner $check $slack
+      }
+    }
+  }
+  foreach corner [get_scenes] {
+    note [format "%s: %s worst setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+      [sta::max_slew_violation_count]]
+  }
+  return $worst
+}
+
+# Time the start or the result on its own extraction
+# Detailed routing runs in a session that has not run the extractor, so the
+# start is timed in a session of its own, and the result on the final report's
+# parasitics.
+if {$step ne "move"} {
+  if {$step eq "start"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/stepping_b_start.spef
+    set spef $::env(RESULTS_DIR)/stepping_b_start.spef
+  } else {
+    set spef $::env(RESULTS_DIR)/6_final.spef
+  }
+  foreach corner [get_scenes] {
+    read_spef -corner $corner $spef
+  }
+  port_slack $step
+  foreach corner [get_scenes] {
+    foreach side {max min} {
+      if {$step eq "final" && [sta::time_sta_ui [sta::worst_slack_scene $corner $side]] < 0} {
+        close $report
+        error "stepping_b: negative slack at $corner after the move; the stepping needs a repair that this script does not make"
+      }
+    }
+  }
+  close $report
+  return
+}
+
+# Find the home-agent ports
+set moved {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name eq "ha_valid" || $name eq "ha_credit" || [string match {ha_flit*} $name]} {
+    lappend moved $bterm
+  }
+}
+if {[llength $moved] != 66} {
+  error "stepping_b: found [llength $moved] home-agent ports, expected 66"
+}
+
+# Check that they lie on the east edge and that the stretch south of them is free
+set die [$block getDieArea]
+set shift [expr {int(round($::env(HA_SHIFT_UM) * $dbu))}]
+set low 1e12
+set high -1e12
+foreach bterm $moved {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMax] != [$die xMax]} {
+    error "stepping_b: [$bterm getName] is not on the east edge"
+  }
+  set low [expr {min($low, [$box yMin])}]
+  set high [expr {max($high, [$box yMax])}]
+}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $moved $bterm] >= 0} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] >= $low - $shift && [$box yMin] <= $high} {
+      error "stepping_b: [$bterm getName] lies in the stretch that the home-agent pins move into"
+    }
+  }
+}
+
+# Move each pin south by the shift
+# The shift is a whole number of M4 tracks, so each pin stays on its track.
+set pitch [[[[ord::get_db] getTech] findLayer M4] getPitchY]
+if {$shift % $pitch != 0} {
+  error "stepping_b: a shift of $shift is no whole number of M4 tracks ($pitch)"
+}
+foreach bterm $moved {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set x1 [$box xMin]
+  set y1 [expr {[$box yMin] - $shift}]
+  set x2 [$box xMax]
+  set y2 [expr {[$box yMax] - $shift}]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+}
+note [format "moved %d home-agent pins %.3f um south (%d M4 tracks)" [llength $moved] [expr {$shift / double($dbu)}] \
+  [expr {$shift / $pitch}]]
+
+# Remove the wires of their nets
+set touched {}
+foreach bterm $moved {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend touched [$net getName]
+  }
+}
+note "removed the wires of [llength $touched] nets"
+
+# Route them again
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_stepping_b.rpt
+set_thread_count $::env(ECO_ROUTE_CORES)
+set route_args "-verbose 1"
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/stepping_b_drc.rpt {*}$route_args
+set markers [detailed_route_num_drvs]
+note "detailed routing left $markers markers"
+if {$markers > 0} {
+  error "stepping_b: detailed routing left $markers markers"
+}
+
+# Hand the database to the final report
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close $report
