@@ -82,9 +82,11 @@ signoff-slice: slice-final
 signoff-top: top-final signoff-slice
 	signoff run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter
 
-# The second stepping starts from the first stepping's final top database.
+# The second stepping starts from the first stepping's final top database. Its
+# routing takes 7 threads, beside the first stepping's sign-off with 8.
+B_ROUTE_CORES ?= 7
 top-b: top-final
-	ROUTE_CORES=$(TOP_ROUTE_CORES) bash eco/stepping_b.sh
+	ROUTE_CORES=$(B_ROUTE_CORES) bash eco/stepping_b.sh
 
 signoff-b: top-b signoff-slice
 	signoff run signoff/snoop_filter_b.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter_b
