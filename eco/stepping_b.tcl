@@ -85,7 +85,7 @@ if {$step ne "move"} {
     }
   }
   close $report
-  return
+  exit
 }
 
 # Find the home-agent ports

@@ -54,7 +54,7 @@ if {!$needed} {
   note "nothing to repair: the routed database is kept as it is"
   close $report
   exec cp $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  return
+  exit
 }
 
 # Keep the clock tree and the slices out of every edit
