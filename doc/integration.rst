@@ -17,47 +17,44 @@ Filter Specification*.
 Views
 =====
 
-``make views`` builds all views of both levels and both revisions from a
-clean checkout. Each level is built from its database, and the top uses
-the slice's views as a macro.
+``make views`` builds every view of the slice and of both steppings of the
+top under ``build/views/``, one folder each (``sf_slice``, ``snoop_filter``
+and ``snoop_filter_b``). Each view comes from its level's final database, and
+each timing model and SDC is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``sf_slice``
-     - ``snoop_filter``
-     - Use
+     - File
+     - Written from
    * - GDS
-     - yes
-     - yes, slices included
-     - Layout for chip assembly
+     - ``NAME.gds``
+     - The flow's final stream. The top's holds the slices.
    * - LEF
-     - yes
-     - yes
-     - Abstract for chip floorplan and routing
+     - ``NAME.lef``
+     - An abstract of the final database
    * - Liberty
-     - slow and fast
-     - slow and fast
-     - Timing model at SS 0.63 V 100 C and at FF
+     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - A timing model at SS, TT and FF on the extracted wires, from the
+       ``func`` constraints without port drivers, with the clock's source
+       latency at zero
    * - Netlist
-     - yes
-     - yes, slices as instances
-     - Verilog for gate-level simulation and equivalence
+     - ``NAME.v``
+     - The final netlist. The top's holds the slices as instances.
    * - SPEF
-     - yes
-     - yes
-     - Parasitics of the routed level
+     - ``NAME.spef``
+     - The final extraction. The kit has one set of extraction rules, so
+       the one SPEF serves every corner.
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-     - Constraints per mode
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - The constraints of each mode, written out as plain SDC
 
 The kit's SRAM macros (``fakeram_256x64`` and ``fakeregfile_64x64``) have an
 abstract and a typical-only Liberty view and no layout. The GDS therefore
 holds them as empty cells, and timing through them is an estimate that rests
-on the typical view with a 10% derate. In the second stepping all views of
-the top change, and the slice views stay the same.
+on the typical view with a 10% derate. In the second stepping the top's
+views change, and the slice's views stay the same.
 
 Clocks and resets
 =================
@@ -144,9 +141,15 @@ Pins
      - North
      -
 
-The block is 365 x 335 um, the outline of the flow run through global
-placement. Signals route up to M7 inside the block, and M8 and M9 carry its
-supply. Keep chip routing over the block off M1 to M7.
+The home-agent pins (``ha_valid``, ``ha_flit[63:0]`` and ``ha_credit``, in
+that order from south to north) lie on M4, 0.192 um apart. In the first
+stepping their group is centred at 177.0 um from the south edge, and in the
+second stepping at 107.016 um, 69.984 um further south (1,458 M4 tracks).
+Every other pin stays where it is.
+
+The block is 365 x 354 um in both steppings. Signals route up to M7 inside
+the block, and M8 and M9 carry its supply. Keep chip routing over the block
+off M1 to M7.
 
 Supply
 ======

@@ -44,13 +44,13 @@ Levels and names
      - ``snoop_filter``
      - 1
      - 15,000
-     - about 43,000
+     - 39,808
      - 2 ``fakeregfile_64x64`` (back-invalidation queues)
    * - Partition
      - ``sf_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
      - 24,000
-     - 12,685
+     - 13,054
      - ``WAYS`` ``fakeram_256x64`` (one per way)
 
 The slice is hardened once and placed four times, with ``u_slice0`` at the
@@ -58,8 +58,10 @@ south. It is instantiated without parameter overrides, so all sizes live in
 the package ``sf_pkg`` (``rtl/sf_pkg.sv``). The RTL works for ``WAYS`` of 6, 7
 and 8. The slice logic came out at about half its estimate, and eight ways is
 the value nearest the estimates, so ``WAYS`` stays 8. The top's own logic came
-out at almost three times its estimate, mostly buffering and the two 64-entry
-victim copies. The floorplan below is sized from these figures.
+out at about 2.7 times its estimate, because its FIFOs, queues and victim
+copies are built from flip-flops (see `Top`_). The floorplan below is sized
+from these figures, which are those of the flow's synthesis in runs 010 and
+011.
 
 .. list-table::
    :header-rows: 1
@@ -1052,26 +1054,143 @@ slice chains, and one ``pclk`` chain.
 Floorplan
 =========
 
-The outlines below are those of the flow runs through global placement. The
+The outlines below are those of the routed levels (runs 010 and 011). The
 slice is sized from the cells that synthesis and placement gave, not from the
 estimate, and the top from the slice.
 
 Top
 ---
 
-The top is 365 x 335 um. A column of the four slices stands in the middle,
-``u_slice0`` at the south and ``u_slice3`` at the north, with plain channels
-of 10 um between them. Every slice is placed R0, with requests on the west
-and outputs on the east.
+The routed top is 365 x 354 um (run 011). A column of the four slices stands
+in the middle, ``u_slice0`` at the south and ``u_slice3`` at the north, with
+plain channels of 10 um between them. Every slice is placed R0, with requests
+on the west and outputs on the east.
 
 A west strip of 100 um holds T0, the T1 registers and the victim copy. An
 east strip of 100 um holds T2, the arbiters, the port registers and the two
 queue SRAMs, with queue 0 beside slices 0 and 1 and queue 1 beside slices 2
 and 3. A north strip of 25 um above the column holds the APB registers, the
-synchronizers and the test logic. The top's own cells take about 7,300 um2 at
-global placement, a small part of the strips, whose size follows from the
-square outline and the pin edges. Their unused area is filled with decap
-cells against supply noise.
+synchronizers and the test logic. The top's own cells take 7,897 um2 after
+routing, about 11% of the strips, whose size follows from the square outline
+and the pin edges. Their unused area is filled with decap cells against
+supply noise.
+
+The outline is summed from the routed slice, 160.272 x 73.44 um (see
+`Derived sizes`_). The slice's own core margins of 1.08 um lie inside that
+outline, so they do not enter the sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+     - Height (um)
+   * - Slice column, four slices and three channels of 10 um
+     - 160.272
+     - 4 x 73.44 + 3 x 10 = 323.76
+   * - West and east strips
+     - 2 x 100
+     -
+   * - North strip
+     -
+     - 25
+   * - Core margins of 2.16 um
+     - 2 x 2.16
+     - 2 x 2.16
+   * - Sum
+     - 364.592
+     - 353.08
+   * - Die, rounded up to whole microns
+     - 365
+     - 354
+
+The top's own logic was estimated at 15,000 cells, and the flow synthesized
+it to 39,808 standard cells in run 011, about 2.7 times the estimate. The
+table below counts the cells by unit. It comes from
+``flow/scripts/unit_cells.sh``, run on the RTL of run 011. The script
+synthesizes the top as the flow does but keeps the hierarchy, with the slices
+as black boxes. Its 39,612 cells are 0.5% fewer than the flow's flat
+netlist, because the script maps each module on its own. Both have 9,819
+flip-flops, and the flat netlist, sorted by register name, has the same
+number in each unit. You can repeat the count with the script in about
+80 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Share of cells
+   * - T2 collect, four (``g_slice[*].u_collect``)
+     - 17,072
+     - 5,208
+     - 43.1%
+   * - T0 ingress, two (``u_ingress0``, ``u_ingress1``)
+     - 9,165
+     - 1,292
+     - 23.1%
+   * - T1 victim copies, two (``g_pair[*].u_victim_copy``)
+     - 6,101
+     - 2,186
+     - 15.4%
+   * - T1 steer, four (``g_slice[*].u_steer``)
+     - 2,432
+     - 272
+     - 6.1%
+   * - T3 probe arbiters, two (``u_probe_arb0``, ``u_probe_arb1``)
+     - 1,372
+     - 176
+     - 3.5%
+   * - Back-invalidation queues, two, with their register-file wrappers
+       (``g_pair[*].u_biq``)
+     - 999
+     - 278
+     - 2.5%
+   * - T3 home-agent arbiter (``u_ha_arb``)
+     - 749
+     - 66
+     - 1.9%
+   * - Configuration and status synchronizers (``u_config_sync``,
+       ``u_status_sync``)
+     - 459
+     - 206
+     - 1.2%
+   * - Error counters (``u_error_counters``)
+     - 443
+     - 70
+     - 1.1%
+   * - APB registers (``u_regs``)
+     - 354
+     - 57
+     - 0.9%
+   * - Clock gates, every ``sf_clock_gate``
+     - 254
+     - 0
+     - 0.6%
+   * - Reset synchronizers (``u_core_reset``, ``u_apb_reset``)
+     - 20
+     - 4
+     - 0.1%
+   * - Rest, the top module's own cells
+     - 192
+     - 4
+     - 0.5%
+   * - Total
+     - 39,612
+     - 9,819
+     - 100%
+
+Collect, ingress and the victim copies hold 82% of the cells and 88% of the
+flip-flops, because their storage is built from flip-flops: each collect
+holds a probe FIFO of 8 entries and a result FIFO of 12 (1,302 flip-flops),
+each ingress the request and probe-response queues of its link (646), and
+each victim copy 64 entries (1,093). The flow then removes the 2,871 buffers
+of synthesis, puts 386 buffers on the ports and repairs timing, and the
+routed top has 49,631 standard cells, among them 10,325 timing-repair
+buffers and 2,153 clock buffers and inverters. Scan replacement turns every
+flip-flop into an ``SDFHx1`` scan flip-flop, which raises the sequential area
+from 2,863 to 3,579 um2 without adding cells.
 
 The request links enter in the middle of the west edge. Probe channel 0
 leaves in the south quarter of the east edge, next to slices 0 and 1, and
@@ -1116,29 +1235,34 @@ SRAM row
 Slice area
    Utilization is the routed standard-cell area, fill and taps aside, over
    the core area less the macros with their 2 um halos. The blocked pin
-   channels count as free area. The routed slice has 15,547 cells and
-   2,444 um2, about 16% more than at global placement, so at 53% it needs
-   2,444 / 0.53 = 4,610 um2 of free area. The row with its halos takes
-   149.92 x 44.04 = 6,603 um2, that is the core width less the 2.05 um of
-   each channel between the halos. The core therefore needs about 11,200 um2,
-   71 um high. The die is 272 rows of 0.27 um, 73.44 um, a multiple of
-   2.16 um so that it stays on the row and M4 track grids, and the core is
-   71.28 um high. That gives 11,270 - 6,600 = 4,670 um2 of free area and
-   52.3% utilization after routing, or about 45.7% at global placement.
+   channels count as free area. The slice was sized on its routed layout of
+   run 008, 15,547 cells and 2,444 um2, about 16% more than at global
+   placement, so at 53% it needs 2,444 / 0.53 = 4,610 um2 of free area. The
+   row with its halos takes 149.92 x 44.04 = 6,603 um2, that is the core
+   width less the 2.05 um of each channel between the halos. The core
+   therefore needs about 11,200 um2, 71 um high. The die is 272 rows of
+   0.27 um, 73.44 um, a multiple of 2.16 um so that it stays on the row and
+   M4 track grids, and the core is 71.28 um high. That gives
+   11,270 - 6,600 = 4,670 um2 of free area and 52.3% utilization after
+   routing, or about 45.7% at global placement. The signed-off slice of
+   run 010 has 16,353 cells and 2,503 um2 after its slew repair, 53.3% of the
+   free area in the project's utilization check.
 
 Top outline
-   The width is 100 + 160.272 + 100 um plus core margins of 2.16 um, 364.6 um,
-   rounded to 365 um. The column is 4 x 73.44 um plus three channels of
-   10 um, 323.8 um, and the north strip of 25 um and the margins bring the
-   height to about 354 um. The flow derives both from the slice's abstract.
+   The flow sums the outline from the ``SIZE`` of the slice's abstract, as
+   the table under `Top`_ does. It adds 1 um to each sum and truncates, which
+   rounds 364.592 x 353.08 um up to 365 x 354 um, and asks for the core
+   2.16 um inside each edge. The core snaps to 6,679 sites of 0.054 um and
+   1,295 rows of 0.27 um, 360.666 x 349.65 um, and so leaves 0.39 um of width
+   and 0.89 um of height beyond the strips and the column.
 
 T1 to slice wire
-   The slices stand 78.85 um apart along the column, so the farthest slice's
-   request pins lie about 130 um south of the T1 registers at the middle of
+   The slices stand 83.44 um apart along the column, so the farthest slice's
+   request pins lie about 140 um south of the T1 registers at the middle of
    the west strip. With up to 100 um across the strip and 30 um into the
-   slice, the longest T1 to S0 wire is about 260 um. At the platform's
-   estimate for M5 (19.3 ohm/um and 0.17 fF/um) this wire has 5.0 kOhm and
-   44 fF, an unrepeated delay of about 0.38 x 5.0 kOhm x 44 fF = 85 ps. With
+   slice, the longest T1 to S0 wire is about 270 um. At the platform's
+   estimate for M5 (19.3 ohm/um and 0.17 fF/um) this wire has 5.2 kOhm and
+   46 fF, an unrepeated delay of about 0.38 x 5.2 kOhm x 46 fF = 91 ps. With
    a few repeaters the path fits in the top's share of the cycle (see
    `Timing budgets`_). The wire from a slice's output register to T2 is
    shorter.
@@ -1150,10 +1274,11 @@ IR split
    join them at each crossing. The slice's current therefore flows at most
    about 2.7 um along an M5 strap, and its own drop is expected to be small.
    Fed only at its edges, the slice would carry its current along the whole
-   68.85 um of its 0.12 um straps, and its drop would be many times its
+   71.3 um of its 0.12 um straps, and its drop would be many times its
    share. The top carries the whole current from the pads across M9 and M8
    down to M6. The slice therefore holds 0.5% (3.2 mV at 0.63 V) and the top
-   2.5% (15.8 mV). IR drop has not yet been run at either level.
+   2.5% (15.8 mV). Sign-off's static analysis reads at most 0.16% on the
+   slice (run 010) and 2.32% on the top (run 011).
 
 Second stepping margins
    The second stepping raises the request input delay by 110 ps and the
