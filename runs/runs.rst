@@ -133,3 +133,23 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 7,897 (standard cells)
+   * - 012 (012_top_eco_trials)
+     - ``snoop_filter``
+     - ``bba1512``
+     - trials on run 011's databases: a global route with the flow's changes, and the ECO stage up to its detailed routing
+     - +0.5 at global route with the changes; +12.2 after the ECO's repair in the flow's mode
+     - 0
+     - +5.5 after the ECO's repair (fast corner)
+     - 0
+     - stopped at 20% of the first pass (472 markers, 408,153 with extraction in the same session)
+     - 7,897 plus 13 cells
+   * - 013 (013_slice_clean_pass)
+     - ``sf_slice``
+     - ``09555f0``
+     - GDS, views and sign-off in one clean ``make signoff`` (SIGNOFF PASS)
+     - +17.1 at sign-off
+     - 0
+     - +6.7 (fast corner)
+     - 0
+     - 0
+     - 2,488 (sign-off's count)

@@ -35,7 +35,7 @@ Open, each in `signoff/pending` where signoff judges it:
 
 Known weaknesses, which no check fails on:
 
-- The testbench's victim-window cases are timed to the probe arbiter's share, so a change of arbitration can leave them testing less than they name.
+- The testbench's stalled victim-window cases are paced by the probe pins and fail unless V's BINV probe takes the slot after W's with core 3's probe queued behind it. The pins cannot show why it won that slot, so an arbiter that served the queue every second slot while a slice probe waits would pass them without testing the T2 history.
 - The reference model estimates when a scrub write lands, rather than following the slice's pipeline.
 - The four-state check reads two internal reset names, and the scan shift check runs in Verilator, which has no unknown values.
 - The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top), and the top's power counts each slice only as its Liberty view states.
@@ -87,8 +87,11 @@ The project needs the tools of this machine image, used where they are installed
 | `make slice-place` | the slice flow through global placement into `build/sf_slice`, then its floorplan and scan check |
 | `make slice-final` | the slice flow to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in `build/sf_slice/views` |
 | `make top-final` | the top flow to GDS on the routed slice's views |
-| `make signoff` | both levels to GDS, `signoff` in full at each, then `make checks` (hours) |
+| `make top-b` | the second stepping: the ECO of `eco/` on a copy of the top's final database, to GDS |
+| `make views` | hand-off views of the slice and both steppings of the top in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) |
+| `make signoff` | both levels and the second stepping to GDS, `signoff` in full on each configuration, then `make checks` and `make checks-b` (hours) |
 | `make checks` | the project's own checks on the final databases of both levels |
+| `make checks-b` | the same checks on the second stepping, with its pin positions against the first |
 | `make check-selftest` | each of those checks on a bad input, expecting it to fail |
 | `make function` | signoff's function checks at both levels |
 
@@ -107,5 +110,6 @@ The project needs the tools of this machine image, used where they are installed
 | `constraints/` | SDC per level, arranged by clock and interface, with the modes `func` and `shift` |
 | `flow/` | ORFS configurations and the floorplan, pin, power-grid, scan and clock hooks |
 | `signoff/` | signoff configurations and the locked limits |
+| `eco/` | the second stepping's ECO script, its build and its SDC patch |
 | `runs/` | the run table and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, review table |
