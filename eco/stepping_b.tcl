@@ -156,9 +156,19 @@ foreach bterm $moved {
 }
 note "removed the wires of [llength $touched] nets"
 
-# Route them again
+# Route them again globally
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_stepping_b.rpt
+
+# Remove every wire and route the top again in detail
+# Detailed routing over the kept wires of the first stepping's routed top stopped
+# with a pin without access point (DRT-1231) on an untouched net (run 014), so
+# the top is routed again in detail from its kept global routes.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_thread_count $::env(ECO_ROUTE_CORES)
 set route_args "-verbose 1"
 append_env_var route_args dbProcessNode -db_process_node 1

@@ -89,26 +89,6 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Record each routed net's pins
-# A net whose pins change keeps a wire that no longer fits them, so its wire is
-# removed and the net routed again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set before_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    dict set before_pins [$net getName] [net_pins $net]
-  }
-}
-
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
@@ -158,34 +138,22 @@ foreach inst [$block getInsts] {
 }
 note "repair added $added cells, resized $resized and moved $shifted"
 
-# Remove the wires of the touched nets
-set touched 0
+# Route the touched nets globally
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Remove every wire and route the top again in detail
+# Detailed routing over the kept wires of the routed top stopped in its third
+# pass with a pin without access point (DRT-1231) on a net that the repair had
+# not touched (run 014). Routing again from the kept global routes is as
+# reliable as the route stage, and takes about as long.
+set removed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $before_cells $inst_name] || [lindex [dict get $before_cells $inst_name] 0] ne [[$inst getMaster] getName]
-          || [lindex [dict get $before_cells $inst_name] 1] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr touched
+    incr removed
   }
 }
-note "removed the wires of $touched touched nets"
-
-# Route the touched nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+note "removed the wires of $removed nets"
 set_thread_count $::env(ECO_ROUTE_CORES)
 set route_args "-verbose 1"
 append_env_var route_args dbProcessNode -db_process_node 1
