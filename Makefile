@@ -8,7 +8,7 @@ TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
 CHECK_STAGE ?= final
 
 .PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
-	slice-final top-final top-b views signoff signoff-slice signoff-top signoff-b checks checks-b check-selftest
+	slice-final top-final top-b views signoff signoff-first signoff-second signoff-slice signoff-top signoff-b checks checks-b check-selftest
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
@@ -70,11 +70,15 @@ top-final: slice-final
 SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 8
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-b || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-b || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j2 signoff-first signoff-second
+
+# Each stepping's checks follow its own sign-off, so the first stepping's
+# results do not wait for the second stepping's ECO.
+signoff-first: signoff-top
+	$(MAKE) --no-print-directory checks
+
+signoff-second: signoff-b
+	$(MAKE) --no-print-directory checks-b
 
 signoff-slice: slice-final
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff-full/sf_slice

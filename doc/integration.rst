@@ -295,11 +295,15 @@ The next stepping of the cluster interconnect needs three changes:
 * The home-agent channel moves 70 um south along the east edge, into the
   stretch of edge that the first stepping keeps free of pins.
 
-The change is a script run on the routed top database of the first stepping.
-The clock tree is frozen, so no clock cell is added, moved or resized. The
-slices are not touched. At the top at most 300 cells are added and at most
-1,000 are moved or resized. No register is added, so the latency is
-unchanged. The result is proved equivalent to the frozen RTL and signed off
-again against the same limits. The first stepping already holds the slack
-that the new budgets take, as derived in the *Cluster Snoop Filter
-Specification*, section Floorplan.
+The change is a script run on the routed top database of the first stepping
+(``make top-b``, with the script and the SDC patch in ``eco/``). The clock
+tree is frozen, so no clock cell is added, moved or resized. The slices are
+not touched. At the top at most 300 cells are added and at most 1,000 are
+moved or resized, and the script itself changes no cell. No register is
+added, so the latency is unchanged. The result is proved equivalent to the
+frozen RTL and signed off again against the same limits, with its own
+configuration (``signoff/snoop_filter_b.toml``). The locked port budgets of
+that configuration state the first stepping's figures, so the new budgets
+are carried by the stepping's SDC. The first stepping already holds the
+slack that the new budgets take, as the *Cluster Snoop Filter
+Specification* derives in section Second stepping.
