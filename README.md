@@ -8,30 +8,26 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**The design is not signed off.** The slice is signed off (SIGNOFF PASS, run 010). The top is routed to GDS on the slice's views and has had a full `signoff` run, which ends SIGNOFF FAIL on equiv, rtl, structure, crossings, slack, electrical and levels (run 011). Its timing and slew misses need a small ECO on the routed top. Its configuration misses are fixed and pass partial runs, but no full run has confirmed that yet.
+**The design is not signed off.** The slice is signed off (SIGNOFF PASS) in one clean `make signoff` from an empty build folder (run 013). In that pass the top was routed, but its new ECO stage stopped in detailed routing with a pin without access point (DRT-1231), so neither the top's sign-off nor the second stepping ran (run 014). The ECO now routes the whole top again in detail after its repair, and `make signoff` was started again on the same build folder at commit `c613a12`. Its result is recorded in run 014 as far as it got.
 
-The RTL is frozen at commit `bba1512`, whose change registered the core reset per strip and put the probe-miss mark on home-agent flit bit 57. The runs of this revision called for no further RTL change, and the slice's RTL has not changed since commit `09555f0`. A later change goes in as an ECO, with the frozen RTL and scripts left as they are.
+The RTL is frozen at commit `bba1512`, whose change registered the core reset per strip and put the probe-miss mark on home-agent flit bit 57. No run of this revision called for an RTL change, and the slice's RTL has not changed since commit `09555f0`. The second stepping is an ECO on the first stepping's database, with the frozen RTL and scripts left as they are.
 
 Closed:
 
-- Specification, interface, integration notes and review table: the plan's findings R1 to R15, a review of the specification (S1 to S14), the protocol models' ten counterexamples, and a second review of the plan (P1 to P6), each with its directed testbench case.
+- Specification, interface, integration notes and review table: the plan's findings R1 to R15, a review of the specification (S1 to S14), the protocol models' ten counterexamples, a second review of the plan (P1 to P6), each with its directed testbench case, and the second stepping's plan review (B1 to B19).
 - Protocol models: `make model` passes both Murphi models (outside CI).
-- RTL at `WAYS` = 8, frozen as above.
-- Testbench: twelve runs, all passing; coverage 100% of lines and 99.7% of branches at the top (the one branch left is the saturation of a 32-bit counter), 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
-- Slice: routed to GDS on a 160.272 x 73.44 um outline (2.18:1, 53.6% utilization after macros and halos), and signed off: SIGNOFF PASS with 28 checks passed, +17.1 ps setup and +6.7 ps hold, 43.9 ps of clock slew at the typical corner, 41.8 ps of port skew and 0.16% IR drop (run 010).
-- Top: routed to GDS on a 365 x 354 um outline (1.03:1, 49,631 standard cells, 5.7% SLVT), with 1 of 316 port registers more than 35 ps from the mean clock arrival after the tree hook's rework. Its full `signoff` run passed 22 checks, among them drc, lvs, routing, grid, ir, power, clocks (port registers within 38.0 ps of the mean, 57.2 ps of clock slew), gatesim, bench, coverage and mutants (run 011).
-- The project's own checks (`make checks`, `make check-selftest`): utilization, channels, aspect ratios, SLVT share, latency, four-state simulation and scan shift through every chain pass on the final databases of both levels, and each fails on its bad input. Flat timing runs and fails (below).
-- CI runs the function checks with coverage and mutants at both levels, the slice flow through global placement with its floorplan and scan check, `signoff --early` at both levels, the latency and four-state checks and the checks' self-test. A run from a clean clone passed in 18 minutes.
+- RTL at `WAYS` = 8, frozen as above. The top's own logic is 2.7 times its estimate because its FIFOs, queues and victim copies are flip-flops; `flow/scripts/unit_cells.sh` counts it by unit (39,612 cells, within 0.5% of the flow's netlist).
+- Testbench: twelve runs, all passing; the victim-window cases are now paced by the probe pins and check that they hit their window. Coverage 100% of lines and 99.7% of branches at the top, 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
+- Slice: SIGNOFF PASS in one clean `make signoff` (run 013), 27 checks passed (lock not applicable in that work tree), every figure equal to run 010: +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
+- Causes of run 011's top misses found and fixed in the flow (run 012): the flow's own mode now keeps the scan outputs' functional bound, global routing assigns layers by resistance, and the ECO stage repairs hold on extracted wires, which global route reads too light for hold. In run 014 no pin was over the slew limit and no scan output missed its bound before the ECO.
+- Second stepping: plan, review, SDC patch, ECO script (`eco/`), sign-off configuration with its frozen table and goals, pin check (`checks/pin_offset.tcl`) and `make top-b`, `signoff-b`, `checks-b`; on run 011's database the script moved the 66 home-agent pins 69.984 um south, and its timing before the move gave +65 ps on the request inputs at 610 ps and +366 ps on the probe outputs at 560 ps.
+- `make views` writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings.
+- The project's own checks and their self-test (13 bad inputs caught, the pin check among them). CI also dry-runs the stepping's patch and validates its configuration.
 
 Open, each in `signoff/pending` where signoff judges it:
 
-- Top data slew: 9 pins over the library's 320 ps at the slow corner, worst 456.3 ps (run 011).
-- Top timing: -31.0 ps at the slow corner on the functional output budget of `scan_out[1]`, and -3.7 ps of hold at the fast corner at two scan inputs in `g_slice[2].u_collect` (run 011). Register-to-register setup holds +17.4 ps.
-- Flat timing across the hierarchy: the same paths, -32.3 ps of setup at `scan_out[1]` and -3.7 ps of hold (run 011).
-- Top sign-off configuration: run 011 failed structure (37 constant outputs and 26 unread inputs that were not listed), crossings (the two handshake synchronizers and their held words), and equiv and rtl (the slices' `scan_in` pins, which the chains reach only at layout). Each is now listed with its reason, and partial runs on run 011's layout pass structure, crossings, equiv and rtl, but the next full run must confirm it.
-- Top levels check: the slice's sign-off in the same `make signoff` judged a GDS that the flow had written again, with a new date in its header, after the top had taken its copy (run 011). The views target now refreshes the copy whenever the two differ.
-- The RTL freeze stands on a top that is not yet signed off, and the next `make signoff` must run from an empty build folder in one pass.
-- Not started: the second stepping and its ECO.
+- The top's sign-off, flat timing and project checks on a routed top with the ECO, and `make signoff` in one clean pass from an empty build folder: the first pass stopped in the ECO's routing (run 014).
+- The second stepping's ECO, sign-off and checks on the first stepping's final top, release 1.0 and its views: not yet run on a finished first stepping.
 
 Known weaknesses, which no check fails on:
 
@@ -41,7 +37,7 @@ Known weaknesses, which no check fails on:
 - The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top), and the top's power counts each slice only as its Liberty view states.
 - Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
 
-The functional figures come from commit `bba1512` (RTL) with the testbench of commit `21c2646`. The layout and sign-off figures come from `make signoff` at commit `80db4db` (runs 010 and 011, recorded in [runs/](runs/runs.rst)), which was not one clean pass. The slice's stages were built from an empty build folder by `make signoff-slice` at commit `4bc84d9` and reused by their content keys. The top's stages up to global route were made at commits `e6c38b7` to `35ba157` (the clock tree and global route in a second work tree of the same content), and its detailed routing by `make signoff` at commit `a1759b0`, whose route stage was finished by a copy of the flow script after its fill step had failed beside detailed routing. The final and GDS stages, both sign-off runs and the project's checks came from `make signoff` at commit `80db4db`. Run 011 gives the details.
+The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. The slice's layout and sign-off figures come from one clean `make signoff` at commit `8f67167` (run 013). The top's figures in the table below are still those of run 011 (`make signoff` at commit `80db4db`, not one clean pass), since no later top has been signed off; run 014 says how far the top got.
 
 ## Targets and measured results
 
@@ -55,21 +51,21 @@ The functional figures come from commit `bba1512` (RTL) with the testbench of co
 | Coverage, lines and branches | 90% per level | top 100% and 99.7%, slice 100% and 100% | signoff coverage |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | signoff mutants |
-| clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | run 010, signoff slack |
+| clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | runs 010 and 013, signoff slack |
 | clk 0.9 GHz, top | no negative slack | -31.0 ps on the `scan_out[1]` output budget, -3.7 ps hold at two scan inputs (open); +17.4 ps register to register | run 011, signoff slack |
 | Flat timing across the hierarchy | no negative slack | -32.3 ps setup, -3.7 ps hold (open) | run 011, `checks/flat_timing.sh` |
-| Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | run 010, `checks/utilization.tcl` |
+| Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | runs 010 and 013, `checks/utilization.tcl` |
 | Plain channels between slices | at most 12 um | 10.03 um | run 011, `checks/slice_channels.tcl` |
 | Top outline | about square | 1.03:1 | run 011, `checks/aspect_ratio.tcl` |
-| Slice outline | about 2:1 | 160.272 x 73.44 um (2.18:1) | run 010, `checks/aspect_ratio.tcl` |
-| SLVT share | at most 25% of cells | slice 9.7%, top 5.7% | runs 010, 011, `checks/slvt_share.tcl` |
-| Cells, slice (estimate 24,000) | synthesized at most 1.5 x 48,000 | 13,054 synthesized, 16,353 routed | run 010 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%, top 2.32% | runs 010, 011, signoff ir |
-| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 57.2 ps | runs 010, 011, signoff clocks |
-| Port registers from the mean clock arrival | at most 5% of the period | slice 41.8 ps, top 38.0 ps | runs 010, 011, signoff clocks |
-| Data slew | at most 320 ps | slice 311.1 ps, top 456.3 ps on 9 pins (open) | runs 010, 011, signoff electrical |
-| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 010, 011 |
-| Power, sustained workload at TT | reported | slice 47.0 mW, top 22.2 mW (the slices counted only as their Liberty views state) | runs 010, 011, signoff power |
+| Slice outline | about 2:1 | 160.272 x 73.44 um (2.18:1) | runs 010 and 013, `checks/aspect_ratio.tcl` |
+| SLVT share | at most 25% of cells | slice 9.7%, top 5.7% | runs 013 (slice) and 011 (top), `checks/slvt_share.tcl` |
+| Cells, slice (estimate 24,000) | synthesized at most 1.5 x 48,000 | 13,054 synthesized, 16,353 routed | runs 010 and 013 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%, top 2.32% | runs 013 (slice) and 011 (top), signoff ir |
+| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 57.2 ps | runs 013 (slice) and 011 (top), signoff clocks |
+| Port registers from the mean clock arrival | at most 5% of the period | slice 41.8 ps, top 38.0 ps | runs 013 (slice) and 011 (top), signoff clocks |
+| Data slew | at most 320 ps | slice 311.1 ps, top 456.3 ps on 9 pins (open) | runs 013 (slice) and 011 (top), signoff electrical |
+| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 011 (top) |
+| Power, sustained workload at TT | reported | slice 47.0 mW, top 22.2 mW (the slices counted only as their Liberty views state) | runs 013 (slice) and 011 (top), signoff power |
 
 Figures on typical-only SRAM views are estimates, as are slack figures at placement (placement parasitics, ideal clocks).
 
