@@ -186,6 +186,11 @@ if {$markers > 0} {
 }
 
 # Hand the database to the final report
+# The first stepping's database may carry don't-touch marks, and global_connect
+# skips marked cells.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

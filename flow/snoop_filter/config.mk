@@ -106,11 +106,13 @@ export SCAN_REORDER_TCL = $(TOP_FLOW)/scan_reorder.tcl
 # ECO on the routed database
 # The flow repairs on global-route parasitics. The ECO stage times the routed
 # database on its own extraction and repairs what is still missed there: pins
-# over 90% of their slew limit where any pin is over it, and setup or hold
-# within 5 ps of a miss, so that the final extraction keeps a little margin.
+# over 80% of their slew limit where any pin is over it, and setup or hold
+# within 5 ps of a miss. The stage then routes the whole top again in detail,
+# after which one pin read 327 ps against the limit of 320 ps with a margin of
+# 10% in run 014.
 export ECO_EXTRACT_TCL = $(TOP_FLOW)/eco_extract.tcl
 export ECO_TCL = $(TOP_FLOW)/eco.tcl
-export ECO_SLEW_MARGIN = 10
+export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 

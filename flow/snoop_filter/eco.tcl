@@ -170,8 +170,16 @@ if {$markers > 0} {
   error "eco: detailed routing left $markers markers"
 }
 
-# Fill the rows again and join the new cells to the supplies
+# Fill the rows again and join every cell to the supplies
+# The don't-touch marks are stored in the database, and global_connect skips
+# marked cells: in run 014 the tree's 1,455 buffers were left on no supply net.
 filler_placement $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 global_connect
 check_placement
 
