@@ -156,5 +156,75 @@ routing, which was stopped after a few minutes, since it could not finish
 with its sign-off before the session's end and the start already failed
 ``grid``. The top's sign-off ran to its end; its verdict is below.
 
+Sign-off
+========
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 123 s
+   OPEN  electrical   9 of 13 items passed, 249 s
+           fail slew/func/SS: 1 pins over; worst _53686_/Y 0.3271 ns (at most 0.32)
+           fail slew/func/FF: 11 pins over; worst _61117_/B2 0.335 ns (at most 0.32), _53114_/A 0.3339 ns (at most 0.32)
+   FAIL  slack        36 of 38 items passed, 252 s
+           fail pending/output_setup/func/*: nothing fails under the pending row snoop_filter:slack:output_setup/func/*: remove the row
+           fail pending/hold/*/FF: nothing fails under the pending row snoop_filter:slack:hold/*/FF: remove the row
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  crossings    7 of 7 items passed, 242 s
+   PASS  rtl          6 of 6 items passed, 386 s
+   PASS  clocks       16 of 16 items passed, 530 s
+   ERROR ir           0 of 1 items passed, 830 s
+           error run: the current of clkbuf_3_0__f_u_status_sync.hold_clk, ... and 1452 more cannot be counted, since their supply pins are on no supply net
+   PASS  drc          3 of 3 items passed, 2950 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row snoop_filter:levels: remove the row
+   SIGNOFF FAIL snoop_filter (not signed off): 23 passed; failed: grid, ir, slack, levels; open: electrical
+
+Every timing item passed: setup +2.3 ps at SS and hold +3.1 ps at FF in
+both modes, so the scan-out and hold rows of the pending list no longer
+applied, and ``levels`` passed on the slice's GDS that the slice's own
+sign-off had judged. The four configuration items of run 011 (structure,
+equiv, crossings and rtl) passed in a full run. What failed is the supply
+connection of the tree's buffers (``grid``, and ``ir``, which cannot count
+their current) and one pin at SS and eleven at FF over the slew limit after
+the ECO's routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 011
+     - Run 014
+   * - Setup, SS (sign-off)
+     - -31.0 ps
+     - +2.3 ps
+   * - Hold, FF (sign-off)
+     - -3.7 ps
+     - +3.1 ps
+   * - Pins over the slew limit, SS and FF
+     - 9 and 6, worst 456.3 ps
+     - 1 and 11, worst 335.0 ps
+   * - Clock slew at register pins, TT
+     - 57.2 ps
+     - 33.6 ps
+   * - Port registers from the mean arrival
+     - 38.0 ps
+     - 38.9 ps
+   * - Cell area
+     - 7,897 um2
+     - 7,820 um2
+   * - Power, workload at TT, slices counted with their own runs
+     - 22.2 mW (slices by Liberty only)
+     - 210.2 mW
+   * - IR drop
+     - 2.32%
+     - not computed
+
+``make signoff`` did not run ``make checks`` after the failed sign-off,
+because the checks follow the sign-off as a make prerequisite. ``make
+checks`` was therefore run by itself from the same commit on the same build
+folder afterwards; its results are in the README's table where they
+finished.
+
 .. image:: images/014_top_final.png
    :width: 100%

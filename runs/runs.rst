@@ -153,3 +153,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 2,488 (sign-off's count)
+   * - 014 (014_top_clean_pass)
+     - ``snoop_filter``
+     - ``bba1512``
+     - GDS and sign-off, the ECO stage and later in a second invocation of ``make signoff`` (SIGNOFF FAIL: grid, ir, slew)
+     - +2.3 at sign-off (-13.5 on the routed top before the ECO)
+     - 0
+     - +3.1 (fast corner; -21.1 before the ECO)
+     - 0
+     - 0
+     - 7,820 (standard cells)

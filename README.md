@@ -4,11 +4,11 @@ The cluster snoop filter keeps an exact record of the lines that the eight cores
 
 The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (256 sets of 8 ways each, one `fakeram_256x64` per way) and two `fakeregfile_64x64` queue SRAMs. The specification is in [doc/specification.rst](doc/specification.rst), the ports, flits and registers in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![Top routed (run 011): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/011_top_final.png)
+![Top routed (run 014): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/014_top_final.png)
 
 ## Status
 
-**The design is not signed off.** The slice is signed off (SIGNOFF PASS) in one clean `make signoff` from an empty build folder (run 013). In that pass the top was routed, but its new ECO stage stopped in detailed routing with a pin without access point (DRT-1231), so neither the top's sign-off nor the second stepping ran (run 014). The ECO now routes the whole top again in detail after its repair, and `make signoff` was started again on the same build folder at commit `c613a12`. Its result is recorded in run 014 as far as it got.
+**The design is not signed off.** The slice is signed off (SIGNOFF PASS) in one clean `make signoff` from an empty build folder (run 013). In that pass the top was routed, and its new ECO stage stopped in detailed routing with a pin without access point (DRT-1231). The ECO now routes the whole top again in detail after its repair, and `make signoff`, started again on the same build folder at commit `c613a12`, finished the top to GDS (run 014). Its sign-off passed every timing item (setup +2.3 ps, hold +3.1 ps), structure, equiv, crossings, rtl, clocks, drc, lvs and levels, and failed on the supply connection of the 1,455 clock-tree buffers (grid and ir) and on slew at 1 pin at SS and 11 at FF, worst 335.0 ps. Both have fixes in the ECO stage (commit `10f13eb`) that have not yet run. The second stepping was started on that top but not finished.
 
 The RTL is frozen at commit `bba1512`, whose change registered the core reset per strip and put the probe-miss mark on home-agent flit bit 57. No run of this revision called for an RTL change, and the slice's RTL has not changed since commit `09555f0`. The second stepping is an ECO on the first stepping's database, with the frozen RTL and scripts left as they are.
 
@@ -26,18 +26,21 @@ Closed:
 
 Open, each in `signoff/pending` where signoff judges it:
 
-- The top's sign-off, flat timing and project checks on a routed top with the ECO, and `make signoff` in one clean pass from an empty build folder: the first pass stopped in the ECO's routing (run 014).
-- The second stepping's ECO, sign-off and checks on the first stepping's final top, release 1.0 and its views: not yet run on a finished first stepping.
+- Top supply connection: 2,910 supply pins of the clock-tree buffers on no supply net, so grid fails and ir cannot run (run 014). The ECO's don't-touch marks were stored in the database and global_connect skips marked cells; the ECO now clears them.
+- Top data slew: 1 pin over 320 ps at SS (327.1 ps) and 11 at FF (worst 335.0 ps) after the ECO's full detailed routing (run 014). The ECO now repairs to 80% of the limit.
+- `make signoff` in one clean pass from an empty build folder with SIGNOFF PASS at both levels: the slice passed in one (run 013), the top's ECO needed a second invocation (run 014).
+- The second stepping's ECO, sign-off and checks on a finished first stepping, release 1.0, and `make views` on both steppings: not yet run.
 
 Known weaknesses, which no check fails on:
 
 - The testbench's stalled victim-window cases are paced by the probe pins and fail unless V's BINV probe takes the slot after W's with core 3's probe queued behind it. The pins cannot show why it won that slot, so an arbiter that served the queue every second slot while a slice probe waits would pass them without testing the T2 history.
 - The reference model estimates when a scrub write lands, rather than following the slice's pipeline.
 - The four-state check reads two internal reset names, and the scan shift check runs in Verilator, which has no unknown values.
-- The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top), and the top's power counts each slice only as its Liberty view states.
+- The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top).
+- The ECO stage repairs on the routed top's extraction and then routes the whole top again in detail, so its repairs are judged on routing that differs from the one they were made on (run 014). The second stepping's script likewise routes the whole top again, so every net's wires change, not only the 66 moved nets'.
 - Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
 
-The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. The slice's layout and sign-off figures come from one clean `make signoff` at commit `8f67167` (run 013). The top's figures in the table below are still those of run 011 (`make signoff` at commit `80db4db`, not one clean pass), since no later top has been signed off; run 014 says how far the top got.
+The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. The slice's layout and sign-off figures come from one clean `make signoff` at commit `8f67167` (run 013). The top's figures come from `make signoff` at commit `c613a12` over the stages that the clean pass had built at `8f67167` (run 014), and the top's project checks from `make checks` at `c613a12` on that build, run by itself because `make signoff` skips the checks after a failed sign-off.
 
 ## Targets and measured results
 
@@ -52,20 +55,20 @@ The functional figures come from commit `bba1512` (RTL) with the testbench of co
 | Mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | signoff mutants |
 | clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | runs 010 and 013, signoff slack |
-| clk 0.9 GHz, top | no negative slack | -31.0 ps on the `scan_out[1]` output budget, -3.7 ps hold at two scan inputs (open); +17.4 ps register to register | run 011, signoff slack |
+| clk 0.9 GHz, top | no negative slack | +2.3 ps setup, +3.1 ps hold, extracted (-31.0 ps and -3.7 ps in run 011) | run 014, signoff slack |
 | Flat timing across the hierarchy | no negative slack | -32.3 ps setup, -3.7 ps hold (open) | run 011, `checks/flat_timing.sh` |
 | Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | runs 010 and 013, `checks/utilization.tcl` |
-| Plain channels between slices | at most 12 um | 10.03 um | run 011, `checks/slice_channels.tcl` |
-| Top outline | about square | 1.03:1 | run 011, `checks/aspect_ratio.tcl` |
+| Plain channels between slices | at most 12 um | 10.03 um | run 014, `checks/slice_channels.tcl` |
+| Top outline | about square | 1.03:1 | run 014, `checks/aspect_ratio.tcl` |
 | Slice outline | about 2:1 | 160.272 x 73.44 um (2.18:1) | runs 010 and 013, `checks/aspect_ratio.tcl` |
-| SLVT share | at most 25% of cells | slice 9.7%, top 5.7% | runs 013 (slice) and 011 (top), `checks/slvt_share.tcl` |
+| SLVT share | at most 25% of cells | slice 9.7%, top 5.7% | runs 013 (slice) and 014 (top), `checks/slvt_share.tcl` |
 | Cells, slice (estimate 24,000) | synthesized at most 1.5 x 48,000 | 13,054 synthesized, 16,353 routed | runs 010 and 013 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%, top 2.32% | runs 013 (slice) and 011 (top), signoff ir |
-| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 57.2 ps | runs 013 (slice) and 011 (top), signoff clocks |
-| Port registers from the mean clock arrival | at most 5% of the period | slice 41.8 ps, top 38.0 ps | runs 013 (slice) and 011 (top), signoff clocks |
-| Data slew | at most 320 ps | slice 311.1 ps, top 456.3 ps on 9 pins (open) | runs 013 (slice) and 011 (top), signoff electrical |
-| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 011 (top) |
-| Power, sustained workload at TT | reported | slice 47.0 mW, top 22.2 mW (the slices counted only as their Liberty views state) | runs 013 (slice) and 011 (top), signoff power |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%, top 2.32% in run 011, not computed in run 014 (open) | runs 013, 011 and 014, signoff ir |
+| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 33.6 ps | runs 013 (slice) and 014 (top), signoff clocks |
+| Port registers from the mean clock arrival | at most 5% of the period | slice 41.8 ps, top 38.9 ps | runs 013 (slice) and 014 (top), signoff clocks |
+| Data slew | at most 320 ps | slice 311.1 ps, top 335.0 ps on 11 pins at FF, 327.1 ps on 1 pin at SS (open) | runs 013 (slice) and 014 (top), signoff electrical |
+| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 014 (top) |
+| Power, sustained workload at TT | reported | slice 47.0 mW, top 210.2 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 014 (top), signoff power |
 
 Figures on typical-only SRAM views are estimates, as are slack figures at placement (placement parasitics, ideal clocks).
 
