@@ -8,7 +8,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**The design is not signed off.** The slice is signed off (SIGNOFF PASS) in one clean `make signoff` from an empty build folder (run 013). In that pass the top was routed, and its new ECO stage stopped in detailed routing with a pin without access point (DRT-1231). The ECO now routes the whole top again in detail after its repair, and `make signoff`, started again on the same build folder at commit `c613a12`, finished the top to GDS (run 014). Its sign-off passed every timing item (setup +2.3 ps, hold +3.1 ps), structure, equiv, crossings, rtl, clocks, drc, lvs and levels, and failed on the supply connection of the 1,455 clock-tree buffers (grid and ir) and on slew at 1 pin at SS and 11 at FF, worst 335.0 ps. Both have fixes in the ECO stage (commit `10f13eb`) that have not yet run. The second stepping was started on that top but not finished.
+**The design is not signed off.** The slice is signed off (SIGNOFF PASS) in one clean `make signoff` from an empty build folder (run 013). In that pass the top was routed, and its new ECO stage stopped in detailed routing with a pin without access point (DRT-1231). The ECO now routes the whole top again in detail after its repair, and `make signoff`, started again on the same build folder at commit `c613a12`, finished the top to GDS (run 014). Its sign-off passed every timing item (setup +2.3 ps, hold +3.1 ps), structure, equiv, crossings, rtl, clocks, drc, lvs and levels, and failed on the supply connection of the 1,455 clock-tree buffers (grid and ir) and on slew at 1 pin at SS and 11 at FF, worst 335.0 ps. Both have fixes in the ECO stage (commit `10f13eb`) that have not yet run. `make checks` on that top passes all ten checks, flat timing among them (+2.35 ps setup, +3.14 ps hold). The second stepping was started on that top but not finished.
 
 The RTL is frozen at commit `bba1512`, whose change registered the core reset per strip and put the probe-miss mark on home-agent flit bit 57. No run of this revision called for an RTL change, and the slice's RTL has not changed since commit `09555f0`. The second stepping is an ECO on the first stepping's database, with the frozen RTL and scripts left as they are.
 
@@ -56,7 +56,7 @@ The functional figures come from commit `bba1512` (RTL) with the testbench of co
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | signoff mutants |
 | clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | runs 010 and 013, signoff slack |
 | clk 0.9 GHz, top | no negative slack | +2.3 ps setup, +3.1 ps hold, extracted (-31.0 ps and -3.7 ps in run 011) | run 014, signoff slack |
-| Flat timing across the hierarchy | no negative slack | -32.3 ps setup, -3.7 ps hold (open) | run 011, `checks/flat_timing.sh` |
+| Flat timing across the hierarchy | no negative slack | +2.35 ps setup at SS, +3.14 ps hold at FF | run 014, `checks/flat_timing.sh` |
 | Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | runs 010 and 013, `checks/utilization.tcl` |
 | Plain channels between slices | at most 12 um | 10.03 um | run 014, `checks/slice_channels.tcl` |
 | Top outline | about square | 1.03:1 | run 014, `checks/aspect_ratio.tcl` |
