@@ -73,18 +73,23 @@ signoff:
 	$(MAKE) --no-print-directory -k -j2 signoff-first signoff-second
 
 # Each stepping's checks follow its own sign-off, so the first stepping's
-# results do not wait for the second stepping's ECO.
-signoff-first: signoff-top
-	$(MAKE) --no-print-directory checks
+# results do not wait for the second stepping's ECO. The checks run even when
+# sign-off fails, so that one failure does not hide their figures; the target
+# still fails with it.
+signoff-first: top-final signoff-slice
+	status=0; $(SIGNOFF_TOP) || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
-signoff-second: signoff-b
-	$(MAKE) --no-print-directory checks-b
+signoff-second: top-b signoff-slice
+	status=0; $(SIGNOFF_B) || status=1; \
+	  $(MAKE) --no-print-directory checks-b || status=1; exit $$status
 
 signoff-slice: slice-final
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff-full/sf_slice
 
+SIGNOFF_TOP = signoff run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter
 signoff-top: top-final signoff-slice
-	signoff run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter
+	$(SIGNOFF_TOP)
 
 # The second stepping starts from the first stepping's final top database. Its
 # routing takes 7 threads, beside the first stepping's sign-off with 8.
@@ -92,8 +97,9 @@ B_ROUTE_CORES ?= 7
 top-b: top-final
 	ROUTE_CORES=$(B_ROUTE_CORES) bash eco/stepping_b.sh
 
+SIGNOFF_B = signoff run signoff/snoop_filter_b.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter_b
 signoff-b: top-b signoff-slice
-	signoff run signoff/snoop_filter_b.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter_b
+	$(SIGNOFF_B)
 
 # Views for chip integration: GDS, LEF, Liberty at three corners, netlist, SPEF
 # and the SDC of each mode, one session a view
