@@ -57,10 +57,13 @@ if {!$needed} {
   exit
 }
 
-# Keep the clock tree and the slices out of every edit
-# Clock nets, the tree's buffers and the hardened slices are marked don't-touch.
-# The clock gates stay free for a buffer on their enable, and no other clock gate
-# can replace them, since the flow bars ICG cells from repair.
+# Keep the clock tree out of every edit
+# Clock nets and the tree's buffers are marked don't-touch. The clock gates stay
+# free for a buffer on their enable, and no other clock gate can replace them,
+# since the flow bars ICG cells from repair. The slices and the queue SRAMs are
+# not marked: they have no other master and their placement is FIRM, and a mark
+# on them stops repair_design with RSZ-3006 wherever it buffers a net into
+# their pins (seen on inject_mask[10] at a slew margin of 20%).
 set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -72,11 +75,6 @@ foreach net [$block getNets] {
         set_dont_touch [get_cells [$inst getName]]
       }
     }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set_dont_touch [get_cells [$inst getName]]
   }
 }
 note "kept $kept clock nets and their drivers out of the repair"
