@@ -8,7 +8,7 @@ TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
 CHECK_STAGE ?= final
 
 .PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
-	slice-final top-final top-b views signoff signoff-first signoff-second signoff-slice signoff-top signoff-b checks checks-b check-selftest
+	slice-final top-final top-b views release signoff signoff-first signoff-second signoff-slice signoff-top signoff-b checks checks-b check-selftest
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
@@ -24,6 +24,7 @@ help:
 	@echo "make checks       the project's own checks on the final databases of both levels"
 	@echo "make checks-b     the same checks on the second stepping, and its pin positions"
 	@echo "make views        hand-off views of the slice and both steppings of the top, in build/views"
+	@echo "make release      signoff with the release bars on each configuration, one at a time"
 	@echo "make check-selftest  each of those checks on a bad input, expecting it to fail"
 
 ci:
@@ -64,23 +65,26 @@ top-final: slice-final
 	ROUTE_CORES=$(TOP_ROUTE_CORES) bash flow/snoop_filter/run.sh finish
 
 # Run every step, so that one failure does not hide the next
-# The slice's sign-off (4 threads) runs beside the top's flow (8 threads); the
-# top's sign-off follows both, since its levels check reads the slice's report.
-# Each sign-off run writes its figures to runs/signoff.csv.
+# A top's detailed routing peaks at 24 GB and a top's sign-off at about as
+# much, and the machine has 48 GB: a sign-off beside the top's routing had the
+# routing killed for memory. So only the slice's sign-off (4 threads) runs
+# beside the top's flow; then, one at a time, the first stepping's sign-off
+# and checks, the second stepping's ECO, and its sign-off and checks. The top's
+# sign-off reads the slice's report for its levels check. Each sign-off run
+# writes its figures to runs/signoff.csv.
 SIGNOFF_CORES ?= 4
-TOP_SIGNOFF_CORES ?= 8
+TOP_SIGNOFF_CORES ?= 12
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-first signoff-second
+	status=0; $(MAKE) --no-print-directory -k -j2 top-final signoff-slice || status=1; \
+	  $(MAKE) --no-print-directory -k signoff-first signoff-second || status=1; exit $$status
 
-# Each stepping's checks follow its own sign-off, so the first stepping's
-# results do not wait for the second stepping's ECO. The checks run even when
-# sign-off fails, so that one failure does not hide their figures; the target
-# still fails with it.
-signoff-first: top-final signoff-slice
+# Each stepping's checks follow its own sign-off, and run even when it fails,
+# so that one failure does not hide their figures; the target still fails.
+signoff-first: top-final
 	status=0; $(SIGNOFF_TOP) || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
-signoff-second: top-b signoff-slice
+signoff-second: top-b
 	status=0; $(SIGNOFF_B) || status=1; \
 	  $(MAKE) --no-print-directory checks-b || status=1; exit $$status
 
@@ -92,14 +96,20 @@ signoff-top: top-final signoff-slice
 	$(SIGNOFF_TOP)
 
 # The second stepping starts from the first stepping's final top database. Its
-# routing takes 7 threads, beside the first stepping's sign-off with 8.
-B_ROUTE_CORES ?= 7
+# routing runs alone, with the same 11 threads as the top's.
+B_ROUTE_CORES ?= 11
 top-b: top-final
 	ROUTE_CORES=$(B_ROUTE_CORES) bash eco/stepping_b.sh
 
 SIGNOFF_B = signoff run signoff/snoop_filter_b.toml -j $(TOP_SIGNOFF_CORES) --record --out build/signoff-full/snoop_filter_b
 signoff-b: top-b signoff-slice
 	$(SIGNOFF_B)
+
+# The release bars on each configuration, one at a time: nothing may be open
+release:
+	status=0; for config in sf_slice snoop_filter snoop_filter_b; do \
+	  signoff run signoff/$$config.toml --release -j $(TOP_SIGNOFF_CORES) --out build/signoff-release/$$config || status=1; \
+	done; exit $$status
 
 # Views for chip integration: GDS, LEF, Liberty at three corners, netlist, SPEF
 # and the SDC of each mode, one session a view

@@ -29,7 +29,7 @@ echo "stepping_b: constraints patched in $sdc"
 tools="$(openroad -version 2>/dev/null | head -1) $(klayout -v 2>/dev/null || true)"
 key=$(cat "$start" "$sdc" eco/stepping_b.tcl eco/stepping_b.sh flow/snoop_filter/config.mk \
   flow/snoop_filter/final_corners.tcl | sha256sum | cut -d' ' -f1)
-key="$key $tools"
+key="$key $tools cores $route_cores"
 stamp=$work/stamps/$variant.sha256
 if [ -f "$results/6_final.gds" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$key" ]; then
   echo "stepping_b: unchanged, reused"
