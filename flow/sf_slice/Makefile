@@ -85,7 +85,11 @@ final: stamps
 	$(ORFS) 5_1_grt
 	@grep -q '^global_route_post: PASS' $(REPORTS)/5_1_grt_judge.rpt || \
 	  { cat $(REPORTS)/5_1_grt_judge.rpt; echo "final: global route not good enough to route"; exit 1; }
-	$(ORFS) PRE_FINAL_REPORT_TCL=$(SLICE)/final_slew.tcl FINAL_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) finish
+	@# The flow remakes the GDS merge at every call, since its rule names a target that
+	@# is always out of date, and the new GDS differs in the dates of its header. A kept
+	@# finish stage is therefore not handed to the flow, so that its GDS keeps its bytes.
+	@if [ -f $(RESULTS)/6_final.gds ]; then echo "final: finish unchanged, reused"; else \
+	  $(ORFS) PRE_FINAL_REPORT_TCL=$(SLICE)/final_slew.tcl FINAL_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) finish; fi
 
 # Write the hand-off views, one corner a session
 views: final
