@@ -163,3 +163,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 7,820 (standard cells)
+   * - 015 (015_top_eco_fixes)
+     - ``snoop_filter``
+     - ``bba1512``
+     - the ECO stage's fixes on run 014's routed top, then its sign-off without record (FAIL: levels and record, from the slice GDS's new header dates); a clean attempt beside it, whose top routing was killed for memory
+     - +8.2 at sign-off (-13.5 on the routed top before the ECO)
+     - 0
+     - +4.3 (fast corner; -21.1 before the ECO)
+     - 0
+     - 0
+     - 7,823 (standard cells)
