@@ -138,8 +138,9 @@ The same copy with its grid rebuilt by ``pdngen`` (M1 to M6 as built):
      - 2.21%
 
 Pads 25 um apart would overlap the other rail's 16 um pads, so that row is
-only a comparison. 2.0 um is the widest strap that pdngen allows on M8. Only the last row is
-under 2.5% on VDD, and VSS read 0.5 points worse than VDD as built. The fix
+only a comparison. 2.0 um is the widest strap that pdngen allows on M8. Only
+the last row is under 2.5% on VDD. The same analysis on VSS, fed at its 210
+points, gave 6.53% as built (sign-off: 6.5301%) and 2.09% with that grid. The fix
 is the top's grid: M8 and M9 at four times their strap density and M7 at
 twice, which takes a new floorplan stage and so a new top run. It is the next
 work, and the miss stands in the pending list until then.
