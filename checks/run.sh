@@ -22,7 +22,7 @@ start=$(date +%s)
 "$@" 2>&1 | tee "$logs/$name.log"
 status=${PIPESTATUS[0]}
 seconds=$(( $(date +%s) - start ))
-verdict=$(grep -E '^[a-z]+: (PASS|FAIL)' "$logs/$name.log" | tail -n 1)
+verdict=$(grep -E '^[a-z-]+: (PASS|FAIL)' "$logs/$name.log" | tail -n 1)
 
 # Judge it
 # A check passes only with exit code 0 and a PASS line; a bad input must fail
