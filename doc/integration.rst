@@ -307,3 +307,34 @@ that configuration state the first stepping's figures, so the new budgets
 are carried by the stepping's SDC. The first stepping already holds the
 slack that the new budgets take, as the *Cluster Snoop Filter
 Specification* derives in section Second stepping.
+
+Sign-off state
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - State
+     - Run
+   * - ``sf_slice``
+     - Signed off (SIGNOFF PASS), also with the release bars
+     - 013 and 016
+   * - ``snoop_filter``, first stepping
+     - Not signed off. Every sign-off check passes but the static IR drop:
+       6.0% on VDD and 6.5% on VSS against the top's 2.5%, with each slice
+       counted at its own run's 47 mW. Timing +8.2 ps setup at SS and
+       +4.3 ps hold at FF.
+     - 016
+   * - ``snoop_filter_b``, second stepping
+     - Not signed off, for the same drop. Every other check passes: the
+       frozen table holds with no cell added, moved or resized, timing
+       +7.7 ps setup at SS and +3.0 ps hold at FF with the stepping's
+       budgets.
+     - 016
+
+The drop lies mostly in the top's M8 and M9 straps and in M7. A grid with
+M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide every 6.3 um reads
+2.21% and 2.09% in the project's own analysis, and is the top's next
+change. The top's supply pins are its M9 straps, so that change moves and
+multiplies them in the LEF; the signal pins stay where they are.

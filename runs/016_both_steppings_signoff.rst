@@ -144,3 +144,113 @@ points, gave 6.53% as built (sign-off: 6.5301%) and 2.09% with that grid. The fi
 is the top's grid: M8 and M9 at four times their strap density and M7 at
 twice, which takes a new floorplan stage and so a new top run. It is the next
 work, and the miss stands in the pending list until then.
+
+Second stepping: the ECO
+========================
+
+``eco/stepping_b.sh`` ran on the first stepping's final database with 11
+threads and took 89 minutes. It first timed that database with the
+stepping's SDC (610 ps on the request inputs, 560 ps on the probe outputs),
+in the flow's own mode:
+
+.. code-block:: text
+
+   stepping_b: start: request_inputs       slow setup    61.5 ps
+   stepping_b: start: probe_outputs        slow setup   364.2 ps
+   stepping_b: start: probe_outputs        fast hold      3.9 ps
+   stepping_b: start: home_agent_outputs   slow setup   517.5 ps
+   stepping_b: start: home_agent_input     slow setup   286.7 ps
+   stepping_b: start: slow worst setup 8.2 ps, hold 12.9 ps, 0 pins over their slew limit
+   stepping_b: start: fast worst setup 253.9 ps, hold 3.9 ps, 0 pins over their slew limit
+   stepping_b: moved 66 home-agent pins 69.984 um south (1458 M4 tracks)
+   stepping_b: removed the wires of 66 nets
+   [INFO DRT-0199]   Number of violations = 14713.
+   [INFO DRT-0199]   Number of violations = 1736.
+   [INFO DRT-0199]   Number of violations = 772.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   stepping_b: detailed routing left 0 markers
+
+Every group had slack at the new budgets before the move, so the script made
+no edit beyond the pins. Detailed routing took 74 minutes and peaked at
+25.6 GB. The result, timed in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (SS setup, FF hold)
+     - Before the move
+     - After
+   * - Request inputs at 610 ps
+     - +61.5, +43.8 ps
+     - +62.0, +43.7 ps
+   * - Probe outputs at 560 ps
+     - +364.2, +3.9 ps
+     - +364.2, +3.7 ps
+   * - Home-agent outputs at 400 ps
+     - +517.5, +10.6 ps
+     - +459.3, +35.5 ps
+   * - Home-agent credit input at 400 ps
+     - +286.7, +67.0 ps
+     - +227.3, +100.6 ps
+   * - Whole top
+     - +8.2, +3.9 ps
+     - +7.7, +3.7 ps
+
+The home-agent outputs lost 58 ps of setup to the 70 um of extra wire and
+kept 459 ps. The layout pictures are ``images/016_top_b_final.png`` and
+``images/016_east_edge_a_b.png`` (the east edge of the first stepping, left,
+and of the second, right: the home-agent group sits about 70 um further
+south).
+
+``make checks-b``: ten of eleven passed at first. The pin check printed its
+verdict, ``pin-offset: PASS 66 home-agent pins 69.984 um south, 405 other
+pins unchanged``, but the check runner's pattern for a verdict line took
+only letters before the colon, so it failed the hyphenated name for want of
+a verdict. The runner now takes hyphens, and the check, run again through it
+on the same databases, passed. Flat timing: +7.67 ps setup at SS, +4.07 ps
+hold at FF.
+
+Second stepping: sign-off
+=========================
+
+``signoff run signoff/snoop_filter_b.toml -j 12 --record``:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 295 s
+   PASS  equiv        6 of 6 items passed, 178 s
+   PASS  electrical   13 of 13 items passed, 188 s
+   PASS  slack        36 of 36 items passed, 194 s
+   PASS  clocks       16 of 16 items passed, 411 s
+   FAIL  ir           0 of 2 items passed, 966 s
+           fail drop/VDD: 6.0014 % (at most 2.5), 42 mV at u_slice2 (182.589, 205.776)
+           fail drop/VSS: 6.5301 % (at most 2.5), 45.7 mV at u_slice0 (182.397, 38.873)
+   PASS  drc          3 of 3 items passed, 2263 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL snoop_filter_b (not signed off): 29 passed; failed: ir; not applicable: antenna, rebuilt, faults, record
+
+The frozen table holds (ports, netlist, logic, clock tree, placement, base
+layers, pin order and outline unchanged from the first stepping's final
+database), and the goals read 0 cells added, 0 removed and 0 moved or
+resized, against 300, 0 and 1,000. Setup +7.7 ps at SS and hold +3.0 ps at
+FF with the stepping's budgets; port registers within 39.6 ps of the mean
+clock arrival; no pin over the slew limit. The drop is the first stepping's,
+since the grid is unchanged.
+
+Views
+=====
+
+``flow/scripts/handoff_views.sh`` wrote every view of the slice and both
+steppings in 8 minutes. The second stepping's LEF has ``ha_valid`` at
+y = 100.752 um against 170.736 um in the first (69.984 um south), and
+``ha_credit`` at 113.232 um against 183.216 um.
+
+Not run
+=======
+
+- ``signoff run --release`` on the two top configurations: both fail ir, and
+  a release run fails on any open item.
+- One clean ``make signoff`` from an empty build folder (run 015).

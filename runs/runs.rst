@@ -173,3 +173,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 7,823 (standard cells)
+   * - 016 (016_both_steppings_signoff)
+     - ``snoop_filter``
+     - ``bba1512``
+     - sign-off of run 015's top with the slices' power counted (SIGNOFF FAIL: ir, 6.0% and 6.5%), its checks, and the second stepping's ECO and sign-off (SIGNOFF FAIL: ir; frozen table and goals met with 0 cells changed)
+     - +8.2 at sign-off; second stepping +7.7
+     - 0
+     - +4.3 (fast corner); second stepping +3.0
+     - 0
+     - 0
+     - 7,823 (standard cells)
