@@ -109,7 +109,7 @@ Plan review
      - The strips widen to 100 um each. With the measured slice the top is
        365 x 335 um, and the strips' unused area takes decap. The longest T1
        to slice wire becomes about 260 um and still fits in one cycle.
-     - top floorplan check, timing at sign-off (not yet run)
+     - top floorplan check; timing at sign-off, +8.2 ps setup (run 016)
    * - R11
      - The latency table could be read with S0 as a cycle after the slice
        input register is loaded, which gives 10 cycles, or 11 with a slot
@@ -146,7 +146,8 @@ Plan review
      - minor
      - The slice holds 0.5% and the top 2.5%, and each feed point covers
        the strap area under its pad.
-     - IR drop at sign-off, both levels (not yet run)
+     - IR drop at sign-off: slice 0.16% (runs 013 and 016); top 6.0% on
+       VDD and 6.5% on VSS with the slices' power counted, open (run 016)
 
 Specification review
 ====================
@@ -232,7 +233,7 @@ counterexample.
      - serious
      - The slice's M5 straps are its supply pins along their whole length,
        and the top joins them from M6 straps across every slice.
-     - slice floorplan check, IR drop at sign-off (not yet run)
+     - slice floorplan check, IR drop at sign-off: 0.16% (runs 013 and 016)
    * - S8
      - The arm and clear toggles reset on the ``pclk`` side only. After a
        ``presetn`` reset the toggles differ from their ``clk`` copies, so
@@ -275,7 +276,7 @@ counterexample.
        does not reduce a static drop.
      - minor
      - The claim is removed. Decap fill is for supply noise only.
-     - IR drop at sign-off (not yet run)
+     - IR drop at sign-off (runs 013 and 016)
    * - S14
      - The scrub register holds set s, way 3 with an error. A lookup of s
        that writes way 3 takes the error again, so it is counted twice, and
