@@ -12,9 +12,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 25.2 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 25.2 -offset 6.0
+# With each slice drawing 47 mW, M8 and M9 at 1.6 um every 25.2 um and M7 every
+# 10.8 um dropped 6.0% on VDD and 6.5% on VSS, 3.3 points of it in M8 and M9
+# and 0.9 in M7 (run 016). M8 and M9 at pdngen's widest strap, four times as
+# dense, and M7 twice as dense read 2.21% and 2.09% on the same routed top.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.4 -pitch 6.3 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.4 -pitch 6.3 -offset 6.0
 
 # Join the layers
 # V6 and V8 arrays are spread beyond the default cut pitch, because the default
