@@ -72,8 +72,9 @@ counted (22 mW for the whole top). With each slice at 47 mW, as ``levels``
 now gives it, the top's grid drops 6.0% on VDD and 6.5% on VSS against the
 top's share of 2.5%. The worst node is each slice's supply terminal.
 
-The drop was taken apart with OpenROAD's own ``analyze_power_grid`` on a copy
-of the final database, with the kit's sheet resistances, the power of
+The drop was taken apart with OpenROAD's own ``analyze_power_grid``
+(``flow/scripts/ir_grid_trial.tcl``, an analysis that judges nothing) on a
+copy of the final database, with the kit's sheet resistances, the power of
 sign-off's workload, each slice at 47.02 mW and each queue SRAM at 6.47 mW,
 and VDD fed at the same 245 points under the pads. That run gave the same
 6.00% as sign-off. Setting the resistance of the layers above a level to
