@@ -4,8 +4,8 @@
 #   ODB        routed top database (a copy: nothing is written)
 #   POWER_TSV  per-instance power, a table of instance, cell, internal, switching,
 #              leakage and total watts, such as sign-off's power report writes
-#   NET        VDD or VSS; REBUILD 1 rebuilds the grid with W7/P7, W8/P8, W9/P9
-#              (width and pitch in um), 0 keeps it
+#   NET        VDD or VSS; REBUILD 1 rebuilds the grid by the top's grid script
+#              with W7/P7, W8/P8, W9/P9 (width and pitch in um), 0 keeps it
 #   PAD_PITCH  pad pitch in um; 16 um pads feed the M9 strap under them at five
 #              points 3 um apart, VSS pads half a pitch east and north of VDD's
 #   OHMS       optional list of layer and sheet resistance, to take layers as ideal
@@ -16,30 +16,13 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set w8 $::env(W8); set p8 $::env(P8); set w9 $::env(W9); set p9 $::env(P9)
 set pad_pitch $::env(PAD_PITCH)
 
-# Rebuild the grid with the variant's M8 and M9
+# Rebuild the grid with the trial's upper straps
+# The top's own grid script builds it, with PDN_UPPER_TRIAL in place of its
+# upper straps' widths and pitches.
 if {$::env(REBUILD)} {
   foreach n {VDD VSS} { foreach sw [[$block findNet $n] getSWires] { odb::dbSWire_destroy $sw } }
-  set_voltage_domain -name CORE -power VDD -ground VSS
-  define_pdn_grid -name top -voltage_domains CORE -pins M9
-  add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid top -layer M7 -width $::env(W7) -spacing 0.096 -pitch $::env(P7) -offset 2.0
-  add_pdn_stripe -grid top -layer M8 -width $w8 -spacing 0.4 -pitch $p8 -offset 6.0
-  add_pdn_stripe -grid top -layer M9 -width $w9 -spacing 0.4 -pitch $p9 -offset 6.0
-  add_pdn_connect -grid top -layers {M1 M2}
-  add_pdn_connect -grid top -layers {M2 M5}
-  add_pdn_connect -grid top -layers {M5 M6}
-  add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
-  add_pdn_connect -grid top -layers {M7 M8}
-  add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
-  define_pdn_grid -name slices -macro -cells sf_slice -voltage_domains CORE -halo {0 0 0 0}
-  add_pdn_connect -grid slices -layers {M5 M6}
-  define_pdn_grid -name queues -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2 2 2 2}
-  add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-  add_pdn_connect -grid queues -layers {M4 M5}
-  add_pdn_connect -grid queues -layers {M5 M6}
+  set ::env(PDN_UPPER_TRIAL) [list M7 [list $::env(W7) $::env(P7)] M8 [list $w8 $p8] M9 [list $w9 $p9]]
+  source [file join [file dirname [info script]] .. snoop_filter pdn.tcl]
   pdngen
 }
 

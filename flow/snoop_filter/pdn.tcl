@@ -16,9 +16,18 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # 10.8 um dropped 6.0% on VDD and 6.5% on VSS, 3.3 points of it in M8 and M9
 # and 0.9 in M7 (run 016). M8 and M9 at pdngen's widest strap, four times as
 # dense, and M7 twice as dense read 2.21% and 2.09% on the same routed top.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.4 -pitch 6.3 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.4 -pitch 6.3 -offset 6.0
+# Width and pitch of each upper strap in um; flow/scripts/ir_grid_trial.tcl
+# gives other figures in PDN_UPPER_TRIAL to judge a grid on a routed top.
+set upper {M7 {0.544 5.4} M8 {2.0 6.3} M9 {2.0 6.3}}
+if {[info exists ::env(PDN_UPPER_TRIAL)]} {
+  set upper $::env(PDN_UPPER_TRIAL)
+}
+lassign [dict get $upper M7] width pitch
+add_pdn_stripe -grid top -layer M7 -width $width -spacing 0.096 -pitch $pitch -offset 2.0
+lassign [dict get $upper M8] width pitch
+add_pdn_stripe -grid top -layer M8 -width $width -spacing 0.4 -pitch $pitch -offset 6.0
+lassign [dict get $upper M9] width pitch
+add_pdn_stripe -grid top -layer M9 -width $width -spacing 0.4 -pitch $pitch -offset 6.0
 
 # Join the layers
 # V6 and V8 arrays are spread beyond the default cut pitch, because the default
