@@ -28,7 +28,7 @@ Closed:
 
 Open, each in `signoff/pending` where signoff judges it:
 
-- Static IR drop of the top, both steppings: 6.0% on VDD and 6.5% on VSS against 2.5% (run 016). The grid with M7 every 5.4 um and M8 and M9 at 2.0 um every 6.3 um reads 2.21% and 2.09% in an own analysis; it needs a new top run.
+- Static IR drop of the top, both steppings: 6.0% on VDD and 6.5% on VSS against 2.5% (run 016). The grid with M7 every 5.4 um and M8 and M9 at 2.0 um every 6.3 um reads 2.21% and 2.09% in an own analysis (`flow/scripts/ir_grid_trial.tcl`, which gives sign-off's 6.00% and 6.53% on the grid as built). That grid is committed from commit `f0bd5c1` on and has not yet run through the flow; sign-off's feed points (`flow/snoop_filter/power_sources.tcl`) must then be written again from its M9 straps.
 - One clean `make signoff` from an empty build folder with SIGNOFF PASS at every level: not yet (run 015).
 - Release 1.0 and the `v1.0` tag: not made, since neither stepping of the top is signed off.
 
