@@ -183,3 +183,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 7,823 (standard cells)
+   * - 017 (017_top_grid_trial)
+     - ``snoop_filter``
+     - ``bba1512``
+     - the top with M7 every 5.4 um and M8 and M9 at 2.0 um every 6.3 um, through global route (started; detailed routing and later not recorded)
+     - +0.5 at global route
+     - 0
+     - +2.6 at global route
+     -
+     -
+     -
