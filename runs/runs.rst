@@ -190,6 +190,6 @@ beside this table give the cause and fix behind each run.
      - +0.5 at global route
      - 0
      - +2.6 at global route
-     -
+     - 0
      -
      -
