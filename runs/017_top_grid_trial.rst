@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 017: the top with the denser grid (started)
-==============================================
+===============================================
 
 The top flow with the grid of commit ``f0bd5c1`` (M7 straps every 5.4 um,
 M8 and M9 straps 2.0 um wide every 6.3 um), run by
