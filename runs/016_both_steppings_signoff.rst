@@ -210,9 +210,9 @@ south).
 verdict, ``pin-offset: PASS 66 home-agent pins 69.984 um south, 405 other
 pins unchanged``, but the check runner's pattern for a verdict line took
 only letters before the colon, so it failed the hyphenated name for want of
-a verdict. The runner now takes hyphens, and the check, run again through it
-on the same databases, passed. Flat timing: +7.67 ps setup at SS, +4.07 ps
-hold at FF.
+a verdict. The runner now takes hyphens (commit ``094e330``), and ``make
+checks-b`` run again on the same databases passed all eleven checks. Flat
+timing: +7.67 ps setup at SS, +4.07 ps hold at FF.
 
 Second stepping: sign-off
 =========================
