@@ -106,15 +106,18 @@ export SCAN_REORDER_TCL = $(TOP_FLOW)/scan_reorder.tcl
 # ECO on the routed database
 # The flow repairs on global-route parasitics. The ECO stage times the routed
 # database on its own extraction and repairs what is still missed there: pins
-# over 80% of their slew limit where any pin is over it, and setup or hold
-# within 5 ps of a miss. The stage then routes the whole top again in detail,
-# after which one pin read 327 ps against the limit of 320 ps with a margin of
-# 10% in run 014.
+# over 80% of their slew limit where any pin is over it, setup within 5 ps of a
+# miss and hold within 10 ps. The stage then routes the whole top again in
+# detail, after which one pin read 327 ps against the limit of 320 ps with a
+# margin of 10% in run 014. Hold takes the wider margin because the slices'
+# timing views read hold better than the flat netlist does: with 5 ps, sign-off
+# read +2.0 ps and flat timing -1.3 ps, on a path from a slice into the top's
+# result FIFO (run 018).
 export ECO_EXTRACT_TCL = $(TOP_FLOW)/eco_extract.tcl
 export ECO_TCL = $(TOP_FLOW)/eco.tcl
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_corners.tcl

@@ -461,6 +461,54 @@ dict for {name offsets} $gates {
 puts "post_cts: $gates_moved clock gates moved to earlier tree nets"
 estimate_parasitics -placement
 set arrivals [measure_mean]
+
+# Delay early clock gates
+# A gate's subtree can also come out early as a whole: the home-agent flit gate's
+# 66 port registers ran 45 ps early at SS and 22 ps at FF (run 018), where
+# sign-off holds them to 55.6 ps at every corner. Each round puts one more buffer
+# beside the gate, before its clock pin, for every gate whose port registers are
+# still more than 15 ps early on the average of both corners. A buffer there
+# delays every register below the gate alike, so it adds no spread among them.
+proc gate_offsets {arrivals} {
+  set gates {}
+  foreach pin $::port_pins {
+    if {![dict exists $arrivals $pin]} {
+      continue
+    }
+    set gate [net_driver [branch_root [[sta::sta_to_db_pin $pin] getNet]]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    dict lappend gates [$gate getName] [expr {([dict get $arrivals $pin slow] * 1e12 - $::mean(slow) \
+      + [dict get $arrivals $pin fast] * 1e12 - $::mean(fast)) / 2.0}]
+  }
+  return $gates
+}
+set gates_delayed {}
+for {set round 0} {$round < 6} {incr round} {
+  set inserted 0
+  dict for {name offsets} [gate_offsets $arrivals] {
+    set early [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$early >= -15.0} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    clock_buffer ${name}_clock_delay_$round [$clock_pin getNet] [list $clock_pin] \
+      [expr {$x / $::dbu - 3.0}] [expr {$y / $::dbu}]
+    dict incr gates_delayed $name
+    puts [format "post_cts: clock gate %s, %d port registers %+.1f ps early, one more buffer before its clock pin" \
+      $name [llength $offsets] $early]
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set arrivals [measure_mean]
+}
+puts "post_cts: [dict size $gates_delayed] early clock gates delayed"
 report_port_registers $arrivals
 set ::leaf_offsets {}
 dict for {pin corners} $arrivals {
@@ -574,7 +622,9 @@ report_port_registers $arrivals
 # failing that within 150 um, and the registers that share such a net get one
 # new buffer from it: beside them, or beside the net's driver when it is more
 # than 60 um away, so that the long wire loads only the new buffer. Each round
-# adds one more buffer before every branch still more than 15 ps early.
+# adds one more buffer before every branch still more than 15 ps early, for up
+# to eight rounds: with four, a branch from the clock port stayed 54 ps early at
+# SS (run 018).
 set branches {}
 set branch_far {}
 foreach pin $::port_pins {
@@ -642,7 +692,7 @@ dict for {net_name members} $branches {
   incr index
 }
 puts "post_cts: [dict size $branches] port register branches for $late_count late registers"
-for {set round 0} {$round < 4 && [llength $branch_nets] > 0} {incr round} {
+for {set round 0} {$round < 8 && [llength $branch_nets] > 0} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set next {}
