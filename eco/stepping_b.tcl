@@ -16,11 +16,20 @@ proc note {text} {
 
 # Read the stepping's constraints in the flow's own mode
 # That mode holds both the functional budgets of the stepping and the shift
-# paths' hold checks.
-set ::clock_tree_built 1
-read_sdc $::env(STEPPING_SDC)
+# paths' hold checks. The port budgets count from the register whose clock
+# arrives nearest the mean when the constraints are read, so the steps that time
+# read them after the extracted wires: read before, they took a register that
+# lies 16 ps early on the extracted tree, and the request inputs read -13.9 ps
+# of hold at FF where sign-off read +2.0 ps (run 018); read after, +2.3 ps.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(STEPPING_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
+if {$step eq "move"} {
+  read_constraints
+}
 
 # Report the worst slack of each port group
 set groups {
@@ -75,6 +84,7 @@ if {$step ne "move"} {
   foreach corner [get_scenes] {
     read_spef -corner $corner $spef
   }
+  read_constraints
   port_slack $step
   foreach corner [get_scenes] {
     foreach side {max min} {

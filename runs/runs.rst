@@ -193,3 +193,13 @@ beside this table give the cause and fix behind each run.
      - 0
      -
      -
+   * - 018 (018_denser_grid_signoff)
+     - ``snoop_filter``
+     - ``bba1512``
+     - ``make signoff`` with the denser grid, from floorplan to the first stepping's sign-off (SIGNOFF FAIL: clocks, port skew 72.7 ps at SS; ir passes at 2.10% and 1.89%) and checks (flat hold -1.3 ps at FF); stopped in the second stepping's routing
+     - +19.4 at sign-off
+     - 0
+     - +2.0 (fast corner)
+     - 0
+     - 0
+     - 7,709 (standard cells)
