@@ -147,7 +147,9 @@ Plan review
      - The slice holds 0.5% and the top 2.5%, and each feed point covers
        the strap area under its pad.
      - IR drop at sign-off: slice 0.16% (runs 013 and 016); top 6.0% on
-       VDD and 6.5% on VSS with the slices' power counted, open (run 016)
+       VDD and 6.5% on VSS with the slices' power counted (run 016), and
+       2.10% and 1.89% with M7 twice and M8 and M9 four times as dense
+       (run 018)
 
 Specification review
 ====================

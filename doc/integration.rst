@@ -319,22 +319,25 @@ Sign-off state
      - Run
    * - ``sf_slice``
      - Signed off (SIGNOFF PASS), also with the release bars
-     - 013 and 016
+     - 013, 016 and 018
    * - ``snoop_filter``, first stepping
-     - Not signed off. Every sign-off check passes but the static IR drop:
-       6.0% on VDD and 6.5% on VSS against the top's 2.5%, with each slice
-       counted at its own run's 47 mW. Timing +8.2 ps setup at SS and
-       +4.3 ps hold at FF.
-     - 016
+     - Not signed off. With the denser grid every sign-off check passes
+       but port skew at SS: 72.7 ps against 55.6 ps, 49 of 316 port
+       registers over (the home-agent and probe-1 flit registers early).
+       Static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%, timing
+       +19.4 ps setup at SS and +2.0 ps hold at FF. Flat timing across
+       the hierarchy reads -1.3 ps hold at FF.
+     - 018
    * - ``snoop_filter_b``, second stepping
-     - Not signed off, for the same drop. Every other check passes: the
-       frozen table holds with no cell added, moved or resized, timing
-       +7.7 ps setup at SS and +3.0 ps hold at FF with the stepping's
-       budgets.
+     - Not signed off. On the old grid (run 016) it failed only the IR
+       drop, with the frozen table holding and no cell added, moved or
+       resized, +7.7 ps setup at SS and +3.0 ps hold at FF with the
+       stepping's budgets. It has not been built on the denser grid.
      - 016
 
-The drop lies mostly in the top's M8 and M9 straps and in M7. A grid with
-M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide every 6.3 um reads
-2.21% and 2.09% in the project's own analysis, and is the top's next
-change. The top's supply pins are its M9 straps, so that change moves and
-multiplies them in the LEF; the signal pins stay where they are.
+The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide
+every 6.3 um (run 018), where run 016 had M7 every 10.8 um and M8 and M9
+1.6 um wide every 25.2 um. The top's supply pins are its M9 straps, so the
+LEF of run 018 on has four times as many; the signal pins have not moved. The
+clock tree step now delays clock gates whose port registers come out early
+(commit ``8e7f0fa``); a top built with it has not yet been signed off.

@@ -4,13 +4,13 @@ The cluster snoop filter keeps an exact record of the lines that the eight cores
 
 The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (256 sets of 8 ways each, one `fakeram_256x64` per way) and two `fakeregfile_64x64` queue SRAMs. The specification is in [doc/specification.rst](doc/specification.rst), the ports, flits and registers in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![Top routed (run 016, first stepping): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/016_top_final.png)
+![Top routed (run 018, first stepping, denser grid): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/018_top_final.png)
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not made.** The slice is signed off (SIGNOFF PASS, also with the release bars). The top's first stepping passes every sign-off check but the static IR drop (run 016): setup +8.2 ps, hold +4.3 ps, no pin over the slew limit, every supply pin on its net, drc, lvs and levels clean, and all ten project checks, flat timing among them. With each slice counted at its own run's 47 mW, the top's grid drops 6.0% on VDD and 6.5% on VSS against the top's share of 2.5%; earlier runs passed only because the slices' power was left out. An own analysis of the drop puts 3.3 points in M8 and M9 and 0.9 in M7, and finds 2.21% and 2.09% with M8 and M9 at four times their strap density and M7 at twice. That grid needs a new top run, which is the next work. The second stepping was built on this top and signed off in the same way (run 016): it meets its new budgets, its frozen table and its cell goals, and fails the same drop.
+**The design is not signed off, and release 1.0 is not made.** The slice is signed off (SIGNOFF PASS, also with the release bars, again in run 018). The top's first stepping, rebuilt with the denser supply grid (run 018), passes every sign-off check but port skew at SS: the static IR drop now passes at 2.10% on VDD and 1.89% on VSS against 2.5% (run 016's grid dropped 6.0% and 6.5%), setup +19.4 ps, hold +2.0 ps, drc, lvs and levels clean. Port skew reads 72.7 ps against 55.6 ps at SS, 49 of 316 port registers over, because in the new tree the home-agent and probe-1 flit registers came out early as whole clock-gate subtrees and the tree step had no step for an early gate; `make checks` passes nine of ten, flat timing reading -1.3 ps of hold at FF on a slice-to-top path. The tree step now delays early gates (commit `8e7f0fa`), which on run 018's placement leaves no port register beyond 35 ps at either corner, and the ECO stage repairs hold within 10 ps; a top built with these has not been signed off. The second stepping was last built and signed off on the old grid (run 016), where it failed only the IR drop.
 
-`make signoff` has not yet given one clean pass from an empty build folder. The attempt at commit `5d445b4` built and signed off the slice, and its top routing was killed for memory by a sign-off run on another build beside it (run 015); `make signoff` now runs the top's sign-offs and routings one at a time. The top's figures come from the build folder of runs 014 and 015, whose stages up to detailed routing the clean pass at `8f67167` built, with the ECO stage and final report of run 015 and the later steps of `make signoff` run one at a time by their recipes (run 016).
+`make signoff` has not yet given one pass with SIGNOFF PASS at every level. Runs 015 and 018 ran it in one build folder that started empty at commit `5d445b4`; each later call reruns only the stages whose input content changed. A pass takes about seven and a half hours, longer than a working session, so it continues across sessions in the same folder.
 
 The RTL is frozen at commit `bba1512`, whose change registered the core reset per strip and put the probe-miss mark on home-agent flit bit 57. No run of this revision called for an RTL change, and the slice's RTL has not changed since commit `09555f0`. The second stepping is an ECO on the first stepping's database, with the frozen RTL and scripts left as they are.
 
@@ -21,15 +21,17 @@ Closed:
 - RTL at `WAYS` = 8, frozen as above. The top's own logic is 2.7 times its estimate because its FIFOs, queues and victim copies are flip-flops; `flow/scripts/unit_cells.sh` counts it by unit (39,612 cells, within 0.5% of the flow's netlist).
 - Testbench: twelve runs, all passing; the victim-window cases are paced by the probe pins and check that they hit their window. Coverage 100% of lines and 99.7% of branches at the top, 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
 - Slice: SIGNOFF PASS in the clean pass of run 013 and again in run 016, where it also passed `signoff run --release` (29 checks): +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
-- Top, first stepping (run 016): every check of sign-off but ir, and `make checks` (ten of ten). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
-- Second stepping (run 016): the 66 home-agent pins moved 69.984 um south and the top routed again, with no other edit, since every group had slack at the new budgets. Its sign-off passes every check but ir: the frozen table holds, 0 cells added, removed, moved or resized (goals 300, 0 and 1,000), setup +7.7 ps and hold +3.0 ps at 610 ps on the request inputs and 560 ps on the probe outputs, and `make checks-b` passes all eleven checks, the pin check among them (66 pins 69.984 um south, 405 unchanged). Its first run failed the pin check for want of a verdict, since the runner did not read a hyphenated name; the runner is fixed.
+- Top, first stepping: the IR drop is closed by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
+- Second stepping (run 016, old grid): the 66 home-agent pins moved 69.984 um south and the top routed again, with no other edit, since every group had slack at the new budgets. Its sign-off passed every check but ir: the frozen table held, 0 cells added, removed, moved or resized (goals 300, 0 and 1,000), setup +7.7 ps and hold +3.0 ps at 610 ps on the request inputs and 560 ps on the probe outputs, and `make checks-b` passed all eleven checks, the pin check among them (66 pins 69.984 um south, 405 unchanged). The script now reads the stepping's constraints after the extracted wires (run 018: read before, they counted the port budgets from a register 16 ps early).
 - `make views` writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings (run 016).
 - The project's own checks and their self-test (13 bad inputs caught, the pin check among them). CI also dry-runs the stepping's patch and validates its configuration.
 
-Open, each in `signoff/pending` where signoff judges it:
+Open. `signoff/pending` is empty: the IR rows left it when the denser grid was committed, and the misses below are failures, not pending items.
 
-- Static IR drop of the top, both steppings: 6.0% on VDD and 6.5% on VSS against 2.5% (run 016). The grid with M7 every 5.4 um and M8 and M9 at 2.0 um every 6.3 um reads 2.21% and 2.09% in an own analysis (`flow/scripts/ir_grid_trial.tcl`, which gives sign-off's 6.00% and 6.53% on the grid as built). That grid is committed from commit `f0bd5c1` on and has not yet run through the flow; sign-off's feed points (`flow/snoop_filter/power_sources.tcl`) must then be written again from its M9 straps.
-- One clean `make signoff` from an empty build folder with SIGNOFF PASS at every level: not yet (run 015).
+- Port skew of the first stepping at SS: 72.7 ps against 55.6 ps (run 018). Fixed in the tree step (commit `8e7f0fa`), not yet built through routing and signed off.
+- Flat hold at FF across the hierarchy: -1.3 ps (run 018). The ECO stage now repairs hold within 10 ps, not yet run.
+- The second stepping on the denser grid: not built; it starts from the first stepping's final top.
+- One `make signoff` with SIGNOFF PASS at every level: not yet.
 - Release 1.0 and the `v1.0` tag: not made, since neither stepping of the top is signed off.
 
 Known weaknesses, which no check fails on:
@@ -37,12 +39,13 @@ Known weaknesses, which no check fails on:
 - The testbench's stalled victim-window cases are paced by the probe pins and fail unless V's BINV probe takes the slot after W's with core 3's probe queued behind it. The pins cannot show why it won that slot, so an arbiter that served the queue every second slot while a slice probe waits would pass them without testing the T2 history.
 - The reference model estimates when a scrub write lands, rather than following the slice's pipeline.
 - The four-state check reads two internal reset names, and the scan shift check runs in Verilator, which has no unknown values.
+- The tree step's early-gate rounds visit the gates in an order taken from a list sorted by the timer's pin handles, which need not be the same from run to run: run 018's tree step and its trial on the same placement took the two flit gates in opposite orders.
 - The top's clock tree step does not repeat exactly at a fixed thread count: from a byte-identical placed database, two runs differed by 5 of 4,261 hold buffers after the tree and by 0.02% of wire length at global route (run 015). A clean pass therefore need not reproduce an earlier build's figures exactly.
 - The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top).
 - The ECO stage repairs on the routed top's extraction and then routes the whole top again in detail, so its repairs are judged on routing that differs from the one they were made on (run 014). The second stepping's script likewise routes the whole top again, so every net's wires change, not only the 66 moved nets'.
 - Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
 
-The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. The slice's figures come from the clean `make signoff` at commit `8f67167` (run 013), equal in run 016. The top's figures, both steppings, come from run 016 at commit `f0b34df`, on the build described above.
+The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. The slice's figures come from the clean `make signoff` at commit `8f67167` (run 013), equal in runs 016 and 018. The first stepping's top figures come from run 018 (`make signoff` at commit `56e9c68`, in the build folder started empty at `5d445b4`); the second stepping's from run 016 at commit `f0b34df`, on the old grid.
 
 ## Targets and measured results
 
@@ -57,22 +60,22 @@ The functional figures come from commit `bba1512` (RTL) with the testbench of co
 | Mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | signoff mutants |
 | clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | runs 010 and 013, signoff slack |
-| clk 0.9 GHz, top, first stepping | no negative slack | +8.2 ps setup, +4.3 ps hold, extracted (-31.0 ps and -3.7 ps in run 011) | run 016, signoff slack |
+| clk 0.9 GHz, top, first stepping | no negative slack | +19.4 ps setup, +2.0 ps hold, extracted (-31.0 ps and -3.7 ps in run 011) | run 018, signoff slack |
 | clk 0.9 GHz, top, second stepping (610 ps request inputs, 560 ps probe outputs) | no negative slack | +7.7 ps setup, +3.0 ps hold, extracted; home-agent outputs +459.3 ps after the 70 um move | run 016, signoff slack and `eco/stepping_b.tcl` |
 | Second stepping's changes | at most 300 cells added, 1,000 moved or resized, no register or clock cell | 0 added, 0 removed, 0 moved or resized; frozen table unchanged | run 016, signoff frozen and goals |
-| Flat timing across the hierarchy | no negative slack | first stepping +8.23 ps setup at SS, +4.33 ps hold at FF; second +7.67 ps and +4.07 ps | run 016, `checks/flat_timing.sh` |
+| Flat timing across the hierarchy | no negative slack | first stepping +19.36 ps setup at SS, **-1.30 ps hold at FF** (miss, run 018; +8.23 ps and +4.33 ps in run 016); second stepping +7.67 ps and +4.07 ps (run 016, old grid) | runs 016 and 018, `checks/flat_timing.sh` |
 | Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | runs 010 and 013, `checks/utilization.tcl` |
-| Plain channels between slices | at most 12 um | 10.03 um | run 016, `checks/slice_channels.tcl` |
-| Top outline | about square | 1.03:1 | run 016, `checks/aspect_ratio.tcl` |
+| Plain channels between slices | at most 12 um | 10.03 um | runs 016 and 018, `checks/slice_channels.tcl` |
+| Top outline | about square | 1.03:1 | runs 016 and 018, `checks/aspect_ratio.tcl` |
 | Slice outline | about 2:1 | 160.272 x 73.44 um (2.18:1) | runs 010 and 013, `checks/aspect_ratio.tcl` |
-| SLVT share | at most 25% of cells | slice 9.7%, top 5.7% | runs 013 (slice) and 016 (top), `checks/slvt_share.tcl` |
+| SLVT share | at most 25% of cells | slice 9.7%, top 6.1% | runs 013 (slice) and 018 (top), `checks/slvt_share.tcl` |
 | Cells, slice (estimate 24,000) | synthesized at most 1.5 x 48,000 | 13,054 synthesized, 16,353 routed | runs 010 and 013 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top 6.0% VDD and 6.5% VSS with the slices' 47 mW each (open; 2.21% and 2.09% in an own analysis of the denser grid) | runs 013 and 016, signoff ir |
-| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 31.9 ps | runs 013 (slice) and 016 (top), signoff clocks |
-| Port registers from the mean clock arrival | at most 5% of the period | slice 41.8 ps, top 40.1 ps | runs 013 (slice) and 016 (top), signoff clocks |
-| Data slew | at most 320 ps | slice 311.1 ps, top 308.6 ps | runs 013 (slice) and 016 (top), signoff electrical |
-| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 016 (top) |
-| Power, sustained workload at TT | reported | slice 47.0 mW, top 210.2 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 016 (top), signoff power |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top 2.10% VDD and 1.89% VSS with the slices' 47 mW each (6.0% and 6.5% on run 016's grid) | runs 013 and 018, signoff ir |
+| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 30.0 ps | runs 013 (slice) and 018 (top), signoff clocks |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | slice 41.8 ps; top **72.7 ps at SS** (miss, 49 of 316 registers over), 48.6 ps at TT, 35.7 ps at FF; 40.1 ps in run 016 | runs 013 (slice) and 018 (top), signoff clocks |
+| Data slew | at most 320 ps | slice 311.1 ps, top 311 ps | runs 013 (slice) and 018 (top), signoff electrical |
+| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 018 (top) |
+| Power, sustained workload at TT | reported | slice 47.0 mW, top 210.2 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 018 (top), signoff power |
 
 Figures on typical-only SRAM views are estimates, as are slack figures at placement (placement parasitics, ideal clocks).
 
