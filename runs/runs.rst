@@ -203,3 +203,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 7,709 (standard cells)
+   * - 019 (019_tree_fix)
+     - ``snoop_filter``
+     - ``bba1512``
+     - ``make signoff`` with the early-gate tree step on run 018's placement, through global route (started; 0 port registers beyond 35 ps after the tree, against 73 in run 018)
+     - +0.2 at global route
+     - 0
+     -
+     - 0
+     -
+     -

@@ -1,0 +1,37 @@
+===============================================================
+Run 019: the tree step with early clock gates delayed (started)
+===============================================================
+
+``make signoff`` at commit ``8e7f0fa`` (the early-gate step of
+``flow/snoop_filter/post_cts.tcl`` and the ECO stage's 10 ps hold margin),
+then at ``a94dcf8`` (the second stepping's script, whose stage had not
+started), in the build folder of runs 015 and 018. The slice and the top's
+stages up to placement were reused by their stage keys, so the tree was
+built on run 018's placement. Threads as in run 018.
+
+The slice's sign-off passed again (SIGNOFF PASS, 28 checks, figures equal
+to run 013).
+
+The tree step:
+
+.. code-block:: text
+
+   post_cts: clock gate u_probe_arb1.u_flit_gate.u_icg, 65 port registers -25.6 ps early, one more buffer before its clock pin
+   post_cts: clock gate u_ha_arb.u_flit_gate.u_icg, 58 port registers -33.8 ps early, one more buffer before its clock pin
+   post_cts: clock gate u_ha_arb.u_flit_gate.u_icg, 58 port registers -21.6 ps early, one more buffer before its clock pin
+   post_cts: slow corner, 316 port registers, 0 beyond 35 ps of the mean, worst +34.1 ps at u_ha_arb.credit_in$_DFF_P_/CLK
+   post_cts: fast corner, 316 port registers, 0 beyond 35 ps of the mean, worst -33.9 ps at u_ingress1.port_flit[54]$_DFF_P_/CLK
+   snoop_filter: cts done in 765 s
+   snoop_filter: grt done in 599 s
+   snoop_filter: global route judged: overflow 0, setup WNS 0.2 ps
+
+Run 018's tree, on the same placement, ended with 73 port registers beyond
+35 ps at SS (worst -54.1 ps). The figures are the flow's own, on placement
+parasitics with the built tree; sign-off judges port skew on the routed and
+extracted top, which this record does not yet reach. Global route has no
+overflow (M7 at 2.1% use as in run 018) and 196 hold buffers from its
+repair.
+
+Detailed routing started at 15:15 and was running when this record was
+written; the ECO stage, the final report and both steppings' sign-offs had
+not run.
