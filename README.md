@@ -39,7 +39,7 @@ Known weaknesses, which no check fails on:
 - The testbench's stalled victim-window cases are paced by the probe pins and fail unless V's BINV probe takes the slot after W's with core 3's probe queued behind it. The pins cannot show why it won that slot, so an arbiter that served the queue every second slot while a slice probe waits would pass them without testing the T2 history.
 - The reference model estimates when a scrub write lands, rather than following the slice's pipeline.
 - The four-state check reads two internal reset names, and the scan shift check runs in Verilator, which has no unknown values.
-- The tree step's early-gate rounds visit the gates in an order taken from a list sorted by the timer's pin handles, which need not be the same from run to run: run 018's tree step and its trial on the same placement took the two flit gates in opposite orders.
+- The tree step's early-gate rounds visit the gates in an order taken from a list sorted by the timer's pin handles, which need not be the same from run to run: run 019's tree step and its trial on the same placement took the two flit gates in opposite orders.
 - The top's clock tree step does not repeat exactly at a fixed thread count: from a byte-identical placed database, two runs differed by 5 of 4,261 hold buffers after the tree and by 0.02% of wire length at global route (run 015). A clean pass therefore need not reproduce an earlier build's figures exactly.
 - The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top).
 - The ECO stage repairs on the routed top's extraction and then routes the whole top again in detail, so its repairs are judged on routing that differs from the one they were made on (run 014). The second stepping's script likewise routes the whole top again, so every net's wires change, not only the 66 moved nets'.
