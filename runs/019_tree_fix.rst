@@ -32,6 +32,19 @@ extracted top, which this record does not yet reach. Global route has no
 overflow (M7 at 2.1% use as in run 018) and 196 hold buffers from its
 repair.
 
-Detailed routing started at 15:15 and was running when this record was
-written; the ECO stage, the final report and both steppings' sign-offs had
-not run.
+Detailed routing and the ECO stage's repair:
+
+.. code-block:: text
+
+   snoop_filter: route done in 4519 s
+   eco: before: slow setup 23.0 ps, hold 3.3 ps
+   eco: before: fast setup 302.3 ps, hold 4.1 ps
+   eco: before: 2 pins over their slew limit
+   eco: repair added 14 cells, resized 2 and moved 0
+   eco: removed the wires of 47000 nets
+
+Detailed routing went from 13,614 violations to 0 in seven iterations. At
+the 10 ps hold margin the ECO stage found 13 endpoints under it and added
+10 hold buffers; with the slew repair, 14 cells added and 2 resized. The
+ECO stage's routing was running when this record was written; the final
+report and both steppings' sign-offs had not run.
