@@ -46,5 +46,19 @@ Detailed routing and the ECO stage's repair:
 Detailed routing went from 13,614 violations to 0 in seven iterations. At
 the 10 ps hold margin the ECO stage found 13 endpoints under it and added
 10 hold buffers; with the slew repair, 14 cells added and 2 resized. The
-ECO stage's routing was running when this record was written; the final
-report and both steppings' sign-offs had not run.
+ECO stage then routed the top again and the final report followed:
+
+.. code-block:: text
+
+   eco: detailed routing left 0 markers
+   snoop_filter: eco done in 4172 s
+   final: slow setup worst slack 20.9 ps, total negative slack 0.0 ps
+   final: slow hold worst slack 17.2 ps, total negative slack 0.0 ps
+   final: fast setup worst slack 301.7 ps, total negative slack 0.0 ps
+   final: fast hold worst slack 9.8 ps, total negative slack 0.0 ps
+   final: 46967 standard cells, 7709 um2, LVT 15876, RVT 28251, SLVT 2840 (6.0%)
+
+Fast hold in the flow's own report is +9.8 ps, against +5.2 ps in run 018.
+The top reached GDS; the first stepping's sign-off had just started when
+this record was written, and its checks, the second stepping and its
+sign-off had not run.

@@ -206,10 +206,10 @@ beside this table give the cause and fix behind each run.
    * - 019 (019_tree_fix)
      - ``snoop_filter``
      - ``bba1512``
-     - ``make signoff`` with the early-gate tree step on run 018's placement, through detailed routing and the ECO stage's repair (started; 0 port registers beyond 35 ps after the tree, against 73 in run 018)
-     - +23.0 after detailed routing (extracted)
+     - ``make signoff`` with the early-gate tree step on run 018's placement, to GDS (sign-off not yet run; 0 port registers beyond 35 ps after the tree, against 73 in run 018)
+     - +20.9 at the final report
      - 0
-     - +4.1 after detailed routing (fast corner, extracted)
+     - +9.8 (fast corner, final report)
      - 0
      - 0
-     -
+     - 7,709 (standard cells)

@@ -8,7 +8,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not made.** The slice is signed off (SIGNOFF PASS, also with the release bars, again in run 018). The top's first stepping, rebuilt with the denser supply grid (run 018), passes every sign-off check but port skew at SS: the static IR drop now passes at 2.10% on VDD and 1.89% on VSS against 2.5% (run 016's grid dropped 6.0% and 6.5%), setup +19.4 ps, hold +2.0 ps, drc, lvs and levels clean. Port skew reads 72.7 ps against 55.6 ps at SS, 49 of 316 port registers over, because in the new tree the home-agent and probe-1 flit registers came out early as whole clock-gate subtrees and the tree step had no step for an early gate; `make checks` passes nine of ten, flat timing reading -1.3 ps of hold at FF on a slice-to-top path. The tree step now delays early gates (commit `8e7f0fa`), which on run 018's placement leaves no port register beyond 35 ps at either corner, and the ECO stage repairs hold within 10 ps; a top built with these (run 019, started in the same build folder) was routed with no violation (setup +23.0 ps, hold +4.1 ps on its own extraction) and in its ECO stage at the last commit, and has not been signed off. The second stepping was last built and signed off on the old grid (run 016), where it failed only the IR drop.
+**The design is not signed off, and release 1.0 is not made.** The slice is signed off (SIGNOFF PASS, also with the release bars, again in run 018). The top's first stepping, rebuilt with the denser supply grid (run 018), passes every sign-off check but port skew at SS: the static IR drop now passes at 2.10% on VDD and 1.89% on VSS against 2.5% (run 016's grid dropped 6.0% and 6.5%), setup +19.4 ps, hold +2.0 ps, drc, lvs and levels clean. Port skew reads 72.7 ps against 55.6 ps at SS, 49 of 316 port registers over, because in the new tree the home-agent and probe-1 flit registers came out early as whole clock-gate subtrees and the tree step had no step for an early gate; `make checks` passes nine of ten, flat timing reading -1.3 ps of hold at FF on a slice-to-top path. The tree step now delays early gates (commit `8e7f0fa`), which on run 018's placement leaves no port register beyond 35 ps at either corner, and the ECO stage repairs hold within 10 ps; a top built with these (run 019, started in the same build folder) reached GDS with setup +20.9 ps and hold +9.8 ps in the flow's own final report, and has not been signed off: its sign-off had just started at the last commit. The second stepping was last built and signed off on the old grid (run 016), where it failed only the IR drop.
 
 `make signoff` has not yet given one pass with SIGNOFF PASS at every level. Runs 015 and 018 ran it in one build folder that started empty at commit `5d445b4`; each later call reruns only the stages whose input content changed. A pass takes about seven and a half hours, longer than a working session, so it continues across sessions in the same folder.
 
