@@ -159,8 +159,9 @@ ground ``VSS``. Its M9 straps must be fed from the pads of the chip's upper
 grid as stated in the *Cluster Snoop Filter Specification*, section Power
 grid. The static drop within the block is then budgeted at 3% per rail. The
 drop in the chip grid down to the pads is not part of that budget. The block's
-power and IR drop are reported by sign-off on the testbench workload. IR drop
-has not yet been run.
+power and IR drop are reported by sign-off on the testbench workload: 210.2
+mW at TT, and a static drop of 2.10% on VDD and 1.89% on VSS with ideal
+supplies at the feed points under the M9 straps (run 019).
 
 Scan and test
 =============
@@ -319,20 +320,19 @@ Sign-off state
      - Run
    * - ``sf_slice``
      - Signed off (SIGNOFF PASS), also with the release bars
-     - 013, 016 and 018
+     - 013, 016, 018 and 019
    * - ``snoop_filter``, first stepping
-     - Not signed off. With the denser grid every sign-off check passes
-       but port skew at SS: 72.7 ps against 55.6 ps, 49 of 316 port
-       registers over (the home-agent and probe-1 flit registers early).
-       Static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%, timing
-       +19.4 ps setup at SS and +2.0 ps hold at FF. Flat timing across
-       the hierarchy reads -1.3 ps hold at FF.
-     - 018
+     - Signed off (SIGNOFF PASS): +20.9 ps setup at SS and +2.4 ps hold at
+       FF, port skew 41.4 ps at SS against 55.6 ps, static IR drop 2.10% on
+       VDD and 1.89% on VSS against 2.5%. Flat timing across the hierarchy
+       reads +20.9 ps setup at SS and +3.86 ps hold at FF.
+     - 019
    * - ``snoop_filter_b``, second stepping
-     - Not signed off. On the old grid (run 016) it failed only the IR
-       drop, with the frozen table holding and no cell added, moved or
-       resized, +7.7 ps setup at SS and +3.0 ps hold at FF with the
-       stepping's budgets. It has not been built on the denser grid.
+     - Not signed off on the denser grid: its ECO on run 019's top was
+       running at this revision of the notes. On the old grid (run 016) it
+       failed only the IR drop, with the frozen table holding and no cell
+       added, moved or resized, +7.7 ps setup at SS and +3.0 ps hold at FF
+       with the stepping's budgets.
      - 016
 
 The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide
@@ -340,4 +340,5 @@ every 6.3 um (run 018), where run 016 had M7 every 10.8 um and M8 and M9
 1.6 um wide every 25.2 um. The top's supply pins are its M9 straps, so the
 LEF of run 018 on has four times as many; the signal pins have not moved. The
 clock tree step now delays clock gates whose port registers come out early
-(commit ``8e7f0fa``); a top built with it has not yet been signed off.
+(commit ``8e7f0fa``), which brought port skew at SS from 72.7 ps (run 018)
+to 41.4 ps (run 019).

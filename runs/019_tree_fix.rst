@@ -1,5 +1,5 @@
 ===============================================================
-Run 019: the tree step with early clock gates delayed (started)
+Run 019: the tree step with early clock gates delayed; sign-off
 ===============================================================
 
 ``make signoff`` at commit ``8e7f0fa`` (the early-gate step of
@@ -59,6 +59,80 @@ ECO stage then routed the top again and the final report followed:
    final: 46967 standard cells, 7709 um2, LVT 15876, RVT 28251, SLVT 2840 (6.0%)
 
 Fast hold in the flow's own report is +9.8 ps, against +5.2 ps in run 018.
-The top reached GDS; the first stepping's sign-off had just started when
-this record was written, and its checks, the second stepping and its
-sign-off had not run.
+
+The first stepping's sign-off
+=============================
+
+``make signoff`` was called again in the same build folder at commit
+``5ce6989`` (its flow, constraints and scripts equal to ``a94dcf8``; only
+runs/ and the README differ). Every stage of both levels to GDS was reused
+by its stage key. The slice signed off again, and the first stepping's top
+signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  clocks       16 of 16 items passed, 650 s
+   PASS  ir           2 of 2 items passed, 1033 s
+   PASS  drc          3 of 3 items passed, 2188 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures, from signoff's report of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 018
+     - Run 019
+     - Limit
+   * - Port skew, clk, SS / TT / FF (ps)
+     - **72.7** (49 of 316 over) / 48.6 / 35.7
+     - 41.4 / 26.4 / 19.6 (0 of 316 over)
+     - 55.6
+   * - Setup, SS (ps)
+     - +19.4
+     - +20.9 (``g_slice[3].u_collect.u_probe_fifo.read_ptr[0]`` to ``u_probe_arb1.flit[15]``)
+     - 0
+   * - Hold, FF (ps)
+     - +2.0
+     - +2.4 (``req0_flit[57]`` to ``u_ingress0.port_flit[57]``)
+     - 0
+   * - Clock slew, TT (ps)
+     - 30.0
+     - 29.3
+     - 60
+   * - Data slew, SS (ps)
+     - 311
+     - 307.3
+     - 320
+   * - Static IR drop, VDD / VSS (%)
+     - 2.10 / 1.89
+     - 2.10 / 1.89
+     - 2.5
+   * - Power, workload at TT (mW)
+     - 210.2
+     - 210.2
+     - reported
+   * - Standard cells, area (um2)
+     - 46,972, 7,709.3
+     - 46,967, 7,708.8
+     -
+
+``make checks`` then passed all ten checks:
+
+.. code-block:: text
+
+   utilization: PASS 53.3% of the free area at stage 6_final, limit 50 to 56%
+   channels: PASS widest channel 10.032 um at stage 6_final, limit 12.0 um
+   aspect: PASS top 1.03:1 at stage 6_final, limit 1.0:1 to 1.1:1
+   slvt: PASS top 6.0% SLVT (2840 of 46967) at stage 6_final, limit 25%
+   latency: PASS req_to_probe_cycles 10 (limit 10), slice_req_to_probe_cycles 6 (limit 6)
+   fourstate: PASS 0 unknown samples of 9 control outputs in 9111 samples, limit 0
+   scan: PASS slice 4 chains shift as traced, longest 701 flops; top 9 chains shift as traced, longest 2612 flops
+   flat: PASS slow setup WNS 20.92 ps, hold WNS 17.25 ps, limit 0; fast setup WNS 409.54 ps, hold WNS 3.86 ps, limit 0
+   checks: 10 passed, 0 failed
+
+Flat hold at FF is +3.86 ps, against -1.30 ps in run 018. The slice also
+passed ``signoff run --release`` (29 checks) beside the top's sign-off.

@@ -206,10 +206,10 @@ beside this table give the cause and fix behind each run.
    * - 019 (019_tree_fix)
      - ``snoop_filter``
      - ``bba1512``
-     - ``make signoff`` with the early-gate tree step on run 018's placement, to GDS (sign-off not yet run; 0 port registers beyond 35 ps after the tree, against 73 in run 018)
-     - +20.9 at the final report
+     - ``make signoff`` with the early-gate tree step on run 018's placement, to GDS and the first stepping's sign-off: SIGNOFF PASS at both levels (port skew 41.4 ps at SS), ``make checks`` 10 of 10 (flat hold +3.86 ps at FF)
+     - +20.9 at sign-off
      - 0
-     - +9.8 (fast corner, final report)
+     - +2.4 (fast corner, sign-off)
      - 0
      - 0
      - 7,709 (standard cells)

@@ -8,9 +8,9 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not made.** The slice is signed off (SIGNOFF PASS, also with the release bars, again in run 018). The top's first stepping, rebuilt with the denser supply grid (run 018), passes every sign-off check but port skew at SS: the static IR drop now passes at 2.10% on VDD and 1.89% on VSS against 2.5% (run 016's grid dropped 6.0% and 6.5%), setup +19.4 ps, hold +2.0 ps, drc, lvs and levels clean. Port skew reads 72.7 ps against 55.6 ps at SS, 49 of 316 port registers over, because in the new tree the home-agent and probe-1 flit registers came out early as whole clock-gate subtrees and the tree step had no step for an early gate; `make checks` passes nine of ten, flat timing reading -1.3 ps of hold at FF on a slice-to-top path. The tree step now delays early gates (commit `8e7f0fa`), which on run 018's placement leaves no port register beyond 35 ps at either corner, and the ECO stage repairs hold within 10 ps; a top built with these (run 019, started in the same build folder) reached GDS with setup +20.9 ps and hold +9.8 ps in the flow's own final report, and has not been signed off: its sign-off had just started at the last commit. The second stepping was last built and signed off on the old grid (run 016), where it failed only the IR drop.
+**The first stepping is signed off; the second stepping on the denser grid is being built, and release 1.0 is not made.** In run 019 (`make signoff` at commit `5ce6989`, in the build folder started empty at `5d445b4`) the slice gave SIGNOFF PASS (28 checks, and 29 with `signoff run --release`) and the first stepping's top gave SIGNOFF PASS (29 checks): setup +20.9 ps, hold +2.4 ps, port skew 41.4 ps at SS against 55.6 ps (72.7 ps in run 018, before the tree step delayed early clock gates), clock slew 29.3 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%, drc, lvs and levels clean. `make checks` passed all ten checks, flat timing across the hierarchy reading +20.9 ps setup at SS and +3.86 ps hold at FF. The same `make signoff` then went on to the second stepping's ECO on this top, which had not finished at this commit; the second stepping was last signed off on the old grid (run 016), where it failed only the IR drop.
 
-`make signoff` has not yet given one pass with SIGNOFF PASS at every level. Runs 015 and 018 ran it in one build folder that started empty at commit `5d445b4`; each later call reruns only the stages whose input content changed. A pass takes about seven and a half hours, longer than a working session, so it continues across sessions in the same folder.
+The `make signoff` behind these figures ran in one build folder that started empty at commit `5d445b4` (runs 015, 018 and 019); each call reruns only the stages whose input content changed, so run 019's call at `5ce6989` reused every stage of both levels to GDS from its calls at `8e7f0fa` and `a94dcf8`. A pass from an empty folder takes about seven and a half hours, longer than a working session.
 
 The RTL is frozen at commit `bba1512`, whose change registered the core reset per strip and put the probe-miss mark on home-agent flit bit 57. No run of this revision called for an RTL change, and the slice's RTL has not changed since commit `09555f0`. The second stepping is an ECO on the first stepping's database, with the frozen RTL and scripts left as they are.
 
@@ -21,18 +21,16 @@ Closed:
 - RTL at `WAYS` = 8, frozen as above. The top's own logic is 2.7 times its estimate because its FIFOs, queues and victim copies are flip-flops; `flow/scripts/unit_cells.sh` counts it by unit (39,612 cells, within 0.5% of the flow's netlist).
 - Testbench: twelve runs, all passing; the victim-window cases are paced by the probe pins and check that they hit their window. Coverage 100% of lines and 99.7% of branches at the top, 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
 - Slice: SIGNOFF PASS in the clean pass of run 013 and again in run 016, where it also passed `signoff run --release` (29 checks): +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
-- Top, first stepping: the IR drop is closed by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
+- Top, first stepping: SIGNOFF PASS in run 019, and `make checks` 10 of 10. Port skew (72.7 ps at SS in run 018) is closed by the tree step's delay of early clock gates (41.4 ps), flat hold at FF (-1.3 ps in run 018) by the ECO stage's 10 ps hold margin (+3.86 ps), and the IR drop by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
 - Second stepping (run 016, old grid): the 66 home-agent pins moved 69.984 um south and the top routed again, with no other edit, since every group had slack at the new budgets. Its sign-off passed every check but ir: the frozen table held, 0 cells added, removed, moved or resized (goals 300, 0 and 1,000), setup +7.7 ps and hold +3.0 ps at 610 ps on the request inputs and 560 ps on the probe outputs, and `make checks-b` passed all eleven checks, the pin check among them (66 pins 69.984 um south, 405 unchanged). The script now reads the stepping's constraints after the extracted wires (run 018: read before, they counted the port budgets from a register 16 ps early).
 - `make views` writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings (run 016).
 - The project's own checks and their self-test (13 bad inputs caught, the pin check among them). CI also dry-runs the stepping's patch and validates its configuration.
 
-Open. `signoff/pending` is empty: the IR rows left it when the denser grid was committed, and the misses below are failures, not pending items.
+Open. `signoff/pending` is empty.
 
-- Port skew of the first stepping at SS: 72.7 ps against 55.6 ps (run 018). Fixed in the tree step (commit `8e7f0fa`): run 019's tree has no port register beyond 35 ps of the mean at either corner on placement parasitics; not yet routed and signed off.
-- Flat hold at FF across the hierarchy: -1.3 ps (run 018). The ECO stage now repairs hold within 10 ps, not yet run.
-- The second stepping on the denser grid: not built; it starts from the first stepping's final top.
-- One `make signoff` with SIGNOFF PASS at every level: not yet.
-- Release 1.0 and the `v1.0` tag: not made, since neither stepping of the top is signed off.
+- The second stepping on the denser grid: its ECO, sign-off and `make checks-b` were running in run 019's `make signoff` at this commit.
+- One `make signoff` with SIGNOFF PASS at every configuration: the slice and the first stepping pass in run 019; the second stepping's has not finished.
+- Release 1.0 and the `v1.0` tag: not made, since the second stepping is not yet signed off on the denser grid.
 
 Known weaknesses, which no check fails on:
 
@@ -45,7 +43,7 @@ Known weaknesses, which no check fails on:
 - The ECO stage repairs on the routed top's extraction and then routes the whole top again in detail, so its repairs are judged on routing that differs from the one they were made on (run 014). The second stepping's script likewise routes the whole top again, so every net's wires change, not only the 66 moved nets'.
 - Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
 
-The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. The slice's figures come from the clean `make signoff` at commit `8f67167` (run 013), equal in runs 016 and 018. The first stepping's top figures come from run 018 (`make signoff` at commit `56e9c68`, in the build folder started empty at `5d445b4`); the second stepping's from run 016 at commit `f0b34df`, on the old grid.
+The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. The slice's figures come from the clean `make signoff` at commit `8f67167` (run 013), equal in runs 016, 018 and 019. The first stepping's top figures come from run 019 (`make signoff` at commit `5ce6989`, in the build folder started empty at `5d445b4`); the second stepping's from run 016 at commit `f0b34df`, on the old grid.
 
 ## Targets and measured results
 
@@ -60,22 +58,22 @@ The functional figures come from commit `bba1512` (RTL) with the testbench of co
 | Mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | signoff mutants |
 | clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | runs 010 and 013, signoff slack |
-| clk 0.9 GHz, top, first stepping | no negative slack | +19.4 ps setup, +2.0 ps hold, extracted (-31.0 ps and -3.7 ps in run 011) | run 018, signoff slack |
+| clk 0.9 GHz, top, first stepping | no negative slack | +20.9 ps setup, +2.4 ps hold, extracted (-31.0 ps and -3.7 ps in run 011) | run 019, signoff slack |
 | clk 0.9 GHz, top, second stepping (610 ps request inputs, 560 ps probe outputs) | no negative slack | +7.7 ps setup, +3.0 ps hold, extracted; home-agent outputs +459.3 ps after the 70 um move | run 016, signoff slack and `eco/stepping_b.tcl` |
 | Second stepping's changes | at most 300 cells added, 1,000 moved or resized, no register or clock cell | 0 added, 0 removed, 0 moved or resized; frozen table unchanged | run 016, signoff frozen and goals |
-| Flat timing across the hierarchy | no negative slack | first stepping +19.36 ps setup at SS, **-1.30 ps hold at FF** (miss, run 018; +8.23 ps and +4.33 ps in run 016); second stepping +7.67 ps and +4.07 ps (run 016, old grid) | runs 016 and 018, `checks/flat_timing.sh` |
+| Flat timing across the hierarchy | no negative slack | first stepping +20.92 ps setup at SS, +3.86 ps hold at FF (run 019; -1.30 ps hold in run 018); second stepping +7.67 ps and +4.07 ps (run 016, old grid) | runs 016 and 019, `checks/flat_timing.sh` |
 | Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | runs 010 and 013, `checks/utilization.tcl` |
-| Plain channels between slices | at most 12 um | 10.03 um | runs 016 and 018, `checks/slice_channels.tcl` |
-| Top outline | about square | 1.03:1 | runs 016 and 018, `checks/aspect_ratio.tcl` |
+| Plain channels between slices | at most 12 um | 10.03 um | runs 016, 018 and 019, `checks/slice_channels.tcl` |
+| Top outline | about square | 1.03:1 | runs 016, 018 and 019, `checks/aspect_ratio.tcl` |
 | Slice outline | about 2:1 | 160.272 x 73.44 um (2.18:1) | runs 010 and 013, `checks/aspect_ratio.tcl` |
-| SLVT share | at most 25% of cells | slice 9.7%, top 6.1% | runs 013 (slice) and 018 (top), `checks/slvt_share.tcl` |
+| SLVT share | at most 25% of cells | slice 9.7%, top 6.0% | runs 013 (slice) and 019 (top), `checks/slvt_share.tcl` |
 | Cells, slice (estimate 24,000) | synthesized at most 1.5 x 48,000 | 13,054 synthesized, 16,353 routed | runs 010 and 013 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top 2.10% VDD and 1.89% VSS with the slices' 47 mW each (6.0% and 6.5% on run 016's grid) | runs 013 and 018, signoff ir |
-| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 30.0 ps | runs 013 (slice) and 018 (top), signoff clocks |
-| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | slice 41.8 ps; top **72.7 ps at SS** (miss, 49 of 316 registers over), 48.6 ps at TT, 35.7 ps at FF; 40.1 ps in run 016 | runs 013 (slice) and 018 (top), signoff clocks |
-| Data slew | at most 320 ps | slice 311.1 ps, top 311 ps | runs 013 (slice) and 018 (top), signoff electrical |
-| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 018 (top) |
-| Power, sustained workload at TT | reported | slice 47.0 mW, top 210.2 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 018 (top), signoff power |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top 2.10% VDD and 1.89% VSS with the slices' 47 mW each (6.0% and 6.5% on run 016's grid) | runs 013 and 019 (equal in 018), signoff ir |
+| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 29.3 ps | runs 013 (slice) and 019 (top), signoff clocks |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | slice 41.8 ps; top 41.4 ps at SS, 26.4 ps at TT, 19.6 ps at FF (72.7 ps at SS in run 018, a miss) | runs 013 (slice) and 019 (top), signoff clocks |
+| Data slew | at most 320 ps | slice 311.1 ps, top 307.3 ps | runs 013 (slice) and 019 (top), signoff electrical |
+| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 019 (top) |
+| Power, sustained workload at TT | reported | slice 47.0 mW, top 210.2 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 019 (top), signoff power |
 
 Figures on typical-only SRAM views are estimates, as are slack figures at placement (placement parasitics, ideal clocks).
 
