@@ -54,13 +54,18 @@ orfs=(env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C "$FLOW_HOME"
 # Time the start, move the pins and route their nets
 echo "stepping_b: ECO on $start with $route_cores threads"
 began=$(date +%s)
-eco=(env STEPPING_SDC="$sdc" HA_SHIFT_UM=69.984 ECO_ROUTE_CORES="$route_cores" "${orfs[@]}"
-  RUN_SCRIPT="$root/eco/stepping_b.tcl")
+eco=(env STEPPING_SDC="$sdc" HA_SHIFT_UM=69.984 ECO_ROUTE_CORES="$route_cores" REPAIR_HOLD_MARGIN=5
+  REPAIR_SETUP_ROOM=40 "${orfs[@]}" RUN_SCRIPT="$root/eco/stepping_b.tcl")
 ECO_STEP=start ECO_ODB=$start "${eco[@]}" NUM_CORES="$NUM_CORES" RUN_LOG_NAME_STEM=5_4_stepping_b_start run
 ECO_STEP=move ECO_ODB=$start "${eco[@]}" NUM_CORES="$route_cores" RUN_LOG_NAME_STEM=5_4_stepping_b_move run
 
-# Report, time the result, and stream out as the first stepping does
+# Report, repair by threshold-voltage swaps where the new routing calls for it,
+# time the result, and stream out as the first stepping does
 "${orfs[@]}" NUM_CORES="$NUM_CORES" do-6_final.sdc do-6_report
+ECO_STEP=repair ECO_ODB=$results/6_final.odb "${eco[@]}" NUM_CORES="$NUM_CORES" RUN_LOG_NAME_STEM=6_stepping_b_repair run
+if [ -f "$results/stepping_b_repaired" ]; then
+  "${orfs[@]}" NUM_CORES="$NUM_CORES" do-6_report
+fi
 ECO_STEP=final ECO_ODB=$results/6_final.odb "${eco[@]}" NUM_CORES="$NUM_CORES" RUN_LOG_NAME_STEM=6_stepping_b_final run
 "${orfs[@]}" NUM_CORES="$NUM_CORES" do-gds
 for product in 6_final.odb 6_final.v 6_final.spef 6_final.def 6_final.gds; do

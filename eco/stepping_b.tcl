@@ -68,6 +68,182 @@ proc port_slack {label} {
   return $worst
 }
 
+# Repair the rerouted top by threshold-voltage swaps
+# Routing the whole top again moves slack by a few ps: on run 019's top it left
+# -0.9 ps of hold at FF from test_mode into core_reset_east_n and one pin 9 ps
+# over the slew limit. The kit's SLVT, LVT and RVT flavours of a cell share
+# its footprint and pins, so a swap keeps every placement and wire; it counts
+# as a resize. Only data-path cells are swapped: no register, clock-gate,
+# clock-tree cell, slice or SRAM. Hold is mended by slower flavours on the
+# path nearest its end, where the slow corner's setup through the cell has room;
+# slew by a faster flavour of the driver. The step writes the database for the
+# final report again only where it swapped a cell.
+set flavours {SL L R}
+proc flavour {inst step} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $::flavours $vt] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set name $stem[lindex $::flavours $index]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc swap {inst name} {
+  set from [[$inst getMaster] getName]
+  replace_cell [$inst getName] $name
+  dict set ::swapped [$inst getName] [list $from $name]
+}
+proc worst {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]
+}
+
+if {$step eq "repair"} {
+  foreach corner [get_scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  read_constraints
+  set hold_margin $::env(REPAIR_HOLD_MARGIN)
+  set setup_room $::env(REPAIR_SETUP_ROOM)
+  set ::swapped {}
+  foreach corner [get_scenes] {
+    note [format "repair: before: %s setup %.1f ps, hold %.1f ps" $corner [worst $corner max] [worst $corner min]]
+  }
+
+  # Pins over the slew limit: a faster flavour of their driver
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set over {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend over $pin
+    }
+  }
+  if {[llength $over] != [sta::max_slew_violation_count]} {
+    error "stepping_b: read [llength $over] slew violators in the report, the timer counts [sta::max_slew_violation_count]"
+  }
+  foreach name $over {
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![swappable $inst]} {
+      error "stepping_b: $name is over its slew limit, and its cell may not be swapped"
+    }
+    while {[set faster [flavour $inst -1]] ne ""} {
+      swap $inst $faster
+      if {[sta::max_slew_violation_count] < [llength $over]} {
+        break
+      }
+    }
+    note "repair: $name over its slew limit, driver [$inst getName] now [[$inst getMaster] getName]"
+  }
+
+  # Endpoints under the hold margin at the fast corner: slower flavours on the path
+  foreach corner [get_scenes] {
+    set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+      -group_path_count 1000 -endpoint_path_count 1]
+    note "repair: $corner: [llength $paths] endpoints under $hold_margin ps of hold"
+    # Timing objects do not outlive a swap, so each endpoint's path is found again
+    set ends {}
+    foreach path_end $paths {
+      lappend ends [get_full_name [$path_end pin]]
+    }
+    foreach end $ends {
+      set to [get_ports -quiet $end]
+      if {[llength $to] == 0} {
+        set to [get_pins $end]
+      }
+      set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $to] 0]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      set cells {}
+      foreach pin [lreverse [[$path_end path] pins]] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || ![$term isOutputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        if {[swappable $inst] && [lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+      }
+      foreach inst $cells {
+        if {$slack >= $hold_margin} {
+          break
+        }
+        set out {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend out [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+        while {[set slower [flavour $inst 1]] ne ""} {
+          set room 1e9
+          foreach pin $out {
+            set room [expr {min($room, [get_property $pin slack_max])}]
+          }
+          if {$room < $setup_room} {
+            break
+          }
+          swap $inst $slower
+          set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -scenes $corner -to $to] 0] slack]]
+        }
+      }
+      note [format "repair: %s hold %.1f ps after swaps" $end $slack]
+    }
+  }
+
+  # Judge the result on the same parasitics
+  foreach corner [get_scenes] {
+    note [format "repair: after: %s setup %.1f ps, hold %.1f ps" $corner [worst $corner max] [worst $corner min]]
+    foreach side {max min} {
+      if {[worst $corner $side] < 0} {
+        error "stepping_b: negative slack at $corner after the swaps"
+      }
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0} {
+    error "stepping_b: [sta::max_slew_violation_count] pins over their slew limit after the swaps"
+  }
+  dict for {name change} $::swapped {
+    note "repair: swapped $name [lindex $change 0] to [lindex $change 1]"
+  }
+  note "repair: [dict size $::swapped] cells swapped"
+  if {[dict size $::swapped] > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    set marker [open $::env(RESULTS_DIR)/stepping_b_repaired w]
+    puts $marker [dict size $::swapped]
+    close $marker
+  }
+  close $report
+  exit
+}
+
 # Time the start or the result on its own extraction
 # Detailed routing runs in a session that has not run the extractor, so the
 # start is timed in a session of its own, and the result on the final report's

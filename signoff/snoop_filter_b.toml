@@ -20,12 +20,15 @@ sdc = ["build/snoop_filter_b/constraints/snoop_filter.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # Changes against the first stepping
-# Only the home-agent pins move, and only their nets are routed again, so the
-# netlist, the placement and the clock tree stay as they are.
+# The home-agent pins move and the top is routed again. Where the new routing
+# leaves a hold or slew miss, the script swaps a data-path cell to another
+# threshold-voltage flavour of the same footprint (a resize), so the netlist's
+# cell types and the base layers' implants may change; the logic, the placement,
+# the clock tree and the outline stay as they are.
 [frozen]
 start = "build/snoop_filter/results/asap7/snoop_filter/base/6_final.odb"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pin_order", "outline"]
-reason = "the second stepping moves the home-agent pins 70 um south and routes their nets again; the first stepping's cells, tree and outline stay"
+keep = ["ports", "logic", "clock_tree", "placement", "pin_order", "outline"]
+reason = "the second stepping moves the home-agent pins 70 um south, routes the top again and may resize data-path cells by threshold-voltage swaps; the first stepping's cells, places, tree and outline stay"
 
 [[goal]]
 figure = "cells_added"
