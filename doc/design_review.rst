@@ -426,7 +426,8 @@ Second stepping review
 The plan for the second stepping's ECO (*Cluster Snoop Filter
 Specification*, section Second stepping) was reviewed against the
 customer's requirements before its script was written. The findings and the
-changes that followed are below.
+changes that followed are below. B20 was found by running the script, not by
+the review.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +457,8 @@ changes that followed are below.
        only at sign-off.
      - medium
      - The script stops with the figure on any negative slack after the
-       route. It makes no repair, so a miss is listed in the pending list
-       and any fix (sizing in the first stage of ingress) is a new step.
+       route. Its repair step (added after B20) swaps only threshold-voltage
+       flavours; a miss that the swaps leave stops the build.
      - the script's final timing at both corners
    * - B4
      - A patch that set the new delays without ``-max`` would also raise
@@ -470,13 +471,17 @@ changes that followed are below.
      - Upsizing for setup can break hold at FF on a short path through the
        same cells.
      - medium
-     - The script sizes and buffers nothing.
+     - The script buffers nothing, and its only resizes are swaps to a
+       slower flavour for hold, or a faster one for slew, each on a cell
+       whose slow-corner setup slack is at least 40 ps; the script then
+       stops on any negative slack at either corner.
      - sign-off hold at FF, frozen figures
    * - B6
      - Resizing a register or clock gate changes a clock net's load and
        moves the arrival at every sink on it.
      - medium
-     - No cell is sized or added, so the clock nets keep their loads.
+     - No cell is added, and no register, clock gate or clock-tree cell is
+       swapped, so the clock nets keep their loads.
      - sign-off port skew, frozen ``clock_tree``
    * - B7
      - A pin of another interface between the old and new positions would
@@ -489,9 +494,12 @@ changes that followed are below.
      - With no cell changed, a frozen table without ``netlist`` and
        ``base_layers`` proves less than the ECO guarantees.
      - medium
-     - The table keeps ``netlist``, ``placement`` and ``base_layers`` as
-       well, and the fill is left untouched.
-     - frozen keeps
+     - The table kept ``netlist``, ``placement`` and ``base_layers`` as
+       well, and the fill is left untouched. Since B20 the script may swap
+       a cell's flavour, which both keeps count as a change (nine on run
+       019's top), so the table keeps ``logic``, ``placement`` and
+       ``clock_tree`` and the goals count the resizes.
+     - frozen keeps, ``cells_resized``
    * - B9
      - Separate bounds on moved and resized cells would allow 2,000 in all.
      - low
@@ -550,12 +558,23 @@ changes that followed are below.
    * - B18
      - None. No register changes, so equivalence and latency carry over.
      - low
-     - The frozen ``netlist`` keep also compares the netlist with the
-       first stepping's.
-     - sign-off equiv and rtl, frozen ``netlist``
+     - The frozen ``logic`` keep also compares the netlist with the first
+       stepping's (only sizes and buffers may differ).
+     - sign-off equiv and rtl, frozen ``logic``
    * - B19
      - A patch that no longer applies would show only in ``make signoff``.
      - low
      - CI applies the patch in a dry run and validates the stepping's
        configuration.
      - CI
+   * - B20
+     - Routing the whole top again moves slack by a few picoseconds: run
+       019's rerouted top read -0.9 ps of hold at FF from ``test_mode``
+       into ``core_reset_east_n`` and one pin 9.3 ps over the slew limit,
+       and the script stopped (B3).
+     - medium
+     - A repair step after the final report swaps the driver of a pin over
+       its slew limit to a faster flavour, and data-path cells of each
+       endpoint under 5 ps of hold to a slower one, then the final report
+       runs again.
+     - the script's repair and final timing, sign-off slack and electrical

@@ -1421,17 +1421,31 @@ database in the flow's own setting, as a variant of the top's flow
 2. Find the 66 home-agent ports by name, and stop unless each lies on the
    east edge and no other pin lies on that edge between the old and new
    positions. Move each pin south by the shift, with its own layer and size.
-3. Remove the wires of the nets of those ports and only those, route them
-   again from an incremental global route, and route in detail. The router
-   must end with no marker.
-4. Time the result on its own extraction at both corners, report each port
+3. Remove the wires of the nets of those ports, route them again from an
+   incremental global route, then remove every signal wire and route the
+   whole top again in detail from the kept global routes, since detailed
+   routing over the kept wires of a routed top stopped with a pin without
+   access point (run 014). The router must end with no marker.
+4. Time the result on its final report's extraction at both corners. Where
+   a pin is over its slew limit, swap its driver to a faster flavour of the
+   same cell (LVT to SLVT, say); where an endpoint is under 5 ps of hold,
+   swap data-path cells on its path to a slower flavour, from the endpoint
+   back, while the slow corner's setup slack through the cell is at least
+   40 ps. The kit's SLVT, LVT and RVT flavours of a cell share footprint and
+   pins, so a swap keeps every place and wire; registers, clock gates,
+   clock-tree cells, the slices and the SRAMs are never swapped. Stop on any
+   negative slack or slew miss that remains. Where it swapped a cell, the
+   final report runs again.
+5. Time the result on its own extraction at both corners, report each port
    group again, and stop on any negative slack.
-5. Join the supplies and hand the database to the flow's final report and
+6. Join the supplies and hand the database to the flow's final report and
    GDS steps.
 
-The script sizes, adds and removes no cell, and leaves the fill as it is.
-The measured slack leaves no path that needs a repair. A miss found in step
-4 stops the build, and its fix would be a new step of the plan.
+The script adds, moves and removes no cell, and leaves the fill as it is.
+Routing the whole top again moves slack by a few picoseconds: on run 019's
+top it left -0.9 ps of hold at FF from ``test_mode`` into
+``core_reset_east_n`` and one pin 9.3 ps over the slew limit, which step 4
+mends by swaps (nine cells on that top, each a resize).
 
 What stays
 ----------
@@ -1443,7 +1457,8 @@ What stays
 * The outline and every pin other than the home-agent pins stay where they
   are.
 * At most 300 cells are added at the top, and at most 1,000 are moved or
-  resized. The script itself adds, moves and resizes none.
+  resized. The script adds and moves none, and resizes only by the swaps of
+  step 4.
 
 The first stepping's RTL, SDC and flow scripts stay as they are, so that make
 still rebuilds the first stepping's database.
@@ -1453,8 +1468,11 @@ Sign-off
 
 The stepping has its own sign-off configuration with the same locked limits.
 Its ``frozen`` table starts from the first stepping's final database and
-keeps the ports, the netlist, the logic, the clock tree, the placement, the
-cells and fill of the base layers, the pin order and the outline. Its goals
+keeps the ports, the logic, the clock tree, the placement, the pin order and
+the outline. It does not keep the netlist's cell types or the base layers,
+since a swap of step 4 changes a cell's flavour and with it the implant
+layers; the logic keep allows only sizes and buffers to differ, and the
+placement keep moves and removes no cell. Its goals
 are at most 300 cells added, none removed, and at most 1,000 cells moved or
 resized in all. Equivalence with the frozen RTL, the testbench on its
 netlist, flat timing across the hierarchy and the project's own checks (pin

@@ -16,7 +16,7 @@ The RTL is frozen at commit `bba1512`, whose change registered the core reset pe
 
 Closed:
 
-- Specification, interface, integration notes and review table: the plan's findings R1 to R15, a review of the specification (S1 to S14), the protocol models' ten counterexamples, a second review of the plan (P1 to P6), each with its directed testbench case, and the second stepping's plan review (B1 to B19).
+- Specification, interface, integration notes and review table: the plan's findings R1 to R15, a review of the specification (S1 to S14), the protocol models' ten counterexamples, a second review of the plan (P1 to P6), each with its directed testbench case, and the second stepping's plan review (B1 to B19) and B20, found when run 019's rerouted top missed hold by 0.9 ps.
 - Protocol models: `make model` passes both Murphi models (outside CI).
 - RTL at `WAYS` = 8, frozen as above. The top's own logic is 2.7 times its estimate because its FIFOs, queues and victim copies are flip-flops; `flow/scripts/unit_cells.sh` counts it by unit (39,612 cells, within 0.5% of the flow's netlist).
 - Testbench: twelve runs, all passing; the victim-window cases are paced by the probe pins and check that they hit their window. Coverage 100% of lines and 99.7% of branches at the top, 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
