@@ -136,3 +136,73 @@ The figures, from signoff's report of this run:
 
 Flat hold at FF is +3.86 ps, against -1.30 ps in run 018. The slice also
 passed ``signoff run --release`` (29 checks) beside the top's sign-off.
+
+The first stepping also passed the release bars, run beside the second
+stepping's routing with four jobs:
+
+.. code-block:: text
+
+   signoff run signoff/snoop_filter.toml --release -j 4
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The layout picture is ``images/019_top_final.png``.
+
+The second stepping: first attempt
+==================================
+
+The same ``make signoff`` went on to the second stepping's script on this
+top. Timed at the start with the stepping's SDC (610 ps on the request
+inputs, 560 ps on the probe outputs), in the flow's own mode, on its own
+extraction:
+
+.. code-block:: text
+
+   stepping_b: start: request_inputs       slow setup   167.1 ps
+   stepping_b: start: request_inputs       fast hold      2.4 ps
+   stepping_b: start: probe_outputs        slow setup   329.0 ps
+   stepping_b: start: probe_outputs        fast hold     43.4 ps
+   stepping_b: start: home_agent_outputs   slow setup   461.0 ps
+   stepping_b: start: home_agent_input     slow setup   331.6 ps
+   stepping_b: start: slow worst setup 20.9 ps, hold 17.2 ps, 0 pins over their slew limit
+   stepping_b: start: fast worst setup 314.4 ps, hold 1.2 ps, 0 pins over their slew limit
+
+It moved the 66 home-agent pins 69.984 um south and routed the top again
+in detail (15,597 violations after the first pass, 0 after the fifth). Timed
+on the final report's extraction, it stopped:
+
+.. code-block:: text
+
+   stepping_b: final: home_agent_outputs   slow setup   407.7 ps
+   stepping_b: final: home_agent_input     slow setup   266.7 ps
+   stepping_b: final: slow worst setup 21.5 ps, hold 16.6 ps, 1 pins over their slew limit
+   stepping_b: final: fast worst setup 313.8 ps, hold -0.9 ps, 1 pins over their slew limit
+   Error: stepping_b.tcl, 99 stepping_b: negative slack at fast after the move; the stepping needs a repair that this script does not make
+
+The miss is the path from ``test_mode`` into ``core_reset_east_n`` at FF
+(-0.94 ps), which the flow's own mode times since it leaves ``test_mode``
+free; the pin over its limit is ``place6898/Y``, 329.3 ps against 320 ps.
+Both come from routing the whole top again: the first stepping's routing of
+the same cells read +3.9 ps and 307 ps. ``make signoff`` therefore failed
+in the second stepping's stage, after the slice and the first stepping had
+signed off and ``make checks`` had passed.
+
+The script now has a repair step (commit ``06b045d``, review finding B20):
+after the final report it swaps the driver of each pin over its slew limit
+to a faster threshold-voltage flavour, and data-path cells of each endpoint
+under 5 ps of hold to a slower one while the slow corner's setup through the
+cell keeps 40 ps, then runs the final report again. The flavours share
+footprint and pins, so no place or wire changes. On this attempt's database
+the step swapped nine cells (``place6898`` LVT to SLVT; ``place7049`` and
+seven request-input buffers LVT to RVT) and read:
+
+.. code-block:: text
+
+   stepping_b: repair: after: slow setup 21.5 ps, hold 16.6 ps
+   stepping_b: repair: after: fast setup 313.8 ps, hold 3.6 ps
+
+signoff's frozen check, run alone on that database with the old table,
+counted the nine swaps as resizes (``cells_resized=9``, nothing added,
+removed or moved) and failed only its ``netlist`` and ``base_layers`` keeps,
+which a change of flavour breaks; the stepping's table now keeps ``logic``,
+``placement`` and ``clock_tree`` in their place. The second stepping was
+then built again with ``make signoff-second`` in the same build folder.
