@@ -181,8 +181,9 @@ on the final report's extraction, it stopped:
 The miss is the path from ``test_mode`` into ``core_reset_east_n`` at FF
 (-0.94 ps), which the flow's own mode times since it leaves ``test_mode``
 free; the pin over its limit is ``place6898/Y``, 329.3 ps against 320 ps.
-Both come from routing the whole top again: the first stepping's routing of
-the same cells read +3.9 ps and 307 ps. ``make signoff`` therefore failed
+Both come from routing the whole top again: on the first stepping's routing
+the same mode read +1.2 ps of hold at FF and no pin over its limit (the start
+lines above). ``make signoff`` therefore failed
 in the second stepping's stage, after the slice and the first stepping had
 signed off and ``make checks`` had passed.
 
