@@ -8,7 +8,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**The first stepping is signed off; the second stepping on the denser grid is being built, and release 1.0 is not made.** In run 019 (`make signoff` at commit `5ce6989`, in the build folder started empty at `5d445b4`) the slice gave SIGNOFF PASS (28 checks, and 29 with `signoff run --release`) and the first stepping's top gave SIGNOFF PASS (29 checks): setup +20.9 ps, hold +2.4 ps, port skew 41.4 ps at SS against 55.6 ps (72.7 ps in run 018, before the tree step delayed early clock gates), clock slew 29.3 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%, drc, lvs and levels clean. `make checks` passed all ten checks, flat timing across the hierarchy reading +20.9 ps setup at SS and +3.86 ps hold at FF. The same `make signoff` then went on to the second stepping's ECO on this top, which had not finished at this commit; the second stepping was last signed off on the old grid (run 016), where it failed only the IR drop.
+**The first stepping is signed off; the second stepping on the denser grid is being built, and release 1.0 is not made.** In run 019 (`make signoff` at commit `5ce6989`, in the build folder started empty at `5d445b4`) the slice gave SIGNOFF PASS (28 checks, and 29 with `signoff run --release`) and the first stepping's top gave SIGNOFF PASS (29 checks): setup +20.9 ps, hold +2.4 ps, port skew 41.4 ps at SS against 55.6 ps (72.7 ps in run 018, before the tree step delayed early clock gates), clock slew 29.3 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%, drc, lvs and levels clean. `make checks` passed all ten checks, flat timing across the hierarchy reading +20.9 ps setup at SS and +3.86 ps hold at FF. The same `make signoff` then went on to the second stepping's ECO on this top, which stopped after routing the whole top again: the flow's own mode read -0.9 ps of hold at FF (`test_mode` into `core_reset_east_n`) and one pin 9.3 ps over the slew limit. The script now mends such misses by threshold-voltage swaps of data-path cells, which keep every place and wire (commit `06b045d`, review finding B20), and the second stepping was being built again with `make signoff-second` at this commit; it was last signed off on the old grid (run 016), where it failed only the IR drop.
 
 The `make signoff` behind these figures ran in one build folder that started empty at commit `5d445b4` (runs 015, 018 and 019); each call reruns only the stages whose input content changed, so run 019's call at `5ce6989` reused every stage of both levels to GDS from its calls at `8e7f0fa` and `a94dcf8`. A pass from an empty folder takes about seven and a half hours, longer than a working session.
 
@@ -28,7 +28,7 @@ Closed:
 
 Open. `signoff/pending` is empty.
 
-- The second stepping on the denser grid: its ECO, sign-off and `make checks-b` were running in run 019's `make signoff` at this commit.
+- The second stepping on the denser grid: its first build stopped on -0.9 ps of hold at FF after the reroute; built again with the repair step, its sign-off and `make checks-b` were running at this commit.
 - One `make signoff` with SIGNOFF PASS at every configuration: the slice and the first stepping pass in run 019; the second stepping's has not finished.
 - Release 1.0 and the `v1.0` tag: not made, since the second stepping is not yet signed off on the denser grid.
 
