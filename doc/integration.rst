@@ -300,8 +300,10 @@ The change is a script run on the routed top database of the first stepping
 (``make top-b``, with the script and the SDC patch in ``eco/``). The clock
 tree is frozen, so no clock cell is added, moved or resized. The slices are
 not touched. At the top at most 300 cells are added and at most 1,000 are
-moved or resized, and the script itself changes no cell. No register is
-added, so the latency is unchanged. The result is proved equivalent to the
+moved or resized. The script adds, moves and removes no cell; where
+routing the top again leaves a hold or slew miss, it swaps data-path cells
+to another threshold-voltage flavour of the same footprint (nine in run
+019). No register is added, so the latency is unchanged. The result is proved equivalent to the
 frozen RTL and signed off again against the same limits, with its own
 configuration (``signoff/snoop_filter_b.toml``). The locked port budgets of
 that configuration state the first stepping's figures, so the new budgets
@@ -322,18 +324,22 @@ Sign-off state
      - Signed off (SIGNOFF PASS), also with the release bars
      - 013, 016, 018 and 019
    * - ``snoop_filter``, first stepping
-     - Signed off (SIGNOFF PASS): +20.9 ps setup at SS and +2.4 ps hold at
-       FF, port skew 41.4 ps at SS against 55.6 ps, static IR drop 2.10% on
-       VDD and 1.89% on VSS against 2.5%. Flat timing across the hierarchy
-       reads +20.9 ps setup at SS and +3.86 ps hold at FF.
+     - Signed off (SIGNOFF PASS), also with the release bars: +20.9 ps
+       setup at SS and +2.4 ps hold at FF, port skew 41.4 ps at SS against
+       55.6 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%.
+       Flat timing across the hierarchy reads +20.9 ps setup at SS and
+       +3.86 ps hold at FF.
      - 019
    * - ``snoop_filter_b``, second stepping
-     - Not signed off on the denser grid: its ECO on run 019's top was
-       running at this revision of the notes. On the old grid (run 016) it
-       failed only the IR drop, with the frozen table holding and no cell
-       added, moved or resized, +7.7 ps setup at SS and +3.0 ps hold at FF
-       with the stepping's budgets.
-     - 016
+     - Signed off (SIGNOFF PASS), also with the release bars: +21.5 ps
+       setup at SS and +4.7 ps hold at FF with the stepping's budgets, port
+       skew 41.2 ps at SS, the frozen table holding with no cell added,
+       moved or removed and nine cells resized by threshold-voltage swaps.
+       Flat timing reads +21.5 ps setup at SS and +1.39 ps hold at FF.
+     - 019
+
+Release 1.0 holds both revisions, with the views that ``make views``
+writes from run 019's databases.
 
 The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide
 every 6.3 um (run 018), where run 016 had M7 every 10.8 um and M8 and M9

@@ -207,3 +207,126 @@ removed or moved) and failed only its ``netlist`` and ``base_layers`` keeps,
 which a change of flavour breaks; the stepping's table now keeps ``logic``,
 ``placement`` and ``clock_tree`` in their place. The second stepping was
 then built again with ``make signoff-second`` in the same build folder.
+
+The second stepping, built again
+================================
+
+``make signoff-second`` at commit ``06b045d`` in the same build folder: the
+first stepping's stages were reused by their keys, and the second stepping's
+stage ran whole again, since its script had changed (77 minutes; detailed
+routing 56 minutes with 11 threads, peak 29.2 GB). The start timing and the
+routing were the same as the first attempt's, figure for figure (15,597
+violations after the first pass, 0 after the fifth). The repair step then
+swapped the same nine cells as on the first attempt's database:
+
+.. code-block:: text
+
+   stepping_b: repair: before: fast setup 313.8 ps, hold -0.9 ps
+   stepping_b: repair: place6898/Y over its slew limit, driver place6898 now BUFx2_ASAP7_75t_SL
+   stepping_b: repair: fast: 7 endpoints under 5 ps of hold
+   stepping_b: repair: core_reset_east_n$_DFF_P_/D hold 3.6 ps after swaps
+   stepping_b: repair: u_ingress0.port_flit[57]$_DFF_P_/D hold 4.8 ps after swaps
+   stepping_b: repair: after: fast setup 313.8 ps, hold 3.6 ps
+   stepping_b: repair: 9 cells swapped
+   stepping_b: final: slow worst setup 21.5 ps, hold 16.6 ps, 0 pins over their slew limit
+   stepping_b: final: fast worst setup 313.8 ps, hold 3.6 ps, 0 pins over their slew limit
+   stepping_b: done in 4604 s
+
+``core_reset_east_n`` stays under the 5 ps margin (3.6 ps): the other cells
+on its path were RVT already or had less than 40 ps of setup slack through
+them. Each port group at the stepping's budgets, in the flow's own mode
+(slow setup and fast hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Start (the first stepping's routing)
+     - Final
+   * - Request inputs at 610 ps
+     - +167.1, +2.4 ps
+     - +166.9, +4.8 ps
+   * - Probe outputs at 560 ps
+     - +329.0, +43.4 ps
+     - +328.9, +44.3 ps
+   * - Home-agent outputs at 400 ps
+     - +461.0, +35.9 ps
+     - +407.7, +65.1 ps
+   * - Home-agent credit input at 400 ps
+     - +331.6, +29.6 ps
+     - +266.7, +65.1 ps
+   * - Whole top
+     - +20.9, +1.2 ps
+     - +21.5, +3.6 ps
+
+The home-agent outputs lost 53 ps of setup to the 70 um of extra wire and
+kept 408 ps. Its sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 160 s
+   PASS  slack        36 of 36 items passed, 122 s
+   PASS  clocks       16 of 16 items passed, 266 s
+   PASS  ir           2 of 2 items passed, 764 s
+   PASS  drc          3 of 3 items passed, 1462 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS snoop_filter_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen table holds (ports, logic, clock tree, placement, pin order and
+outline unchanged from the first stepping's final database), and the goals
+read 0 cells added, 0 removed and 9 moved or resized (the nine swaps),
+against 300, 0 and 1,000; 12,740 nets were routed again. Setup +21.5 ps at
+SS and hold +4.7 ps at FF (``req0_flit[57]``) with the stepping's budgets;
+port skew 41.2 ps at SS; clock slew 29.3 ps; worst data slew 303.5 ps at SS;
+static IR drop 2.10% and 1.89% as in the first stepping.
+
+``make checks-b`` passed all eleven checks:
+
+.. code-block:: text
+
+   pin-offset: PASS 66 home-agent pins 69.984 um south, 405 other pins unchanged
+   slvt: PASS top 6.0% SLVT (2841 of 46967) at stage 6_final, limit 25%
+   scan: PASS slice 4 chains shift as traced, longest 701 flops; top 9 chains shift as traced, longest 2612 flops
+   flat: PASS slow setup WNS 21.48 ps, hold WNS 16.63 ps, limit 0; fast setup WNS 313.37 ps, hold WNS 1.39 ps, limit 0
+   checks: 11 passed, 0 failed
+
+Flat hold at FF is +1.39 ps, on slice 0's result into
+``g_slice[0].u_collect.u_result_fifo`` (+3.86 ps on the first stepping's
+routing). The repair step times the top with the slices' views, as the
+flow does, and does not see this path's flat figure.
+
+``make views`` (run beside the second stepping's sign-off) wrote every view
+of the slice and both steppings. The second stepping's LEF has
+``ha_valid`` at y = 100.752 um against 170.736 um in the first (69.984 um
+south), and ``ha_credit`` at 113.232 um against 183.216 um. The layout
+pictures are ``images/019_top_b_final.png`` and
+``images/019_east_edge_a_b.png`` (the east edge of the first stepping, left,
+and of the second, right).
+
+Release bars
+============
+
+``signoff run NAME.toml --release`` on each configuration, with nothing
+open (``signoff/pending`` empty):
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS snoop_filter_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's and the first stepping's ran at commit ``5ce6989``, the second
+stepping's at ``06b045d``; the commits between them change only the second
+stepping's script and configuration, the documents and runs/. Each compared
+its figures with ``runs/signoff.csv``.
+
+What the pass was not
+=====================
+
+- The build folder started empty at commit ``5d445b4``, and the figures
+  come from later calls in it (``make signoff`` at ``5ce6989``, then ``make
+  signoff-second`` at ``06b045d`` after ``make signoff`` had failed in the
+  second stepping's stage). Each call reran the stages whose inputs'
+  content had changed and reused the rest. No stage was run by hand, but
+  no single ``make signoff`` call has yet run every stage from an empty
+  folder at one commit.

@@ -206,7 +206,7 @@ beside this table give the cause and fix behind each run.
    * - 019 (019_tree_fix)
      - ``snoop_filter``
      - ``bba1512``
-     - ``make signoff`` with the early-gate tree step on run 018's placement, to GDS and the first stepping's sign-off: SIGNOFF PASS at both levels (port skew 41.4 ps at SS), ``make checks`` 10 of 10 (flat hold +3.86 ps at FF)
+     - ``make signoff`` with the early-gate tree step on run 018's placement, to GDS and the first stepping's sign-off: SIGNOFF PASS at both levels (port skew 41.4 ps at SS), ``make checks`` 10 of 10 (flat hold +3.86 ps at FF); the second stepping stopped on -0.9 ps of hold after its reroute, and with the repair step (``make signoff-second`` at ``06b045d``) gave SIGNOFF PASS (+21.5 ps, +4.7 ps, 9 cells resized) and ``make checks-b`` 11 of 11; all three configurations pass ``--release``
      - +20.9 at sign-off
      - 0
      - +2.4 (fast corner, sign-off)
