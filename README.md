@@ -31,7 +31,9 @@ Closed:
 
 Open. `signoff/pending` is empty, and no check fails.
 
-- One `make signoff` call from an empty build folder at one commit, running every stage of both levels and both steppings (see above).
+- One `make signoff` call from an empty build folder at one commit, running every stage of both levels and both steppings (see above). Such a call was started at commit `6a904f7` (the tagged release) in a new empty folder; it had not finished at this commit.
+
+CI (`.ci/run` on a fresh clone of `6a904f7` with an empty HOME) passed locally: 12 of 12.
 
 Known weaknesses, which no check fails on:
 
