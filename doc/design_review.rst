@@ -578,3 +578,4 @@ the review.
        endpoint under 5 ps of hold to a slower one, then the final report
        runs again.
      - the script's repair and final timing, sign-off slack and electrical
+       (runs 019 and 020: nine and six swaps)

@@ -161,7 +161,7 @@ grid. The static drop within the block is then budgeted at 3% per rail. The
 drop in the chip grid down to the pads is not part of that budget. The block's
 power and IR drop are reported by sign-off on the testbench workload: 210.2
 mW at TT, and a static drop of 2.10% on VDD and 1.89% on VSS with ideal
-supplies at the feed points under the M9 straps (run 019).
+supplies at the feed points under the M9 straps (runs 019 and 020).
 
 Scan and test
 =============
@@ -303,7 +303,7 @@ not touched. At the top at most 300 cells are added and at most 1,000 are
 moved or resized. The script adds, moves and removes no cell; where
 routing the top again leaves a hold or slew miss, it swaps data-path cells
 to another threshold-voltage flavour of the same footprint (nine in run
-019). No register is added, so the latency is unchanged. The result is proved equivalent to the
+019, six in run 020). No register is added, so the latency is unchanged. The result is proved equivalent to the
 frozen RTL and signed off again against the same limits, with its own
 configuration (``signoff/snoop_filter_b.toml``). The locked port budgets of
 that configuration state the first stepping's figures, so the new budgets
@@ -322,24 +322,25 @@ Sign-off state
      - Run
    * - ``sf_slice``
      - Signed off (SIGNOFF PASS), also with the release bars
-     - 013, 016, 018 and 019
+     - 013, 016, 018, 019 and 020
    * - ``snoop_filter``, first stepping
-     - Signed off (SIGNOFF PASS), also with the release bars: +20.9 ps
-       setup at SS and +2.4 ps hold at FF, port skew 41.4 ps at SS against
+     - Signed off (SIGNOFF PASS), also with the release bars: +21.7 ps
+       setup at SS and +2.2 ps hold at FF, port skew 41.4 ps at SS against
        55.6 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%.
-       Flat timing across the hierarchy reads +20.9 ps setup at SS and
-       +3.86 ps hold at FF.
-     - 019
+       Flat timing across the hierarchy reads +21.7 ps setup at SS and
+       +2.57 ps hold at FF.
+     - 020 (and 019)
    * - ``snoop_filter_b``, second stepping
-     - Signed off (SIGNOFF PASS), also with the release bars: +21.5 ps
-       setup at SS and +4.7 ps hold at FF with the stepping's budgets, port
+     - Signed off (SIGNOFF PASS), also with the release bars: +24.1 ps
+       setup at SS and +4.6 ps hold at FF with the stepping's budgets, port
        skew 41.2 ps at SS, the frozen table holding with no cell added,
-       moved or removed and nine cells resized by threshold-voltage swaps.
-       Flat timing reads +21.5 ps setup at SS and +1.39 ps hold at FF.
-     - 019
+       moved or removed and six cells resized by threshold-voltage swaps.
+       Flat timing reads +24.1 ps setup at SS and +0.88 ps hold at FF.
+     - 020 (and 019)
 
 Release 1.0 holds both revisions, with the views that ``make views``
-writes from run 019's databases.
+writes from run 020's databases. Run 020 built every stage from an empty
+build folder at the tagged commit.
 
 The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide
 every 6.3 um (run 018), where run 016 had M7 every 10.8 um and M8 and M9

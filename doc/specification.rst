@@ -1445,7 +1445,8 @@ The script adds, moves and removes no cell, and leaves the fill as it is.
 Routing the whole top again moves slack by a few picoseconds: on run 019's
 top it left -0.9 ps of hold at FF from ``test_mode`` into
 ``core_reset_east_n`` and one pin 9.3 ps over the slew limit, which step 4
-mends by swaps (nine cells on that top, each a resize).
+mends by swaps (nine cells on that top, each a resize, and six on run
+020's).
 
 What stays
 ----------

@@ -1,6 +1,6 @@
-========================================================
+=============================================================
 Run 020: one make signoff from an empty folder at the release
-========================================================
+=============================================================
 
 ``make signoff`` at commit ``6a904f7`` (tagged ``v1.0``) in a new worktree
 whose build folder started empty. Threads as in run 019. The call started
@@ -195,6 +195,21 @@ top with the slices' views, does not see.
 ``make views`` then wrote every view of the slice and both steppings from
 these databases, reusing every stage. The layout pictures are
 ``images/020_top_final.png`` and ``images/020_top_b_final.png``.
+
+Release bars
+============
+
+``signoff run NAME.toml --release`` on each configuration in the same
+folder at the same commit, after ``make signoff``, with nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS snoop_filter_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's ran beside the second stepping's routing, the others one at a
+time after ``make signoff`` had ended.
 
 What the pass was and was not
 =============================
