@@ -31,7 +31,7 @@ Closed:
 
 Open: nothing. `signoff/pending` is empty, and no check fails.
 
-CI (`.ci/run` on a fresh clone of `6a904f7` with an empty HOME) passed locally: 12 of 12.
+CI (`.ci/run` on a fresh clone of `c767b9c` with an empty HOME) passed locally: 12 of 12.
 
 Known weaknesses, which no check fails on:
 
