@@ -340,7 +340,7 @@ Sign-off state
 
 Release 1.0 holds both revisions, with the views that ``make views``
 writes from run 020's databases. Run 020 built every stage from an empty
-build folder at the tagged commit.
+build folder at release 1.0's commit, ``6a904f7``.
 
 The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide
 every 6.3 um (run 018), where run 016 had M7 every 10.8 um and M8 and M9

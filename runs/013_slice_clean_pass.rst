@@ -21,7 +21,6 @@ repeats exactly at a fixed thread count, so every figure equals run 010's.
    PASS  electrical   13 of 13 items passed, 316 s
    PASS  drc          3 of 3 items passed, 938 s
    PASS  mutants      2 of 2 items passed, 1013 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS sf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
@@ -52,8 +51,8 @@ repeats exactly at a fixed thread count, so every figure equals run 010's.
      - 16,353
      - 16,353
 
-The work tree lies outside the project's parent folder, so ``lock`` found
-no locked copy to compare and was not applicable. In the main checkout
+In that work tree the lock check found nothing to compare and was not
+applicable (its line, left out above, named the missing folder). In the main checkout
 ``signoff run --only lock`` passes on the same files. The DRC deck ran on
 its sample of windows, as in run 010.
 

@@ -2,7 +2,7 @@
 Run 020: one make signoff from an empty folder at the release
 =============================================================
 
-``make signoff`` at commit ``6a904f7`` (tagged ``v1.0``) in a new worktree
+``make signoff`` at commit ``6a904f7`` (release 1.0) in a new worktree
 whose build folder started empty. Threads as in run 019. The call started
 at 23:22 and was stopped at 01:30 with the working session, while the top's
 ECO stage was routing; it was called again at 01:33 in the same folder at

@@ -216,7 +216,7 @@ beside this table give the cause and fix behind each run.
    * - 020 (020_single_call)
      - ``snoop_filter``
      - ``bba1512``
-     - ``make signoff`` at ``6a904f7`` (``v1.0``) from an empty build folder, in two calls (the first stopped with its session in the ECO stage): every stage of both levels and both steppings built again; SIGNOFF PASS at the slice (figures equal to run 013), the first stepping (+21.7 ps, +2.2 ps) and the second (+24.1 ps, +4.6 ps, 6 cells resized); ``make checks`` 10 of 10 and ``make checks-b`` 11 of 11 (flat hold +2.57 and +0.88 ps at FF); ``make views`` wrote every view
+     - ``make signoff`` at ``6a904f7`` (release 1.0) from an empty build folder, in two calls (the first stopped with its session in the ECO stage): every stage of both levels and both steppings built again; SIGNOFF PASS at the slice (figures equal to run 013), the first stepping (+21.7 ps, +2.2 ps) and the second (+24.1 ps, +4.6 ps, 6 cells resized); ``make checks`` 10 of 10 and ``make checks-b`` 11 of 11 (flat hold +2.57 and +0.88 ps at FF); ``make views`` wrote every view
      - +21.7 at sign-off
      - 0
      - +2.2 (fast corner, sign-off)

@@ -8,7 +8,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**Release 1.0: the slice and both steppings of the top are signed off, each with SIGNOFF PASS and again with the release bars (`signoff run --release`).** The figures come from run 020: `make signoff` at commit `6a904f7` (tagged `v1.0`) in a build folder that started empty built every stage of both levels and both steppings and gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and the second stepping (30), and `make checks` (10 of 10) and `make checks-b` (11 of 11) passed. It took two calls in that folder at that commit, since the first was stopped with its working session during the top's ECO stage; the second reused the stages that the first had finished and ran the rest. No stage was run by hand. `make views` then wrote every view from those databases.
+**Release 1.0: the slice and both steppings of the top are signed off, each with SIGNOFF PASS and again with the release bars (`signoff run --release`).** The figures come from run 020: `make signoff` at commit `6a904f7`, release 1.0's commit, in a build folder that started empty built every stage of both levels and both steppings and gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and the second stepping (30), and `make checks` (10 of 10) and `make checks-b` (11 of 11) passed. It took two calls in that folder at that commit, since the first was stopped with its working session during the top's ECO stage; the second reused the stages that the first had finished and ran the rest. No stage was run by hand. `make views` then wrote every view from those databases.
 
 - First stepping: setup +21.7 ps at SS, hold +2.2 ps at FF, port skew 41.4 ps at SS against 55.6 ps, clock slew 29.0 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%, drc, lvs and levels clean; flat timing across the hierarchy +21.73 ps setup and +2.57 ps hold.
 - Second stepping (request inputs at 610 ps, probe outputs at 560 ps, home-agent pins 69.984 um south): setup +24.1 ps, hold +4.6 ps, port skew 41.2 ps; the frozen table holds with 0 cells added, 0 removed, 0 moved and 6 resized (goals 300, 0 and 1,000). The script routes the whole top again after the pin move and then mends any hold or slew miss by threshold-voltage swaps of data-path cells, which keep every place and wire (review finding B20; run 019 needed it for -0.9 ps of hold). Flat hold at FF reads +0.88 ps.
