@@ -333,7 +333,18 @@ foreach path [find_timing_paths -from $data_inputs -group_path_count 10000 -endp
 foreach path [find_timing_paths -to $data_outputs -group_path_count 10000 -endpoint_path_count 1] {
   lappend port_pins {*}[get_pins -quiet -of [get_cells -of [get_property $path startpoint]] -filter "is_clock == 1"]
 }
-set ::port_pins [lsort -unique $port_pins]
+# Order them by name
+# Each later edit visits the registers, and the clock gates above them, in this
+# order. Sorted as handles, whose text follows memory addresses, the early-gate
+# rounds took the gates in another order in each run (run 020 against its rebuild).
+set by_name {}
+foreach pin $port_pins {
+  dict set by_name [get_full_name $pin] $pin
+}
+set ::port_pins {}
+foreach name [lsort -dictionary [dict keys $by_name]] {
+  lappend ::port_pins [dict get $by_name $name]
+}
 
 # Report the port registers against the mean
 # Sign-off holds the registers on port paths to 5% of the period from the mean.
@@ -399,20 +410,28 @@ proc pin_score {pin} {
 # from the tree net within 150 um whose arrival lies nearest to that much ahead
 # of its own clock pin, through a buffer of its own beside that net's driver
 # when the net is more than 20 um away.
-set gates {}
-foreach pin $::port_pins {
-  if {![dict exists $arrivals $pin]} {
-    continue
+# Collect the offsets of each clock gate's port registers, by gate name
+proc gate_offsets {arrivals} {
+  set gates {}
+  foreach pin $::port_pins {
+    if {![dict exists $arrivals $pin]} {
+      continue
+    }
+    set gate [net_driver [branch_root [[sta::sta_to_db_pin $pin] getNet]]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    dict lappend gates [$gate getName] [expr {([dict get $arrivals $pin slow] * 1e12 - $::mean(slow) \
+      + [dict get $arrivals $pin fast] * 1e12 - $::mean(fast)) / 2.0}]
   }
-  set gate [net_driver [branch_root [[sta::sta_to_db_pin $pin] getNet]]]
-  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
-    continue
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $gates]] {
+    dict set sorted $name [dict get $gates $name]
   }
-  dict lappend gates [$gate getName] [expr {([dict get $arrivals $pin slow] * 1e12 - $::mean(slow) \
-    + [dict get $arrivals $pin fast] * 1e12 - $::mean(fast)) / 2.0}]
+  return $sorted
 }
 set gates_moved 0
-dict for {name offsets} $gates {
+dict for {name offsets} [gate_offsets $arrivals] {
   set late [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
   if {$late <= 20.0} {
     continue
@@ -469,21 +488,6 @@ set arrivals [measure_mean]
 # beside the gate, before its clock pin, for every gate whose port registers are
 # still more than 15 ps early on the average of both corners. A buffer there
 # delays every register below the gate alike, so it adds no spread among them.
-proc gate_offsets {arrivals} {
-  set gates {}
-  foreach pin $::port_pins {
-    if {![dict exists $arrivals $pin]} {
-      continue
-    }
-    set gate [net_driver [branch_root [[sta::sta_to_db_pin $pin] getNet]]]
-    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    dict lappend gates [$gate getName] [expr {([dict get $arrivals $pin slow] * 1e12 - $::mean(slow) \
-      + [dict get $arrivals $pin fast] * 1e12 - $::mean(fast)) / 2.0}]
-  }
-  return $gates
-}
 set gates_delayed {}
 for {set round 0} {$round < 6} {incr round} {
   set inserted 0
