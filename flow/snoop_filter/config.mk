@@ -120,4 +120,8 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 
 # Final report
+# The ECO stage and the final report time the top in the sign-off modes, one
+# session a mode and corner.
+export MODE_TIMING_SH = $(TOP_FLOW)/mode_timing.sh
+export MODE_TIMING_TCL = $(TOP_FLOW)/mode_timing.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_corners.tcl

@@ -1,8 +1,10 @@
 # Top ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set margin_slew $::env(ECO_SLEW_MARGIN)
 set margin_setup $::env(ECO_SETUP_MARGIN)
@@ -15,10 +17,26 @@ proc note {text} {
   flush $::report
 }
 
+# Time the routed top in the sign-off modes
+note [exec bash $::env(MODE_TIMING_SH) $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.spef \
+  $::env(TOP_SDC_FILE) $::env(REPORTS_DIR)/eco_timing before 2>@1]
+
 # Read the routed wires' parasitics into both corners
 foreach corner [get_scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+# Read the constraints after the wires
+# The port budgets count from the register whose clock arrives nearest the
+# mean when the constraints are read. 5_route.sdc fixed that register before
+# routing, and on the extracted tree it lay a few picoseconds off the mean, so
+# the ECO repaired hold to 10 ps on one reading and sign-off found +1.3 to
+# +2.2 ps on another. The flow's own mode holds the second stepping's budgets
+# and leaves the test controls free, so its hold checks cover both sign-off
+# modes.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Report the misses that this stage repairs
 proc report_misses {label} {

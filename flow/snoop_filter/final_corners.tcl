@@ -1,25 +1,33 @@
-# Final timing at each corner
+# Final timing in each mode
 
-# Annotate every corner with the extracted parasitics
-# The stock report reads the SPEF once, which leaves the fast corner's hold a few
-# picoseconds away from sign-off.
-set spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner [get_scenes] {
-  read_spef -corner $corner $spef
+# Time the result in the sign-off modes
+# Each mode and corner is timed in a session of its own, with the constraints
+# read after the extracted wires, as sign-off reads them. The flow's own mode
+# and its session, which read the constraints before the wires, reported hold
+# misses that sign-off did not see (-12.3 ps at FF from test_mode).
+set sdc $::env(TOP_SDC_FILE)
+if {[info exists ::env(FINAL_SDC)]} {
+  set sdc $::env(FINAL_SDC)
 }
-
-# Report slack at each corner
+set timing [exec bash $::env(MODE_TIMING_SH) $::env(RESULTS_DIR)/6_final.odb \
+  $::env(RESULTS_DIR)/6_final.spef $sdc $::env(REPORTS_DIR)/final_timing final 2>@1]
 set report $::env(REPORTS_DIR)/6_final_corners.rpt
 set stream [open $report w]
-foreach corner [get_scenes] {
-  foreach {side label} {max setup min hold} {
-    set worst [sta::worst_slack_scene $corner $side]
-    set total [sta::total_negative_slack_scene_cmd $corner $side]
-    set line [format "final: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner $label \
-      [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
-    puts $line
-    puts $stream $line
+foreach entry [split $timing "\n"] {
+  if {[regexp {^total (\S+) (\S+) setup (\S+) (\S+) hold (\S+) (\S+) slew (\d+)$} $entry -> mode corner \
+      setup setup_total hold hold_total slew]} {
+    set line [format "final: %s %s setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps), %d pins over the slew limit" \
+      $mode $corner $setup $setup_total $hold $hold_total $slew]
+  } elseif {[regexp {^port (\S+) (\S+) (\S+) (\S+) (\S+)$} $entry -> mode corner group check slack]} {
+    set line [format "final: %s %s %-18s %-5s %s ps" $mode $corner $group $check $slack]
+  } elseif {[regexp {^net (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $entry -> mode corner port length slew setup hold]} {
+    set line [format "final: %s %s %-12s %6.1f um, slew %5.1f ps, setup %6.1f ps, hold %6.1f ps" $mode $corner $port \
+      $length $slew $setup $hold]
+  } else {
+    error "final: unread line from the mode timing: $entry"
   }
+  puts $line
+  puts $stream $line
 }
 
 # Count the standard cells by threshold voltage
@@ -42,11 +50,4 @@ puts $line
 puts $stream $line
 close $stream
 
-# Keep the worst paths of each corner
-foreach name [get_scenes] {
-  report_checks -scenes $name -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/6_final_${name}_setup.rpt
-  report_checks -scenes $name -path_delay max -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/6_final_${name}_setup.rpt
-  report_checks -scenes $name -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/6_final_${name}_hold.rpt
-  report_checks -scenes $name -path_delay min -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/6_final_${name}_hold.rpt
-}
-puts "final: corner reports in $::env(REPORTS_DIR)"
+puts "final: timing reports in $::env(REPORTS_DIR)/final_timing"

@@ -43,6 +43,8 @@ STAGES = {
     "ECO_SLEW_MARGIN": ["eco"],
     "ECO_SETUP_MARGIN": ["eco"],
     "ECO_HOLD_MARGIN": ["eco"],
+    "MODE_TIMING_SH": ["final"],
+    "MODE_TIMING_TCL": ["final"],
 }
 
 
