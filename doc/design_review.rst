@@ -457,8 +457,8 @@ the review.
        only at sign-off.
      - medium
      - The script stops with the figure on any negative slack after the
-       route. Its repair step (added after B20) swaps only threshold-voltage
-       flavours; a miss that the swaps leave stops the build.
+       route. Since release 1.1 a miss on a moved net is mended in metal,
+       and one that metal cannot mend goes on to sign-off (B33).
      - the script's final timing at both corners
    * - B4
      - A patch that set the new delays without ``-max`` would also raise
@@ -494,11 +494,9 @@ the review.
      - With no cell changed, a frozen table without ``netlist`` and
        ``base_layers`` proves less than the ECO guarantees.
      - medium
-     - The table kept ``netlist``, ``placement`` and ``base_layers`` as
-       well, and the fill is left untouched. Since B20 the script may swap
-       a cell's flavour, which both keeps count as a change (nine on run
-       019's top), so the table keeps ``logic``, ``placement`` and
-       ``clock_tree`` and the goals count the resizes.
+     - The table keeps ``netlist``, ``placement`` and ``base_layers``, and
+       the fill is left untouched. Release 1.0's repair step (B20) swapped
+       flavours and dropped both keeps; release 1.1 keeps them again.
      - frozen keeps, ``cells_resized``
    * - B9
      - Separate bounds on moved and resized cells would allow 2,000 in all.
@@ -573,9 +571,166 @@ the review.
        into ``core_reset_east_n`` and one pin 9.3 ps over the slew limit,
        and the script stopped (B3).
      - medium
-     - A repair step after the final report swaps the driver of a pin over
-       its slew limit to a faster flavour, and data-path cells of each
-       endpoint under 5 ps of hold to a slower one, then the final report
-       runs again.
-     - the script's repair and final timing, sign-off slack and electrical
-       (runs 019 and 020: nine and six swaps)
+     - Release 1.0 added a repair step that swapped threshold-voltage
+       flavours (nine cells in run 019, six in run 020). Since release 1.1
+       the stepping routes only the 66 home-agent nets and keeps every
+       other wire, so the whole-top reroute and its slack shift are gone,
+       and the repair step is removed. A miss on a moved net is mended in
+       metal (B34).
+     - frozen ``netlist`` and ``base_layers``, ``cells_resized`` of 0
+       (run 021)
+
+Metal-only method review
+========================
+
+The revised method for the second stepping (*Cluster Snoop Filter
+Specification*, section Second stepping, the version written for release
+1.1) was read against the customer's requirements before its script
+changed, by a reviewer who had no part in it and was given only those two
+texts. It worked four cases: the 66 home-agent nets against 400 ps and at
+FF hold, their slew at SS, the router touching a neighbour or a clock
+trunk, and a held net whose shapes the router cannot see. The table keeps
+each finding with the answer now in the method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B21
+     - A port buffer that lies between the old and the new pin gets a
+       shorter wire after the move and loses hold slack, which the method
+       did not report for the home-agent group. The metal remedies cut
+       delay and make such a miss worse.
+     - medium
+     - The script reports each of the 66 nets (routed length, slew at the
+       port, setup and hold slack at SS and FF) before the move and after
+       the route. A hold miss takes a detour, never a faster route.
+     - the per-net table in the run record, sign-off hold at FF
+   * - B22
+     - The run along the east edge is vertical, so it lies on M3, M5 or
+       M7 and not on M4, and the estimate of a few picoseconds is too low
+       (about 22 ps on the section's own figures).
+     - low
+     - Each net's change is taken from the extracted result, not from the
+       estimate. The layer remedy keeps the run on M5 or M7.
+     - the per-net table before and after, sign-off setup
+   * - B23
+     - Slew at the moved ports was not measured, and 70 um of wire slows
+       the edge at the port by tens of picoseconds at SS.
+     - medium
+     - The per-net table gives each port's slew at SS and FF, and the
+       timing counts every pin over its Liberty or SDC limit.
+     - the per-net table, sign-off electrical
+   * - B24
+     - Held clock wires turned into special wiring lose their non-default
+       spacing, so a new wire could run at minimum spacing beside a clock
+       trunk and change its coupling.
+     - high
+     - In the scratch session each shape of a net with a non-default rule
+       is also covered by an obstruction as wide as the rule's extra
+       spacing. The run record compares the clock figures of both
+       steppings.
+     - sign-off clocks (port skew, clock slew) against the first
+       stepping's, run 021
+   * - B25
+     - The goal allows 100 rerouted nets, while the method stops on any
+       changed net, and a rerouted clock trunk would pass the frozen
+       clock-tree keep, which compares cells and sinks.
+     - medium
+     - The script's comparison of every other net's wiring stops the
+       build on any change, clock nets included. The goal stays at 100
+       nets, with 66 as the aim, and every other net that changes is
+       named in the run record.
+     - the script's wire comparison, frozen ``nets_rerouted``
+   * - B26
+     - A held shape that the conversion misses is invisible to the router,
+       which can then short a new wire to it with no marker.
+     - high
+     - The scratch session compares each converted net's special shapes
+       with its wire shapes layer by layer and stops on any difference.
+     - the conversion check, sign-off drc and lvs
+   * - B27
+     - ``extract_parasitics`` drops the router's patches, so a DEF written
+       after it would lose them.
+     - medium
+     - No session that writes a database or DEF runs the extractor. The
+       start is timed on the first stepping's final extraction.
+     - the script's wire comparison, which covers patches
+   * - B28
+     - A net without a wire stays regular and would be routed in the
+       scratch session.
+     - medium
+     - Every net other than the 66 is made special, with or without
+       wires, and the scratch session stops unless exactly 66 regular
+       signal nets remain.
+     - the net count in the scratch session, frozen ``nets_rerouted``
+   * - B29
+     - The splice was not specified, and vias generated in the scratch
+       block or a new rule's widths could be lost on the way back.
+     - medium
+     - The new wiring is copied operation by operation, vias by name,
+       with a via generated in the scratch block created again in the
+       database, and the 66 nets are compared with the scratch session's
+       shapes.
+     - the splice comparison, sign-off drc and lvs
+   * - B30
+     - Timing after the move could reuse the start's parasitics or read
+       one SPEF for both corners.
+     - medium
+     - The final report extracts the result afresh, and each mode and
+       corner is timed in a session of its own with the constraints read
+       after the SPEF.
+     - sign-off timing, which extracts afresh
+   * - B31
+     - A cell change under step 5 cannot pass the frozen base layers or
+       the goals.
+     - high
+     - The stepping is metal-only. A miss that metal cannot mend is
+       recorded and stays open, and no cell is changed.
+     - frozen ``netlist`` and ``base_layers``
+   * - B32
+     - A patch that kept 500 ps would pass sign-off, which only bounds the
+       SDC's budgets from below.
+     - medium
+     - The locked port entries bind first, so the configuration cannot
+       carry tighter ones. The patch must apply or the build stops, CI
+       applies it in a dry run (B19), and the script's port report times
+       each group at the stepping's budgets.
+     - CI, the script's port report
+   * - B33
+     - Stopping on any timing miss leaves no GDS and no sign-off report.
+     - medium
+     - The script stops only on a fault of the method. A miss that the
+       metal remedies leave goes on to GDS, where sign-off judges it.
+     - the script's stop conditions
+   * - B34
+     - The remedy loop was unbounded, and a layer range would apply to
+       every regular net in the session.
+     - medium
+     - Each remedy runs once, in order, on the missing nets alone, with
+       the passing nets held as special wiring.
+     - the script's remedy log in the run record
+   * - B35
+     - The new pin shapes were checked only against other pins.
+     - low
+     - Not changed. The pins keep their layer, size and pitch on free
+       tracks, and sign-off's drc and routing checks cover their
+       surroundings.
+     - sign-off drc and routing
+   * - B36
+     - The stepping's views were not named.
+     - low
+     - ``make views`` writes the stepping's LEF, Liberty at three corners
+       (one session a corner, no driving cell), netlist, SPEF and SDC.
+     - ``make views``
+   * - B37
+     - The measured start came from run 011, not from the frozen start.
+     - low
+     - The run record names the frozen start's run and gives the start
+       figures from it, with the per-net table and the splice counts.
+     - run 021

@@ -1361,9 +1361,10 @@ Second stepping
 ===============
 
 The second stepping is the first stepping's routed top after one ECO for the
-next stepping of the cluster interconnect. Its RTL, slices, clock tree and
-outline are those of the first stepping, and it is signed off against the
-same limits.
+next stepping of the cluster interconnect. Its RTL, cells, slices, clock
+tree and outline are those of the first stepping, it differs only in the
+wiring of the home-agent nets, and it is signed off against the same
+limits.
 
 Changes
 -------
@@ -1412,54 +1413,67 @@ the ``ha_credit`` input path longer, which only helps its hold check.
 The script
 ----------
 
-``eco/stepping_b.tcl`` runs on a copy of the first stepping's final top
-database in the flow's own setting, as a variant of the top's flow
-(``make top-b``):
+The stepping is a metal-only change on the first stepping's masks. Only the
+nets of the 66 home-agent ports are routed again, and every other wire and
+via of the top, the clock nets' included, stays as it is on the first
+stepping's final database (the frozen start). No cell is added, removed,
+moved or resized, and the fill stays. ``eco/stepping_b.tcl`` runs on a copy
+of that database as a variant of the top's flow (``make top-b``):
 
-1. Time the copy with the stepping's SDC at both corners on its own
-   extraction, and report the setup and hold slack of each port group.
+1. Time the start on its final extraction in ``func`` and ``shift`` at SS
+   and FF, one session a mode and corner, with the stepping's SDC read after
+   the parasitics, as sign-off reads it. Report the setup and hold slack of
+   each port group, and for each of the 66 nets its routed length, the slew
+   at its port and the slack of its path at SS and FF. These sessions write
+   nothing, so no database or DEF comes from a session that has run the
+   extractor.
 2. Find the 66 home-agent ports by name, and stop unless each lies on the
    east edge and no other pin lies on that edge between the old and new
    positions. Move each pin south by the shift, with its own layer and size.
-3. Remove the wires of the nets of those ports, route them again from an
-   incremental global route, then remove every signal wire and route the
-   whole top again in detail from the kept global routes, since detailed
-   routing over the kept wires of a routed top stopped with a pin without
-   access point (run 014). The router must end with no marker.
-4. Time the result on its final report's extraction at both corners. Where
-   a pin is over its slew limit, swap its driver to a faster flavour of the
-   same cell (LVT to SLVT, say); where an endpoint is under 5 ps of hold,
-   swap data-path cells on its path to a slower flavour, from the endpoint
-   back, while the slow corner's setup slack through the cell is at least
-   40 ps. The kit's SLVT, LVT and RVT flavours of a cell share footprint and
-   pins, so a swap keeps every place and wire; registers, clock gates,
-   clock-tree cells, the slices and the SRAMs are never swapped. Stop on any
-   negative slack or slew miss that remains. Where it swapped a cell, the
-   final report runs again.
-5. Time the result on its own extraction at both corners, report each port
-   group again, and stop on any negative slack.
+3. Remove the wires of the 66 port nets (each runs from its pin to the
+   port's buffer) and write the database as DEF. In a scratch session read
+   from that DEF, make every other net special, with or without wires, and
+   turn each routed net's wire shapes and vias into special wiring. Stop
+   unless the special shapes equal the wire shapes layer by layer, and
+   unless exactly 66 regular signal nets remain. Shapes of a net with a
+   non-default rule (the clock tree's) are also kept apart by an
+   obstruction as wide as the rule's extra spacing. The router treats
+   special wiring as fixed shapes, which it neither moves nor rips up, and
+   it routes only the 66 regular nets, globally and then in detail. It must
+   end with no marker.
+4. Copy the 66 nets' new wiring, operation by operation, into the moved
+   copy of the first stepping's database, and compare it there with the
+   scratch session's. Compare every other net's wiring with the start,
+   shape by shape and via by via, and stop on any difference.
+5. Extract the result afresh and time it as in step 1. A slew or timing
+   miss on a moved net is mended in metal only, once for each remedy in
+   this order, with the passing nets held as special wiring: the missing
+   nets are routed again on M4 and above, so that their run along the edge
+   takes M5 or M7 and not the resistive M3, and then also with a rule of
+   double width. A hold miss takes a detour instead. Steps 4 and 5 repeat after
+   each remedy. A cell change would break the base layers, so a miss that
+   metal cannot mend is written to the run record and stays open, and the
+   build goes on to the final report, GDS and sign-off.
 6. Join the supplies and hand the database to the flow's final report and
-   GDS steps.
+   GDS steps. ``make views`` writes the stepping's own views.
 
-The script adds, moves and removes no cell, and leaves the fill as it is.
-Routing the whole top again moves slack by a few picoseconds: on run 019's
-top it left -0.9 ps of hold at FF from ``test_mode`` into
-``core_reset_east_n`` and one pin 9.3 ps over the slew limit, which step 4
-mends by swaps (nine cells on that top, each a resize, and six on run
-020's).
+The script stops on a fault of the method itself: a pin check, a router
+marker, a held wire that differs, special shapes that miss a wire shape, or
+a splice that does not match.
 
 What stays
 ----------
 
-* No clock-tree cell is added, moved or resized, so the clock arrivals at
-  the port registers, and their skew, stay as signed off.
+* Every cell keeps its master, place and orientation, the fill included,
+  so the base layers are the first stepping's.
+* Every wire and via other than those of the 66 home-agent nets stays, so
+  the clock tree's wires and its arrivals at every register are the first
+  stepping's. Port-register skew at SS, TT and FF and clock slew must equal
+  the first stepping's figures.
 * The four slices keep their views, places and orientation.
 * No register is added or removed, so every latency is unchanged.
 * The outline and every pin other than the home-agent pins stay where they
   are.
-* At most 300 cells are added at the top, and at most 1,000 are moved or
-  resized. The script adds and moves none, and resizes only by the swaps of
-  step 4.
 
 The first stepping's RTL, SDC and flow scripts stay as they are, so that make
 still rebuilds the first stepping's database.
@@ -1469,16 +1483,14 @@ Sign-off
 
 The stepping has its own sign-off configuration with the same locked limits.
 Its ``frozen`` table starts from the first stepping's final database and
-keeps the ports, the logic, the clock tree, the placement, the pin order and
-the outline. It does not keep the netlist's cell types or the base layers,
-since a swap of step 4 changes a cell's flavour and with it the implant
-layers; the logic keep allows only sizes and buffers to differ, and the
-placement keep moves and removes no cell. Its goals
-are at most 300 cells added, none removed, and at most 1,000 cells moved or
-resized in all. Equivalence with the frozen RTL, the testbench on its
-netlist, flat timing across the hierarchy and the project's own checks (pin
-sides with the home-agent offset, latency) run on it as on the first
-stepping.
+keeps the ports, the netlist, the logic, the clock tree, the placement, the
+base layers, the pin order and the outline. Its goals are at most 300 cells
+added, none removed, at most 1,000 cells moved or resized in all, and at
+most 100 nets routed again. The aim is the 66 home-agent nets alone, and any
+other net that the router touches is named in the run record with its
+reason. Equivalence with the frozen RTL, the testbench on its netlist,
+flat timing across the hierarchy and the project's own checks (pin sides
+with the home-agent offset, latency) run on it as on the first stepping.
 
 Protocol models
 ===============
