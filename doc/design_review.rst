@@ -609,7 +609,9 @@ each finding with the answer now in the method.
      - medium
      - The script reports each of the 66 nets (routed length, slew at the
        port, setup and hold slack at SS and FF) before the move and after
-       the route. A hold miss takes a detour, never a faster route.
+       the route. The metal remedies run only for the nets that miss, and
+       the script has no metal remedy for hold, so a hold miss stays open
+       and goes to sign-off.
      - the per-net table in the run record, sign-off hold at FF
    * - B22
      - The run along the east edge is vertical, so it lies on M3, M5 or
@@ -631,12 +633,12 @@ each finding with the answer now in the method.
        spacing, so a new wire could run at minimum spacing beside a clock
        trunk and change its coupling.
      - high
-     - In the scratch session each shape of a net with a non-default rule
-       is also covered by an obstruction as wide as the rule's extra
-       spacing. The run record compares the clock figures of both
-       steppings.
-     - sign-off clocks (port skew, clock slew) against the first
-       stepping's, run 021
+     - The script's check measures the spacing between each new wire and
+       every held wire of a net with a non-default rule, and stops where
+       it is under the rule's. The run record compares the clock figures
+       of both steppings.
+     - the spacing check, sign-off clocks (port skew, clock slew) against
+       the first stepping's, run 021
    * - B25
      - The goal allows 100 rerouted nets, while the method stops on any
        changed net, and a rerouted clock trunk would pass the frozen
@@ -651,9 +653,13 @@ each finding with the answer now in the method.
      - A held shape that the conversion misses is invisible to the router,
        which can then short a new wire to it with no marker.
      - high
-     - The scratch session compares each converted net's special shapes
-       with its wire shapes layer by layer and stops on any difference.
-     - the conversion check, sign-off drc and lvs
+     - The conversion takes every segment with its extended ends, every
+       via and every patch of a wire. The script's check reads the DEF
+       that the scratch session read and compares each held wire in it
+       with the start, step by step. No check compares the special shapes
+       with the wires shape by shape, so a short to a shape that the
+       conversion missed is left to sign-off's drc and lvs.
+     - the DEF comparison, sign-off drc and lvs
    * - B27
      - ``extract_parasitics`` drops the router's patches, so a DEF written
        after it would lose them.
@@ -676,7 +682,7 @@ each finding with the answer now in the method.
      - The new wiring is copied operation by operation, vias by name,
        with a via generated in the scratch block created again in the
        database, and the 66 nets are compared with the scratch session's
-       shapes.
+       wires step by step.
      - the splice comparison, sign-off drc and lvs
    * - B30
      - Timing after the move could reuse the start's parasitics or read
@@ -713,7 +719,10 @@ each finding with the answer now in the method.
        every regular net in the session.
      - medium
      - Each remedy runs once, in order, on the missing nets alone, with
-       the passing nets held as special wiring.
+       the passing nets held as special wiring. Detailed routing opens the
+       layers down to M2 for pin access (with M4 as its lowest layer the
+       router found no way down to the cells' M1 pins), while the global
+       routes keep the run on the range.
      - the script's remedy log in the run record
    * - B35
      - The new pin shapes were checked only against other pins.

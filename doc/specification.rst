@@ -1433,33 +1433,38 @@ of that database as a variant of the top's flow (``make top-b``):
 3. Remove the wires of the 66 port nets (each runs from its pin to the
    port's buffer) and write the database as DEF. In a scratch session read
    from that DEF, make every other net special, with or without wires, and
-   turn each routed net's wire shapes and vias into special wiring. Stop
-   unless the special shapes equal the wire shapes layer by layer, and
-   unless exactly 66 regular signal nets remain. Shapes of a net with a
-   non-default rule (the clock tree's) are also kept apart by an
-   obstruction as wide as the rule's extra spacing. The router treats
-   special wiring as fixed shapes, which it neither moves nor rips up, and
-   it routes only the 66 regular nets, globally and then in detail. It must
+   turn each routed net's wire into special wiring: every segment with its
+   extended ends, every via and every patch. The router treats special
+   wiring as fixed shapes, which it neither moves nor rips up, and it
+   routes only the 66 regular nets, globally and then in detail. It must
    end with no marker.
 4. Copy the 66 nets' new wiring, operation by operation, into the moved
    copy of the first stepping's database, and compare it there with the
    scratch session's. Compare every other net's wiring with the start,
-   shape by shape and via by via, and stop on any difference.
+   step by step and word by word, and also as the DEF that the scratch
+   session read, so that no held wire was lost on the way to the router.
+   Measure the spacing between each new wire and every held wire of a net
+   with a non-default rule (the clock tree's), since the router keeps only
+   the layer's own spacing to special wiring. Stop on any difference, on
+   a spacing under a rule's, or on a new wire in more than one piece.
 5. Extract the result afresh and time it as in step 1. A slew or timing
    miss on a moved net is mended in metal only, once for each remedy in
    this order, with the passing nets held as special wiring: the missing
    nets are routed again on M4 and above, so that their run along the edge
    takes M5 or M7 and not the resistive M3, and then also with a rule of
-   double width. A hold miss takes a detour instead. Steps 4 and 5 repeat after
-   each remedy. A cell change would break the base layers, so a miss that
-   metal cannot mend is written to the run record and stays open, and the
-   build goes on to the final report, GDS and sign-off.
+   double spacing, which cuts their coupling. A rule of double width is no
+   remedy here, since M2 to M7 take only rectangles and wider wires left
+   joints that broke that rule. Steps 4 and 5 repeat after each remedy. The
+   script has no metal remedy for a hold miss. A cell change would break
+   the base layers, so a miss that metal does not mend is written to the
+   run record and stays open, and the build goes on to the final report,
+   GDS and sign-off.
 6. Join the supplies and hand the database to the flow's final report and
    GDS steps. ``make views`` writes the stepping's own views.
 
 The script stops on a fault of the method itself: a pin check, a router
-marker, a held wire that differs, special shapes that miss a wire shape, or
-a splice that does not match.
+marker, a held wire that differs, a spacing under a clock rule's, or a
+splice that does not match.
 
 What stays
 ----------

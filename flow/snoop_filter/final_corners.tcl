@@ -9,6 +9,9 @@ set sdc $::env(TOP_SDC_FILE)
 if {[info exists ::env(FINAL_SDC)]} {
   set sdc $::env(FINAL_SDC)
 }
+if {![info exists ::env(TIMING_PORTS)]} {
+  set ::env(TIMING_PORTS) {ha_valid ha_credit ha_flit*}
+}
 set timing [exec bash $::env(MODE_TIMING_SH) $::env(RESULTS_DIR)/6_final.odb \
   $::env(RESULTS_DIR)/6_final.spef $sdc $::env(REPORTS_DIR)/final_timing final 2>@1]
 set report $::env(REPORTS_DIR)/6_final_corners.rpt
@@ -21,7 +24,7 @@ foreach entry [split $timing "\n"] {
   } elseif {[regexp {^port (\S+) (\S+) (\S+) (\S+) (\S+)$} $entry -> mode corner group check slack]} {
     set line [format "final: %s %s %-18s %-5s %s ps" $mode $corner $group $check $slack]
   } elseif {[regexp {^net (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $entry -> mode corner port length slew setup hold]} {
-    set line [format "final: %s %s %-12s %6.1f um, slew %5.1f ps, setup %6.1f ps, hold %6.1f ps" $mode $corner $port \
+    set line [format "final: %s %s %-12s %6.1f um, slew %5.1f ps, setup %s ps, hold %s ps" $mode $corner $port \
       $length $slew $setup $hold]
   } else {
     error "final: unread line from the mode timing: $entry"

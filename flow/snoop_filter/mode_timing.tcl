@@ -57,17 +57,40 @@ foreach {group patterns} $groups {
 
 # Report the named ports one by one
 # Each line gives the port's routed wire, its slew and the slack of its worst
-# path at this corner.
+# path at this corner, in um and ps. A port without a constrained path reads
+# its slack as none.
 if {[info exists ::env(TIMING_PORTS)]} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach port [get_ports $::env(TIMING_PORTS)] {
     set name [get_full_name $port]
     set wire [[[[ord::get_db_block] findBTerm $name] getNet] getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
-    set slew [sta::time_sta_ui [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]]
-    set setup [sta::time_sta_ui [get_property $port slack_max]]
-    set hold [sta::time_sta_ui [get_property $port slack_min]]
-    puts $summary [format "net %s %s %s %.1f %.1f %.2f %.2f" $mode $corner $name $length $slew $setup $hold]
+    set length 0.0
+    if {$wire ne "NULL"} {
+      set paths [odb::new_dbWirePathItr]
+      set path [odb::new_dbWirePath]
+      set piece [odb::new_dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+          set shape [$piece cget -shape]
+          if {![$shape isVia]} {
+            set long [expr {max([$shape getDX], [$shape getDY])}]
+            set length [expr {$length + ($long - min([$shape getDX], [$shape getDY])) / double($dbu)}]
+          }
+        }
+      }
+    }
+    set figures [list [format %.1f $length] \
+      [format %.1f [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]]]
+    foreach side {slack_max slack_min} {
+      set slack [get_property $port $side]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        lappend figures [format %.2f $slack]
+      } else {
+        lappend figures none
+      }
+    }
+    puts $summary "net $mode $corner $name [join $figures]"
   }
 }
 
