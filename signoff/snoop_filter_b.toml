@@ -20,15 +20,12 @@ sdc = ["build/snoop_filter_b/constraints/snoop_filter.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # Changes against the first stepping
-# The home-agent pins move and the top is routed again. Where the new routing
-# leaves a hold or slew miss, the script swaps a data-path cell to another
-# threshold-voltage flavour of the same footprint (a resize), so the netlist's
-# cell types and the base layers' implants may change; the logic, the placement,
-# the clock tree and the outline stay as they are.
+# The home-agent pins move and only their 66 nets are routed again. Every
+# other wire, every cell and the fill stay as they are.
 [frozen]
 start = "build/snoop_filter/results/asap7/snoop_filter/base/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "placement", "pin_order", "outline"]
-reason = "the second stepping moves the home-agent pins 70 um south, routes the top again and may resize data-path cells by threshold-voltage swaps; the first stepping's cells, places, tree and outline stay"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pin_order", "outline"]
+reason = "the second stepping moves the home-agent pins 70 um south and routes their nets again on the first stepping's base layers; every cell, place, wire of another net, the clock tree and the outline stay"
 
 [[goal]]
 figure = "cells_added"
@@ -42,3 +39,7 @@ max = 0
 figure = "cells_moved_or_resized"
 value = "cells_moved + cells_resized"
 max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
