@@ -8,7 +8,7 @@ TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
 CHECK_STAGE ?= final
 
 .PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
-	slice-final top-final top-b views release signoff signoff-first signoff-second signoff-slice signoff-top signoff-b checks checks-b check-selftest
+	slice-final top-final top-b held-test views release signoff signoff-first signoff-second signoff-slice signoff-top signoff-b checks checks-b check-selftest
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
@@ -23,6 +23,7 @@ help:
 	@echo "make signoff      both levels and the second stepping to GDS, signoff in full, then the checks (hours)"
 	@echo "make checks       the project's own checks on the final databases of both levels"
 	@echo "make checks-b     the same checks on the second stepping, and its pin positions"
+	@echo "make held-test    the second stepping's held-net method on gcd, with its check on spoiled results"
 	@echo "make views        hand-off views of the slice and both steppings of the top, in build/views"
 	@echo "make release      signoff with the release bars on each configuration, one at a time"
 	@echo "make check-selftest  each of those checks on a bad input, expecting it to fail"
@@ -110,6 +111,11 @@ release:
 	status=0; for config in sf_slice snoop_filter snoop_filter_b; do \
 	  signoff run signoff/$$config.toml --release -j $(TOP_SIGNOFF_CORES) --out build/signoff-release/$$config || status=1; \
 	done; exit $$status
+
+# The held-net method on the flow's gcd: three cases, two spoiled results that
+# its check must fail, and the kit's KLayout rules on the start and the result
+held-test:
+	bash eco/held_route_gcd.sh build/held_gcd
 
 # Views for chip integration: GDS, LEF, Liberty at three corners, netlist, SPEF
 # and the SDC of each mode, one session a view

@@ -88,6 +88,7 @@ route_held() {
 
 # Report and time the result as the first stepping's final report does
 final_report() {
+  cp "$base/6_final.sdc" "$results/5_route.sdc"
   cp "$base/6_final.sdc" "$results/6_1_fill.sdc"
   rm -f "$results/6_final.odb" "$results/6_final.spef"
   FINAL_SDC=$sdc TIMING_PORTS=$ports "${orfs[@]}" NUM_CORES="$NUM_CORES" do-6_final.sdc do-6_report
@@ -109,7 +110,8 @@ for report in slew_reports:
         match = re.match(r"^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)", line)
         if match and match.group(1) in nets:
             missing.add(match.group(1))
-print("\n".join(sorted(missing)))
+for name in sorted(missing):
+    print(name)
 EOF
 }
 
