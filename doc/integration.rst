@@ -297,19 +297,24 @@ The next stepping of the cluster interconnect needs three changes:
   stretch of edge that the first stepping keeps free of pins.
 
 The change is a script run on the routed top database of the first stepping
-(``make top-b``, with the script and the SDC patch in ``eco/``). The clock
-tree is frozen, so no clock cell is added, moved or resized. The slices are
-not touched. At the top at most 300 cells are added and at most 1,000 are
-moved or resized. The script adds, moves and removes no cell; where
-routing the top again leaves a hold or slew miss, it swaps data-path cells
-to another threshold-voltage flavour of the same footprint (nine in run
-019, six in run 020). No register is added, so the latency is unchanged. The result is proved equivalent to the
-frozen RTL and signed off again against the same limits, with its own
-configuration (``signoff/snoop_filter_b.toml``). The locked port budgets of
-that configuration state the first stepping's figures, so the new budgets
-are carried by the stepping's SDC. The first stepping already holds the
-slack that the new budgets take, as the *Cluster Snoop Filter
-Specification* derives in section Second stepping.
+(``make top-b``, with the scripts and the SDC patch in ``eco/``). Since
+release 1.1 it is a metal-only change on the first stepping's masks: the 66
+home-agent pins move, only their nets are routed again, and every cell, the
+fill and every other wire and via stay as they are, the clock tree's
+included. The second stepping therefore differs from the first only in the
+pin shapes on M4 and in the metal and via layers that the 66 nets use
+(M2 to M4 and the vias between them in run 021). The base layers, M1 and
+the clock tree's wiring are the first stepping's, so the clock figures are
+too. No register is added, so the latency is unchanged. The result is
+proved equivalent to the frozen RTL and signed off again against the same
+limits, with its own configuration (``signoff/snoop_filter_b.toml``). The
+locked port budgets of that configuration state the first stepping's
+figures, so the new budgets are carried by the stepping's SDC. The first
+stepping already holds the slack that the new budgets take, as the
+*Cluster Snoop Filter Specification* derives in section Second stepping.
+Release 1.0's second stepping routed the whole top again and mended its
+slack by threshold-voltage swaps (six cells in run 020), so its masks
+differ from release 1.1's in every layer from the implants up.
 
 Sign-off state
 ==============
@@ -324,22 +329,24 @@ Sign-off state
      - Signed off (SIGNOFF PASS), also with the release bars
      - 013, 016, 018, 019 and 020
    * - ``snoop_filter``, first stepping
-     - Signed off (SIGNOFF PASS), also with the release bars: +21.7 ps
-       setup at SS and +2.2 ps hold at FF, port skew 41.4 ps at SS against
-       55.6 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%.
-       Flat timing across the hierarchy reads +21.7 ps setup at SS and
-       +2.57 ps hold at FF.
-     - 020 (and 019)
+     - Signed off (SIGNOFF PASS): +21.7 ps setup at SS and +8.5 ps hold at
+       FF, port skew 41.4 ps at SS against 55.6 ps, static IR drop 2.10% on
+       VDD and 1.89% on VSS against 2.5%. Flat timing across the hierarchy
+       reads +21.70 ps setup at SS and +6.76 ps hold at FF. Release 1.0
+       (run 020) read +2.2 ps hold and passed the release bars.
+     - 021 (release 1.0: 020)
    * - ``snoop_filter_b``, second stepping
-     - Signed off (SIGNOFF PASS), also with the release bars: +24.1 ps
-       setup at SS and +4.6 ps hold at FF with the stepping's budgets, port
-       skew 41.2 ps at SS, the frozen table holding with no cell added,
-       moved or removed and six cells resized by threshold-voltage swaps.
-       Flat timing reads +24.1 ps setup at SS and +0.88 ps hold at FF.
-     - 020 (and 019)
+     - Signed off (SIGNOFF PASS) as a metal-only change: +21.8 ps setup at
+       SS and +8.5 ps hold at FF with the stepping's budgets, 66 nets routed
+       again, no cell added, removed, moved or resized, the frozen netlist
+       and base layers kept, and the first stepping's clock figures. Flat
+       timing reads +21.77 ps setup at SS and +6.76 ps hold at FF. Release
+       1.0 (run 020) routed the whole top again and resized six cells.
+     - 021 (release 1.0: 020)
 
 Release 1.0 holds both revisions, with the views that ``make views``
-writes from run 020's databases. Run 020 built every stage from an empty
+writes from run 020's databases. Release 1.1 waits for its single ``make
+signoff`` from an empty build folder, its views and its release bars. Run 020 built every stage from an empty
 build folder at release 1.0's commit, ``6a904f7``.
 
 The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide

@@ -1402,13 +1402,16 @@ figures, so the stepping's SDC carries the new ones.
 Measured start
 --------------
 
-Timed on the routed top of run 011 with its own extraction and the
-stepping's SDC in ``func``, the worst setup slack is 65 ps on the request
-inputs, 366 ps on the probe outputs, 533 ps on the home-agent outputs and
-282 ps on ``ha_credit`` at SS, and the worst hold slack 6.4 ps on the probe
-outputs at FF. The 70 um of extra M4 wire on a home-agent path (about
-1.4 kOhm and 12 fF) costs a few picoseconds against that slack, and makes
-the ``ha_credit`` input path longer, which only helps its hold check.
+Timed on the frozen start of run 021 (the first stepping's final database)
+on its own extraction, with the stepping's SDC in ``func``, the worst setup
+slack at SS is 159.1 ps on the request inputs, 329.1 ps on the probe
+outputs, 457.1 ps on the home-agent outputs and 330.2 ps on ``ha_credit``,
+and the worst hold slack at FF is 8.5 ps on the request inputs. The 66
+home-agent nets run 2.5 to 29.5 um from their buffers to their pins. After
+the move they run 68.3 to 98.1 um, mostly on M3, which costs the
+home-agent outputs 52 ps of setup and ``ha_credit`` 47 ps, raises the worst
+slew at a moved port from 93 to 250 ps at SS (the limit is 320 ps) and adds
+at least 18 ps to every hold check of those ports.
 
 The script
 ----------

@@ -223,3 +223,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 7,709 (standard cells)
+   * - 021 (021_metal_stepping)
+     - ``snoop_filter``
+     - ``bba1512``
+     - Release 1.1's changes on a new machine, stage by stage from an empty build folder: the tree step repeats byte for byte from one placed database; the ECO stage reads the constraints after the extracted wires (106 hold endpoints repaired); SIGNOFF PASS at the slice (28), the first stepping (29: +21.7 ps, +8.5 ps) and the second stepping as a metal-only change (30: +21.8 ps, +8.5 ps, 66 nets routed again, no cell changed, clock figures the first stepping's); ``make checks`` 10 of 10 and ``make checks-b`` 11 of 11 (flat hold +6.76 ps at FF on both); not the single ``make signoff`` of a release
+     - +21.7 at sign-off
+     - 0
+     - +8.5 (fast corner, sign-off)
+     - 0
+     - 0
+     - 7,716 (standard cells)

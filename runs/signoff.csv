@@ -21,35 +21,35 @@ snoop_filter,bench_miss_lookups_per_cycle,1.002
 snoop_filter,bench_req_to_probe_cycles,10
 snoop_filter,bench_slice_lookups_per_cycle,0.5
 snoop_filter,bench_slice_req_to_probe_cycles,6
-snoop_filter,cell_area_um2,7709
+snoop_filter,cell_area_um2,7715.56
 snoop_filter,core_area_um2,126107
 snoop_filter,die_area_um2,129210
 snoop_filter,excepted_endpoints,640
 snoop_filter,exceptions,13
-snoop_filter,hold_slack_ns,0.002228
+snoop_filter,hold_slack_ns,0.008474
 snoop_filter,max_delays_ns,11.111
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,210.22
-snoop_filter,setup_slack_ns,0.021729
+snoop_filter,power_mw,210.224
+snoop_filter,setup_slack_ns,0.021696
 snoop_filter,synth_cells,39808
 snoop_filter,timed_endpoints,41591
-snoop_filter,wire_length_um,471425
+snoop_filter,wire_length_um,471531
 snoop_filter_b,bench_lookups_per_cycle,2
 snoop_filter_b,bench_miss_lookups_per_cycle,1.002
 snoop_filter_b,bench_req_to_probe_cycles,10
 snoop_filter_b,bench_slice_lookups_per_cycle,0.5
 snoop_filter_b,bench_slice_req_to_probe_cycles,6
-snoop_filter_b,cell_area_um2,7709
-snoop_filter_b,cells_moved_or_resized,6
+snoop_filter_b,cell_area_um2,7715.56
+snoop_filter_b,cells_moved_or_resized,0
 snoop_filter_b,core_area_um2,126107
 snoop_filter_b,die_area_um2,129210
 snoop_filter_b,excepted_endpoints,640
 snoop_filter_b,exceptions,13
-snoop_filter_b,hold_slack_ns,0.004569
+snoop_filter_b,hold_slack_ns,0.008458
 snoop_filter_b,max_delays_ns,11.111
 snoop_filter_b,period_ns,1.111
 snoop_filter_b,power_mw,210.23
-snoop_filter_b,setup_slack_ns,0.024054
+snoop_filter_b,setup_slack_ns,0.021769
 snoop_filter_b,synth_cells,39808
 snoop_filter_b,timed_endpoints,41591
-snoop_filter_b,wire_length_um,476140
+snoop_filter_b,wire_length_um,476048
