@@ -49,7 +49,7 @@ Open:
 - Release 1.1's one `make signoff` from an empty build folder, and after it `make views` and `signoff run --release` on each configuration. Run 021 built and signed off every level in several calls; a whole pass takes about five hours, longer than was left in the session.
 - `signoff/pending` is empty, and no check fails.
 
-CI (`.ci/run` on a fresh clone of `c767b9c` with an empty HOME) passed locally: 12 of 12.
+CI (`.ci/run` on a fresh clone of `7bd7380` with an empty HOME) passed locally: 12 of 12, in 18 minutes.
 
 Known weaknesses, which no check fails on:
 
