@@ -4,15 +4,17 @@ The cluster snoop filter keeps an exact record of the lines that the eight cores
 
 The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (256 sets of 8 ways each, one `fakeram_256x64` per way) and two `fakeregfile_64x64` queue SRAMs. The specification is in [doc/specification.rst](doc/specification.rst), the ports, flits and registers in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![Top routed (run 021, first stepping): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/021_top_final.png)
+![Top routed (run 021, first stepping; run 022 draws the same picture): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/021_top_final.png)
 
 ## Status
 
-**Release 1.0 (commit `6a904f7`, run 020) is the signed-off release: the slice and both steppings of the top, each with SIGNOFF PASS and again with the release bars (`signoff run --release`).** Release 1.0's commit stays buildable as it is.
+**Release 1.1 (commit `3e9ca2e`, run 022) is the signed-off release: the slice and both steppings of the top, each with SIGNOFF PASS from one `make signoff` in a build folder that started empty.** The release bars (`signoff run --release`) passed on the slice (29 checks); on the two steppings they were still running when this revision was written (see Open).
 
-**Release 1.1 is built and signed off in development run 021, but not yet released.** It makes the top's tree step repeatable, times the ECO stage and the final report as sign-off does, and builds the second stepping as a metal-only change on the first stepping's wires. In run 021 every configuration gave SIGNOFF PASS (28, 29 and 30 checks), `make checks` passed 10 of 10 and `make checks-b` 11 of 11, but the stages ran in several calls at commits from `72d4649` to `035fa03` on a build folder that started empty, not as the one `make signoff` from an empty build folder that a release needs. That call, `make views` and the release bars are the open items.
+**Release 1.0 (commit `6a904f7`, run 020) stays signed off beside it**, with SIGNOFF PASS and the release bars on each configuration. Release 1.0's commit stays buildable as it is.
 
-| Figure (sign-off) | Release 1.0 (run 020) | Release 1.1 (run 021) |
+Release 1.1 makes the top's tree step repeatable, times the ECO stage and the final report as sign-off does, and builds the second stepping as a metal-only change on the first stepping's wires. In run 022, `make signoff` at `3e9ca2e` built every stage of both levels and both steppings in one call of 5 hours 8 minutes, with no stage run by hand, and gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and the second stepping (30); `make checks` passed 10 of 10 and `make checks-b` 11 of 11, and `make views` wrote every view of the three configurations.
+
+| Figure (sign-off) | Release 1.0 (run 020) | Release 1.1 (run 022) |
 |---|---|---|
 | First stepping, setup at SS | +21.7 ps | +21.7 ps |
 | First stepping, hold at FF | +2.2 ps | +8.5 ps (`func` and `shift`) |
@@ -26,7 +28,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 Release 1.0's figures come from run 020: `make signoff` at commit `6a904f7`, release 1.0's commit, in a build folder that started empty built every stage of both levels and both steppings and gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and the second stepping (30), and `make checks` (10 of 10) and `make checks-b` (11 of 11) passed, in two calls at that commit since the first was stopped with its working session. Its second stepping routed the whole top again after the pin move and mended hold and slew by six threshold-voltage swaps.
 
-Release 1.1's figures come from run 021 on a new machine. The tree step repeats: two runs of it from one placed database at 8 threads gave byte-identical databases. The ECO stage reads the constraints after the extracted wires, as sign-off does, and the first stepping's hold at FF rose from +2.2 to +8.5 ps. The final report now times each sign-off mode and corner in a session of its own and agrees with sign-off to 0.1 ps in `func`. The second stepping moves the 66 home-agent pins and routes only their nets, in a scratch session where every other net is held as special wiring, and keeps every cell, the fill and every other wire, the clock tree's included.
+Release 1.1's figures come from run 022. Every database, netlist and extraction that it built equals, byte for byte, those of development run 021, which had built the same scripts stage by stage on the same machine; only date stamps and the global route's database file differ (that file is 8 bytes shorter, with equal cells and equal route guides). So the top's build repeats from synthesis to the second stepping's GDS at the Makefile's thread counts, and every figure of run 021 is run 022's. The tree step repeats from one placed database too: two runs of it at 8 threads gave byte-identical databases (run 021). The ECO stage reads the constraints after the extracted wires, as sign-off does, and the first stepping's hold at FF rose from +2.2 to +8.5 ps. The final report times each sign-off mode and corner in a session of its own and agrees with sign-off to 0.1 ps in `func`; in `shift` it reads 6.1 ps more hold (see the weaknesses), and sign-off's FF hold is +8.5 ps in both modes for both steppings. The second stepping moves the 66 home-agent pins and routes only their nets, in a scratch session where every other net is held as special wiring, and keeps every cell, the fill and every other wire, the clock tree's included.
 
 Run 019 gave the same verdicts a few picoseconds apart, in a folder that started empty at `5d445b4` and was brought to `06b045d` by later calls. The release bars passed on run 019's databases (29, 30 and 31 checks), and again on run 020's (see its record).
 
@@ -38,15 +40,15 @@ Closed:
 - Protocol models: `make model` passes both Murphi models (outside CI).
 - RTL at `WAYS` = 8, frozen as above. The top's own logic is 2.7 times its estimate because its FIFOs, queues and victim copies are flip-flops; `flow/scripts/unit_cells.sh` counts it by unit (39,612 cells, within 0.5% of the flow's netlist).
 - Testbench: twelve runs, all passing; the victim-window cases are paced by the probe pins and check that they hit their window. Coverage 100% of lines and 99.7% of branches at the top, 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
-- Slice: SIGNOFF PASS in the clean pass of run 013 and again in runs 016, 018, 019 and 020 with equal figures; runs 019 and 020 also passed `signoff run --release` (29 checks): +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
-- Top, first stepping: SIGNOFF PASS in runs 019, 020 and 021 (hold +8.5 ps at FF in run 021), and `make checks` 10 of 10. Port skew (72.7 ps at SS in run 018) is closed by the tree step's delay of early clock gates (41.4 ps), flat hold at FF (-1.3 ps in run 018) by the ECO stage's 10 ps hold margin (+3.86 ps in run 019, +2.57 ps in run 020), and the IR drop by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
-- Second stepping: SIGNOFF PASS in run 021 as a metal-only change (66 nets routed again, no cell changed, frozen netlist and base layers kept, clock figures those of the first stepping), and in runs 019 and 020 with release 1.0's method, and `make checks-b` 11 of 11, the pin check among them (66 pins 69.984 um south, 405 unchanged). Every port group has slack at the new budgets; the home-agent outputs keep 403 ps of setup after the 70 um move (run 020). The script reads the stepping's constraints after the extracted wires (run 018: read before, they counted the port budgets from a register 16 ps early), and repairs the rerouted top by threshold-voltage swaps (nine cells in run 019, six in run 020).
-- `make views` (run on release 1.0's databases, not yet on run 021's) writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings (runs 016, 019 and 020).
+- Slice: SIGNOFF PASS in the clean pass of run 013 and again in runs 016, 018, 019, 020, 021 and 022 with equal figures; runs 019, 020 and 022 also passed `signoff run --release` (29 checks): +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
+- Top, first stepping: SIGNOFF PASS in runs 019, 020, 021 and 022 (hold +8.5 ps at FF in runs 021 and 022), and `make checks` 10 of 10. Port skew (72.7 ps at SS in run 018) is closed by the tree step's delay of early clock gates (41.4 ps), flat hold at FF (-1.3 ps in run 018) by the ECO stage's 10 ps hold margin (+3.86 ps in run 019, +2.57 ps in run 020), and the IR drop by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
+- Second stepping: SIGNOFF PASS in runs 021 and 022 as a metal-only change (66 nets routed again, no cell changed, frozen netlist and base layers kept, clock figures those of the first stepping), and in runs 019 and 020 with release 1.0's method, and `make checks-b` 11 of 11, the pin check among them (66 pins 69.984 um south, 405 unchanged). Every port group has slack at the new budgets; the home-agent outputs keep 403 ps of setup after the 70 um move (run 020). The script reads the stepping's constraints after the extracted wires (run 018: read before, they counted the port budgets from a register 16 ps early), and repairs the rerouted top by threshold-voltage swaps (nine cells in run 019, six in run 020).
+- `make views` writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings (runs 016, 019, 020 and 022).
 - The project's own checks and their self-test (13 bad inputs caught, the pin check among them). CI also dry-runs the stepping's patch and validates its configuration.
 
 Open:
 
-- Release 1.1's one `make signoff` from an empty build folder, and after it `make views` and `signoff run --release` on each configuration. Run 021 built and signed off every level in several calls; a whole pass takes about five hours, longer than was left in the session.
+- The release bars (`signoff run --release`) on release 1.1's first and second steppings, started in run 022's folder after `make signoff`; their verdicts are not in this revision.
 - `signoff/pending` is empty, and no check fails.
 
 CI (`.ci/run` on a fresh clone of `7bd7380` with an empty HOME) passed locally: 12 of 12, in 18 minutes.
@@ -56,16 +58,16 @@ Known weaknesses, which no check fails on:
 - The testbench's stalled victim-window cases are paced by the probe pins and fail unless V's BINV probe takes the slot after W's with core 3's probe queued behind it. The pins cannot show why it won that slot, so an arbiter that served the queue every second slot while a slice probe waits would pass them without testing the T2 history.
 - The reference model estimates when a scrub write lands, rather than following the slice's pipeline.
 - The four-state check reads two internal reset names, and the scan shift check runs in Verilator, which has no unknown values.
-- The tree step's repeatability rests on one pair of runs from one placed database at 8 threads (run 021, byte-identical). Run 015 had seen 5 of 4,261 hold buffers differ before the step's lists were sorted by name; whether detailed routing and the ECO stage repeat as well was not tested.
+- The build's repeatability rests on one repeat of the whole build (runs 021 and 022, equal byte for byte from synthesis to GDS) and one pair of tree steps from one placed database (run 021), all at the Makefile's thread counts on one machine; other thread counts and machines were not tried. Run 015 had seen 5 of 4,261 hold buffers differ before the tree step's lists were sorted by name.
 - The ECO stage repairs in the flow's own mode (the stepping's budgets, test controls free), not in the two sign-off modes, since one session with both modes needed clearing a record inside the sign-off command's SDC helper. Its hold checks cover both modes, and it times both modes before it repairs.
-- In `shift` the final report reads 6.1 ps more hold at FF than sign-off (run 021: +14.6 against +8.5 ps). With `scan_en` held at 1, OpenSTA passes no clock edge through the clock gates, so the flow's mean clock arrival leaves out the gated registers and the input budgets count from another register. In `func` the two agree to 0.1 ps.
+- In `shift` the final report reads 6.1 ps more hold at FF than sign-off (runs 021 and 022: +14.6 against +8.5 ps). With `scan_en` held at 1, OpenSTA passes no clock edge through the clock gates, so the flow's mean clock arrival leaves out the gated registers and the input budgets count from another register. In `func` the two agree to 0.1 ps.
 - The second stepping's held-net method converts each held wire to special wiring from its segments, vias and patches, and its check compares the wires as the router read them, but no check compares the special shapes with the wires shape by shape; a short to a missed shape is left to sign-off's drc and lvs (finding B26). Its metal remedies (M4 and above, then double spacing) ran only on gcd, since no moved net missed on the top, and it has no metal remedy for a hold miss.
-- The 66 moved nets run mostly on M3 (4,568 of 4,939 um), and the worst moved port's slew is 249.5 ps at SS against 320 ps (run 021).
+- The 66 moved nets run mostly on M3 (4,568 of 4,939 um), and the worst moved port's slew is 249.5 ps at SS against 320 ps (runs 021 and 022).
 - The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top).
 - The ECO stage repairs on the routed top's extraction and then routes the whole top again in detail, so its repairs are judged on routing that differs from the one they were made on (run 014). Release 1.0's second stepping likewise routed the whole top again; release 1.1's routes only the 66 moved nets.
 - Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
 
-The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. Release 1.0's layout figures come from run 020 (`make signoff` at commit `6a904f7`, from an empty build folder) and release 1.1's from run 021; the table below names the run of each figure.
+The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. Release 1.0's layout figures come from run 020 (`make signoff` at commit `6a904f7`, from an empty build folder) and release 1.1's from run 022 (`make signoff` at commit `3e9ca2e`, from an empty build folder, equal to development run 021 in every figure); the table below names the run of each figure.
 
 ## Targets and measured results
 
@@ -80,10 +82,10 @@ The functional figures come from commit `bba1512` (RTL) with the testbench of co
 | Mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | signoff mutants |
 | clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | runs 010 and 013, signoff slack |
-| clk 0.9 GHz, top, first stepping | no negative slack | +21.7 ps setup, +8.5 ps hold, extracted (release 1.0: +21.7 and +2.2 ps in run 020; -31.0 and -3.7 ps in run 011) | run 021, signoff slack |
-| clk 0.9 GHz, top, second stepping (610 ps request inputs, 560 ps probe outputs) | no negative slack | +21.8 ps setup, +8.5 ps hold, extracted; home-agent outputs +404.7 ps and `ha_credit` +282.9 ps after the 70 um move (release 1.0: +24.1 and +4.6 ps in run 020) | run 021, signoff slack and the stepping's final timing |
-| Second stepping's changes | at most 300 cells added, 1,000 moved or resized, no register or clock cell; at most 100 nets routed again | 0 added, 0 removed, 0 moved, 0 resized, 66 nets routed again; frozen ports, netlist, logic, clock tree, placement, base layers, pin order and outline unchanged (release 1.0: 6 resized, 6,299 nets) | run 021, signoff frozen and goals |
-| Flat timing across the hierarchy | no negative slack | first stepping +21.70 ps setup at SS, +6.76 ps hold at FF; second stepping +21.77 ps and +6.76 ps (release 1.0: +2.57 and +0.88 ps hold in run 020; -1.30 ps in run 018) | run 021, `checks/flat_timing.sh` |
+| clk 0.9 GHz, top, first stepping | no negative slack | +21.7 ps setup, +8.5 ps hold, extracted (release 1.0: +21.7 and +2.2 ps in run 020; -31.0 and -3.7 ps in run 011) | runs 021 and 022, signoff slack |
+| clk 0.9 GHz, top, second stepping (610 ps request inputs, 560 ps probe outputs) | no negative slack | +21.8 ps setup, +8.5 ps hold, extracted; home-agent outputs +404.7 ps and `ha_credit` +282.9 ps after the 70 um move (release 1.0: +24.1 and +4.6 ps in run 020) | runs 021 and 022, signoff slack and the stepping's final timing |
+| Second stepping's changes | at most 300 cells added, 1,000 moved or resized, no register or clock cell; at most 100 nets routed again | 0 added, 0 removed, 0 moved, 0 resized, 66 nets routed again; frozen ports, netlist, logic, clock tree, placement, base layers, pin order and outline unchanged (release 1.0: 6 resized, 6,299 nets) | runs 021 and 022, signoff frozen and goals |
+| Flat timing across the hierarchy | no negative slack | first stepping +21.70 ps setup at SS, +6.76 ps hold at FF; second stepping +21.77 ps and +6.76 ps (release 1.0: +2.57 and +0.88 ps hold in run 020; -1.30 ps in run 018) | runs 021 and 022, `checks/flat_timing.sh` |
 | Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | runs 010 and 013, `checks/utilization.tcl` |
 | Plain channels between slices | at most 12 um | 10.03 um | runs 016, 018, 019 and 020, `checks/slice_channels.tcl` |
 | Top outline | about square | 1.03:1 | runs 016, 018, 019 and 020, `checks/aspect_ratio.tcl` |
@@ -91,9 +93,9 @@ The functional figures come from commit `bba1512` (RTL) with the testbench of co
 | SLVT share | at most 25% of cells | slice 9.7%, top 6.0% | runs 013 (slice) and 020 (top), `checks/slvt_share.tcl` |
 | Cells, slice (estimate 24,000) | synthesized at most 1.5 x 48,000 | 13,054 synthesized, 16,353 routed | runs 010 and 013 |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top 2.10% VDD and 1.89% VSS with the slices' 47 mW each (6.0% and 6.5% on run 016's grid) | runs 013 and 020 (equal in 018 and 019), signoff ir |
-| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 29.0 ps in both steppings | runs 013 (slice) and 021 (top; 29.0 ps in run 020), signoff clocks |
-| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | slice 41.8 ps; top 41.4 ps at SS, 26.5 ps at TT, 19.6 ps at FF in both steppings (72.7 ps at SS in run 018, a miss) | runs 013 (slice) and 021 (top; equal in run 020), signoff clocks |
-| Data slew | at most 320 ps | slice 311.1 ps, top 307.2 ps | runs 013 (slice) and 020 (top), signoff electrical |
+| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 29.0 ps in both steppings | runs 013 (slice) and 021 and 022 (top; 29.0 ps in run 020), signoff clocks |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | slice 41.8 ps; top 41.4 ps at SS, 26.5 ps at TT, 19.6 ps at FF in both steppings (72.7 ps at SS in run 018, a miss) | runs 013 (slice) and 021 and 022 (top; equal in run 020), signoff clocks |
+| Data slew | at most 320 ps | slice 311.1 ps, top 307.3 ps (307.2 ps in run 020) | runs 013 (slice) and 022 (top), signoff electrical |
 | DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 020 (top) |
 | Power, sustained workload at TT | reported | slice 47.0 mW, top 210.2 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 020 (top), signoff power |
 
