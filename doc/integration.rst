@@ -347,7 +347,7 @@ Sign-off state
 Release 1.1 holds both revisions, with the views that ``make views``
 writes from run 022's databases. Run 022 built every stage from an empty
 build folder at release 1.1's commit, ``3e9ca2e``, in one ``make
-signoff``. The release bars passed on the slice; on the two steppings their verdicts are not in this revision. Release 1.0 holds both revisions as well, with
+signoff``. The release bars passed on each configuration in the same folder. Release 1.0 holds both revisions as well, with
 the views of run 020's databases; run 020 built every stage from an empty
 build folder at release 1.0's commit, ``6a904f7``.
 

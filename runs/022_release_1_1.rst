@@ -304,8 +304,23 @@ folder at the same commit, with nothing open:
 .. code-block:: text
 
    SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   (first stepping: running when this record was written)
-   (second stepping: not yet started when this record was written)
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS snoop_filter_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+What the pass was and was not
+=============================
+
+- One call of ``make signoff`` built and signed off every stage at one
+  commit from an empty folder; no stage was run again or by hand.
+- The release bars ran as the commands of ``make release``, called one by
+  one rather than through that target, so that the slice's could run beside
+  the top's flow (with 4 threads in place of 12).
+- The second stepping's port skew differs from the first stepping's by
+  0.001 ps at each corner, in the last digit that sign-off prints; the
+  clock tree's cells and wires are the same, and the difference is the
+  extracted coupling to the moved nets. Clock slew is equal.
+- The whole build repeated once, at the Makefile's thread counts on one
+  machine. Other thread counts and other machines were not tried.
 
 Runtime and memory
 ==================
@@ -336,8 +351,9 @@ From the files' times and the stages' own lines:
    * - ``make checks-b``
      - 02:04 to 02:09, 5 minutes
    * - Release bars
-     - slice 21:47 to 22:01 beside the top's flow; first stepping after the call;
-       second stepping after it
+     - slice 21:47 to 22:01 beside the top's flow; first stepping 02:10 to 02:36
+       and second stepping 02:36 to 03:05, one at a time after the call, 12
+       threads each
 
 The machine's memory in use peaked at 32.4 GB, at 01:46, in the second
 stepping's sign-off beside ``make views``; the top's detailed routing and

@@ -236,7 +236,7 @@ beside this table give the cause and fix behind each run.
    * - 022 (022_release_1_1)
      - ``snoop_filter``
      - ``bba1512``
-     - Release 1.1: one ``make signoff`` at ``3e9ca2e`` from an empty build folder, 5 hours 8 minutes: SIGNOFF PASS at the slice (28), the first stepping (29: +21.7 ps, +8.5 ps) and the second stepping (30: 66 nets routed again, no cell changed, the first stepping's clock figures); ``make checks`` 10 of 10, ``make checks-b`` 11 of 11, ``make views`` every view; every database equal to run 021's byte for byte
+     - Release 1.1: one ``make signoff`` at ``3e9ca2e`` from an empty build folder, 5 hours 8 minutes: SIGNOFF PASS at the slice (28), the first stepping (29: +21.7 ps, +8.5 ps) and the second stepping (30: 66 nets routed again, no cell changed, the first stepping's clock figures); ``make checks`` 10 of 10, ``make checks-b`` 11 of 11, ``make views`` every view, the release bars on each configuration (29, 30 and 31); every database equal to run 021's byte for byte
      - +21.7 at sign-off
      - 0
      - +8.5 (fast corner, sign-off)

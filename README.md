@@ -8,7 +8,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**Release 1.1 (commit `3e9ca2e`, run 022) is the signed-off release: the slice and both steppings of the top, each with SIGNOFF PASS from one `make signoff` in a build folder that started empty.** The release bars (`signoff run --release`) passed on the slice (29 checks); on the two steppings they were still running when this revision was written (see Open).
+**Release 1.1 (commit `3e9ca2e`, run 022) is the signed-off release: the slice and both steppings of the top, each with SIGNOFF PASS from one `make signoff` in a build folder that started empty.** In the same folder at the same commit, the release bars (`signoff run --release`) passed on each configuration: the slice (29 checks), the first stepping (30) and the second stepping (31).
 
 **Release 1.0 (commit `6a904f7`, run 020) stays signed off beside it**, with SIGNOFF PASS and the release bars on each configuration. Release 1.0's commit stays buildable as it is.
 
@@ -48,10 +48,10 @@ Closed:
 
 Open:
 
-- The release bars (`signoff run --release`) on release 1.1's first and second steppings, started in run 022's folder after `make signoff`; their verdicts are not in this revision.
+- Nothing of release 1.1: its `make signoff`, checks, views and release bars all passed in run 022.
 - `signoff/pending` is empty, and no check fails.
 
-CI (`.ci/run` on a fresh clone of `7bd7380` with an empty HOME) passed locally: 12 of 12, in 18 minutes.
+CI (`.ci/run` on a fresh clone of `c3eb5bc` with an empty HOME, with `CI_JOBS=3` beside a release run in place of the default 8) passed locally: 12 of 12, in 20 minutes. The commits after it change only the README, the run records and the integration notes.
 
 Known weaknesses, which no check fails on:
 
