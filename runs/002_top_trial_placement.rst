@@ -48,3 +48,6 @@ probe pin moved into the keep-free zone) it failed three rules.
 
 Not run: decap fill, power-grid checks after legalization, IR drop, hold
 (fast-corner hold TNS was -209 ps at global placement), clock tree.
+
+The flow's own lines were not quoted when this record was written, and the
+run's logs are no longer at hand, so the figures above stand without them.

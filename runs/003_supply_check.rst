@@ -21,3 +21,6 @@ hooks now run ``global_connect``. The rerun at commit ``5d486ff`` passed:
 
    check: supply connections
    check: PASS
+
+Runtime: not recorded. The same check takes 5 s on the placed slice in CI
+today.

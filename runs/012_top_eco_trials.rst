@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Run 012: causes of run 011's misses, ECO trials
-=============================================
+===============================================
 
 These trials ran on run 011's databases (commit ``80db4db``) in development
 folders, at commits ``022be52`` to ``8f67167``. They decided the flow changes
@@ -93,3 +93,6 @@ stopped at 'no rule to make 2_1_floorplan.sdc' under ``make -j2`` in the
 first attempt at the clean pass (commit ``573cb81``), and a ``return`` outside
 any procedure stopped the second stepping's timing step (commit
 ``8f67167``).
+
+Runtime: not recorded for each trial, and the trials' logs are no longer at
+hand.
