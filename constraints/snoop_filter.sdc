@@ -23,14 +23,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode eq "func"} {
   # Hold scan shift off in functional mode
   set_case_analysis 0 [get_ports scan_en]
-  # Keep both reset synchronizers in the path in functional mode
+  # Keep the reset synchronizers in the path in functional mode
   set_case_analysis 0 [get_ports test_mode]
   # Hold the scan inputs low in functional mode, where no flop takes them
   set_case_analysis 0 [get_ports scan_in*]
 } elseif {$mode eq "shift"} {
   # Hold scan shift on in shift mode
   set_case_analysis 1 [get_ports scan_en]
-  # Bypass both reset synchronizers in shift mode
+  # Bypass the reset synchronizers in shift mode
   set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -9,6 +9,7 @@ module sf_config_sync #(
   input  logic              presetn,
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              clk_presetn,
   input  logic              scan_en,
   input  logic [WIDTH-1:0]  config_in,
   input  logic              config_write,
@@ -32,8 +33,6 @@ module sf_config_sync #(
   logic                     out_clk;
 
   // Start a transfer after a write, or while the clk side has no configuration
-  // Events travel as one-shot bits of a single transfer, so a reset on either
-  // side can lose an event but never repeats one.
   assign start = presetn && !request && !acknowledge_synced && (pending || !received_synced);
 
   always_ff @(posedge pclk) begin
@@ -80,9 +79,12 @@ module sf_config_sync #(
   );
 
   // Capture on clk
+  // The clk side of the handshake is reset by presetn only, so that both ends
+  // of it always reset together. A transfer in flight when rst_n falls is then
+  // taken once, in the reset or after it, and never taken again.
   sf_sync2 u_request_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(clk_presetn),
     .d    (request),
     .q    (request_synced)
   );
@@ -90,13 +92,21 @@ module sf_config_sync #(
   assign capture = request_synced && !acknowledge;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clk_presetn) begin
       acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_synced;
+    end
+  end
+
+  // Drop the events of the first transfer after an rst_n reset
+  // That transfer can carry armings written before or during the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       received <= 1'b0;
       events_out <= '0;
     end else begin
-      acknowledge <= request_synced;
-      events_out <= capture ? hold[EVENTS+WIDTH-1:WIDTH] : '0;
+      events_out <= capture && received ? hold[EVENTS+WIDTH-1:WIDTH] : '0;
       if (capture) begin
         received <= 1'b1;
       end

@@ -5,6 +5,7 @@ module sf_status_sync #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clk_presetn,
   input  logic             pclk,
   input  logic             presetn,
   input  logic             scan_en,
@@ -13,32 +14,29 @@ module sf_status_sync #(
 );
 
   logic             request;
-  logic             running;
   logic             acknowledge_synced;
   logic             start;
   logic             hold_clk;
   logic [WIDTH-1:0] hold;
   logic             request_synced;
-  logic             running_synced;
   logic             acknowledge;
   logic             capture;
   logic             cleared;
   logic             out_clk;
 
   // Take a new snapshot as soon as the previous one is acknowledged
-  assign start = rst_n && !request && !acknowledge_synced;
+  // The clk side of the handshake is reset by presetn only, so that both ends
+  // of it always reset together. The snapshot holds through an rst_n reset, and
+  // a transfer in flight then ends with the word that it started with.
+  assign start = rst_n && clk_presetn && !request && !acknowledge_synced;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clk_presetn) begin
       request <= 1'b0;
-      running <= 1'b0;
-    end else begin
-      running <= 1'b1;
-      if (start) begin
-        request <= 1'b1;
-      end else if (acknowledge_synced) begin
-        request <= 1'b0;
-      end
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (acknowledge_synced) begin
+      request <= 1'b0;
     end
   end
 
@@ -55,13 +53,12 @@ module sf_status_sync #(
 
   sf_sync2 u_acknowledge_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(clk_presetn),
     .d    (acknowledge),
     .q    (acknowledge_synced)
   );
 
   // Capture on pclk
-  // The copy reads zero while the clk side is in reset, because its counts and status are lost there.
   sf_sync2 u_request_sync (
     .clk  (pclk),
     .rst_n(presetn),
@@ -69,15 +66,8 @@ module sf_status_sync #(
     .q    (request_synced)
   );
 
-  sf_sync2 u_running_sync (
-    .clk  (pclk),
-    .rst_n(presetn),
-    .d    (running),
-    .q    (running_synced)
-  );
-
   assign capture = request_synced && !acknowledge;
-  assign cleared = !presetn || !running_synced;
+  assign cleared = !presetn;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin

@@ -53,6 +53,7 @@ module snoop_filter
   logic core_reset_east_n;
   logic slice_rst_n;
   logic apb_rst_n;
+  logic apb_reset_clk_n;
 
   // Configuration and status
   logic                  apb_enable;
@@ -171,6 +172,14 @@ module snoop_filter
     .rst_n_out(apb_rst_n)
   );
 
+  // presetn on clk, for the clk side of the two handshakes
+  sf_reset_sync u_apb_reset_clk (
+    .clk      (clk),
+    .rst_n_in (presetn),
+    .test_mode(test_mode),
+    .rst_n_out(apb_reset_clk_n)
+  );
+
   // Registered reset copies
   // The west strip, the east strip and the slices each take their own copy, so
   // the reset crosses the die between registers only. The keep attribute stops
@@ -217,6 +226,7 @@ module snoop_filter
     .presetn     (apb_rst_n),
     .clk         (clk),
     .rst_n       (core_reset_west_n),
+    .clk_presetn (apb_reset_clk_n),
     .scan_en     (scan_en),
     .config_in   ({apb_inject, apb_way_mask, apb_enable}),
     .config_write(apb_config_write),
@@ -268,13 +278,14 @@ module snoop_filter
   sf_status_sync #(
     .WIDTH(65)
   ) u_status_sync (
-    .clk       (clk),
-    .rst_n     (core_reset_west_n),
-    .pclk      (pclk),
-    .presetn   (apb_rst_n),
-    .scan_en   (scan_en),
-    .status_in (status_word),
-    .status_out(apb_status_word)
+    .clk        (clk),
+    .rst_n      (core_reset_west_n),
+    .clk_presetn(apb_reset_clk_n),
+    .pclk       (pclk),
+    .presetn    (apb_rst_n),
+    .scan_en    (scan_en),
+    .status_in  (status_word),
+    .status_out (apb_status_word)
   );
 
   // T0, request link ingress

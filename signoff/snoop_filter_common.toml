@@ -34,7 +34,7 @@ reason = "scan flops are swapped in after floorplan and chains are stitched afte
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside reset pins, each synchronized in its own domain"
+reason = "outside reset pins, each synchronized on the clock of every flop that it resets (presetn on pclk and on clk)"
 
 # Constant outputs and unread inputs
 [[allow]]
@@ -63,8 +63,8 @@ names = ["apb_pwdata[15]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
 reason = "no register has a writable field at these write-data bits"
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.received", "u_status_sync.request", "u_status_sync.acknowledge", "u_status_sync.running"]
-reason = "request and acknowledge of the four-phase handshakes between pclk and clk, and the clk side's running flag, each through a two-stage synchronizer"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.received", "u_status_sync.request", "u_status_sync.acknowledge"]
+reason = "request and acknowledge of the four-phase handshakes between pclk and clk, and the clk side's received flag, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
