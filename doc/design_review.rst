@@ -313,7 +313,9 @@ table says so.
      - Order markers, as above.
      - probe_miss
    * - Write-back buffer survives a ``FWD_U``
-     - Assumed core behaviour: a ``FWD_U`` cancels the write-back buffer.
+     - A forwarder that answers ``FWD_U`` gives up its pending write-back of
+       the line, and the home agent then leaves memory as it is (*Cluster
+       Snoop Filter Interface*, section Assumptions on the neighbours).
      - probe_miss
    * - Home agent parks the read that the victim's owner is waiting for
      - A ``READ`` produced by a ``PMISS`` is served at once. The slice marks

@@ -216,7 +216,8 @@ Flit
    * - 7
      -
      - request
-     - Reserved. Consumed like a request, with no effect and no output.
+     - Reserved. Consumed like a request, with no effect on the entry and no
+       output but an ``ERROR`` result.
 
 A core that answers a forward probe with ``PMISS`` sets the reading flag when
 it has a read of its own for the line pending that is not yet ordered (see
@@ -456,20 +457,29 @@ The forwarder of a forward probe acts as follows:
   missed core. It sets the reading flag when it has its own read of the line
   pending that is not yet ordered.
 
+A forwarder that answers ``FWD_U``, from its copy or from its write-back
+buffer, gives up its pending write-back of the line.
+
 A ``BINV`` probe for a line that the core does not hold, while its own read
 of the line is not yet ordered, is stale and must be ignored, because it was
 sent before the filter took the read. Any other ``BINV`` probe is applied,
 after the fill if the core's read is ordered. The core writes the line back
 with ``PWB`` if its copy is dirty.
 
+A core holds a line dirty from the fill of its ``RDU`` until it writes the
+line back, whether or not it has written to it, and a forwarder that keeps a
+dirty line after ``FWD_S`` holds it dirty too.
+
 Home agent
 ----------
 
 The home agent gives credits without waiting for the filter. A
 ``WRITEBACK`` result tells it to take the data from the core that it names,
-which holds the data until then. A ``BINV`` result is always followed by one
-``WRITEBACK`` result for the same line that names the victim's owner, which
-comes from the owner's ``PWB`` or from a write-back that it had already sent.
+which holds the data until then, unless a ``FWD_U`` has made it give that
+write-back up. The home agent then leaves memory as it is. A ``BINV`` result
+is always followed by one ``WRITEBACK`` result for the same line that names
+the victim's owner, which comes from the owner's ``PWB`` or from a write-back
+that it had already sent.
 The home agent must hold back the ``READ`` results of that line that reach it
 after the ``BINV`` result until that ``WRITEBACK`` has been taken, because
 memory is stale until then. A ``READ`` that reached it before the ``BINV``
@@ -567,15 +577,17 @@ cycles after the write takes the way from the write register and sees no
 error. Each arming arms the slice that it names, so arming two slices gives
 one injection in each, provided the second write comes after the first
 arming's configuration transfer has finished (16 ``pclk`` cycles is enough).
-Two armings written within one transfer are merged, and only the later one
-is taken. The *Cluster Snoop Filter Specification*, section
-Errors and scrub, gives the rules by which errors are taken and counted.
+Two armings written less than 16 ``pclk`` cycles apart may be merged, and
+then only the later one is taken. The *Cluster Snoop Filter Specification*,
+section Errors and scrub, gives the rules by which errors are taken and
+counted.
 
 The ``pclk`` side sends the whole configuration to the ``clk`` side after each
 write to ``CTRL``, ``WAY_MASK``, ``ERR_INJECT``, ``ERR_CORRECTED`` or
 ``ERR_UNCORRECTED``. The ``clk`` side applies the whole configuration in one
-``clk`` cycle, a few cycles of each clock after the write. A write to an error
-counter clears the ``clk``-side counter when that transfer is applied.
+``clk`` cycle, at most 9 ``pclk`` cycles after the write's access phase. A
+write to an error counter clears the ``clk``-side counter when that transfer
+is applied.
 
 ``ERR_CORRECTED``, ``ERR_UNCORRECTED`` and ``STATUS`` are read from a copy
 that crosses from ``clk`` continuously, so a read can lag the ``clk``-side
@@ -631,12 +643,14 @@ and where it is free.
      - The ``BINV`` probe leaves after every probe that the slice had sent to
        T2 before the victim, so it follows the forward and ``ORDER`` probes of
        all earlier lookups of its line. Its order against other probes on
-       the channel is free.
+       the channel is free. The ``BINV`` probes of one slice leave in lookup
+       order.
    * - A ``BINV`` result and later results for the same line
      - The ``BINV`` result leaves first.
    * - Register writes in mid-traffic
      - The lookups around the change may use either the old or the new
-       configuration. A new ``WAY_MASK`` only
+       configuration, which is applied at most 9 ``pclk`` cycles after the
+       write's access phase. A new ``WAY_MASK`` only
        changes where later allocations go. ``CTRL.ENABLE`` only holds back
        request credits (see `Credits`_). An armed injection goes to the first
        lookup write of the chosen slice after the transfer, and which lookup
@@ -686,12 +700,15 @@ with the clock running.
        values. The error counts and ``STATUS`` read 0 until the first copy
        after the reset has crossed, and then the ``clk``-side values.
 
-Let r be the ``clk`` cycle at whose end ``rst_n`` is first sampled high. The
-top's logic and the slices leave reset together at the third ``clk`` edge
-after the end of cycle r. Probe and home-agent credits are counted from cycle
-r + 2, and a credit pulse in cycle r + 1 or earlier is lost. The first request
-credit comes about 517 cycles after cycle r, once the slices have initialized
-(512 cycles) and the configuration has arrived.
+The top's logic and the slices enter reset at the third ``clk`` edge after the
+end of the cycle in which ``rst_n`` is first sampled low, and until then a
+probe, result or credit can still leave. Let r be the ``clk`` cycle at whose
+end ``rst_n`` is first sampled high. The top's logic and the slices leave
+reset together at the third ``clk`` edge after the end of cycle r. Probe and
+home-agent credits are counted from cycle r + 2, and a credit pulse in cycle
+r + 1 or earlier is lost. The slices then initialize for 512 cycles. The
+first request credit comes in cycle r + 517 when the configuration has
+already arrived, and otherwise 3 cycles after it arrives.
 
 For the APB port, let r be the ``pclk`` cycle at whose end ``presetn`` is
 first sampled high. ``apb_pready`` is 0 up to cycle r + 2 and 1 from cycle

@@ -528,11 +528,11 @@ probe or an ``ORDER`` probe. The ``ORDER`` probe has type 0, the target vector
 Only ``RDS`` and ``RDU`` misses allocate. The probe-response class
 (``PMISS`` and ``PWB``) never allocates.
 
-A lookup writes its set when it hits with any opcode except ``PWB`` and 7, or
-when it allocates. It writes one way, the hit way or the allocated way, even
-when the entry does not change. An ``RDS`` or ``RDU`` hit touches the
-pseudo-LRU tree with the hit way, and an allocation touches it with the
-allocated way. Nothing else changes the tree.
+A lookup writes its set when it hits with any opcode except ``PWB``, 7 and a
+``PMISS`` with the reading flag set, or when it allocates. It writes one way,
+the hit way or the allocated way, even when the entry does not change. An
+``RDS`` or ``RDU`` hit touches the pseudo-LRU tree with the hit way, and an
+allocation touches it with the allocated way. Nothing else changes the tree.
 
 Order markers and probe misses
 ------------------------------
@@ -800,7 +800,8 @@ registers, including the internal credits that return from T2 to T1.
 Errors and scrub
 ================
 
-S2 corrects and checks each way's word. In S3, after forwarding, one error
+Every lookup takes errors by the rules below, whatever its opcode. S2
+corrects and checks each way's word. In S3, after forwarding, one error
 ``e`` is selected from the ways whose words had a single-bit (correctable) or
 double-bit (uncorrectable) error. If the way that this lookup writes had an
 error, ``e`` is that way. Otherwise ``e`` is the lowest-numbered way with an
@@ -820,6 +821,7 @@ result. Taking an error has these effects:
 1. It is counted once, in ``ERR_CORRECTED`` or ``ERR_UNCORRECTED``. Both
    counters are 32 bits, saturate, and count over all slices.
 2. An uncorrectable error produces an ``ERROR`` result after the lookup's main
+   result. The ``ERROR`` result of a lookup without a main result is its only
    result.
 3. If ``e`` is not the way written by this lookup, the scrub register is
    loaded with the set, the way ``e`` and the corrected entry, or the invalid
