@@ -7,12 +7,13 @@ SLICE_RESULTS = build/sf_slice/results/asap7/sf_slice/base
 TOP_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
 CHECK_STAGE ?= final
 
-.PHONY: help ci bench model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
+.PHONY: help ci bench crossing model function slice-place slice-check slice-early top-synth top-place top-check top-early clean \
 	slice-final top-final top-b held-test views release signoff signoff-first signoff-second signoff-slice signoff-top signoff-b checks checks-b check-selftest
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
-	@echo "make bench        the twelve testbench runs with Verilator, outside signoff"
+	@echo "make bench        the thirteen testbench runs with Verilator, outside signoff"
+	@echo "make crossing     the timing simulation of the pclk-clk crossings through resets (Icarus)"
 	@echo "make model        the Murphi protocol models (outside CI)"
 	@echo "make function     signoff lock, design, bench and mutants at both levels"
 	@echo "make slice-place  the slice flow through global placement, then its floorplan check"
@@ -33,6 +34,9 @@ ci:
 
 bench:
 	bash tb/run_local.sh
+
+crossing:
+	bash tb/run_crossing.sh
 
 model:
 	$(MAKE) -C model

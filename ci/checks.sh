@@ -45,6 +45,7 @@ run_check stepping-b-config signoff validate signoff/snoop_filter_b.toml
 # Project checks that need no routed database, then every check on its bad input
 run_check latency tclsh checks/latency.tcl build/ci/snoop_filter-function/bench/run.test=workload.log
 run_check fourstate bash checks/fourstate.sh
+run_check crossing env CROSSING_BUILD=build/ci/crossing bash tb/run_crossing.sh
 run_check check-selftest bash checks/selftest.sh
 
 echo "ci: $passed passed, $failed failed"
