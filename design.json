@@ -73,6 +73,7 @@
       "+test=errors",
       "+test=reset_clk",
       "+test=reset_pclk",
+      "+test=reset_arm",
       "+test=starve",
       "+test=binv",
       "+test=regs",

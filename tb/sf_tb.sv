@@ -41,6 +41,19 @@ module sf_tb;
   localparam logic [31:0] INJECT_FIELDS = 32'h0003_7F7F;
   localparam logic [31:0] MASK_FIELDS = ((32'd1 << WAYS) - 32'd1) & ~32'd1;
 
+  // Armings around an rst_n pulse
+  localparam logic [LINE_W-1:0] ARM_LINE = 40'h5D_1015_70F0;
+  localparam int ARM_SET = 60;
+  localparam int ARM_PULSE = 12;
+  localparam int ARM_DELAY_MAX = 18;
+  localparam int ARM_INSIDE[3] = '{1, 6, 11};
+  localparam int ARM_READ_GAP = 20;
+  localparam int ARM_STREAM = 48;
+
+  // Pclk period, and the closest a moved pclk edge comes to a clk edge
+  localparam int PCLK_PS = 10_000;
+  localparam int PHASE_MARGIN_PS = 100;
+
   typedef enum int {
     GEN_NONE,
     GEN_WORKLOAD,
@@ -284,6 +297,7 @@ module sf_tb;
   logic [11:0] apb_addr_request;
   logic [31:0] apb_wdata_request;
   logic [31:0] apb_rdata_response;
+  longint apb_done_cycle;
 
   // Resets
   bit rst_request;
@@ -292,6 +306,9 @@ module sf_tb;
   bit reset_junk;
   longint junk_credit_cycle;
   bit edge_credit;
+  longint pulse_fall_cycle;
+  longint pulse_rise_cycle;
+  int pclk_stretch_ps;
 
   // Stimulus
   gen_mode_t gen_mode;
@@ -355,6 +372,12 @@ module sf_tb;
     forever begin
       #5.0;
       pclk = ~pclk;
+
+      // Stretch one low phase when a run moves pclk against clk
+      if (!pclk && pclk_stretch_ps > 0) begin
+        #(pclk_stretch_ps / 1000.0);
+        pclk_stretch_ps = 0;
+      end
     end
   end
 
@@ -1545,6 +1568,14 @@ module sf_tb;
   // One clk cycle of the bench. Outputs are sampled and inputs driven at the falling edge, so that RTL
   // and zero-delay netlists see settled inputs at the rising edge.
   function automatic void cycle_step();
+    // Start and end a planned rst_n pulse
+    if (cycle == pulse_fall_cycle) begin
+      rst_request = 1'b1;
+    end
+    if (cycle == pulse_rise_cycle) begin
+      rst_request = 1'b0;
+    end
+
     if (rst_request && rst_n) begin
       rst_n = 1'b0;
       rst_assert_cycle = cycle;
@@ -1619,6 +1650,8 @@ module sf_tb;
         fail("apb_pslverr", $sformatf("slave error at %03h", apb_addr_request));
       end
       apb_rdata_response = apb_prdata;
+      @(posedge pclk);
+      apb_done_cycle = cycle;
       @(negedge pclk);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -2903,6 +2936,317 @@ module sf_tb;
     alloc_allowed = 1'b1;
     cycles(200);
     gen_mode = GEN_NONE;
+  endtask
+
+  // Measure the pclk phase
+  task automatic measure_pclk_offset(output int offset_ps);
+    realtime clk_edge;
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge pclk);
+    offset_ps = int'(($realtime - clk_edge) * 1000.0) % (clk_high_ps + clk_low_ps);
+  endtask
+
+  // Move pclk against clk
+  task automatic set_pclk_phase(input int offset_ps);
+    int period_ps;
+    int now_ps;
+    period_ps = clk_high_ps + clk_low_ps;
+    measure_pclk_offset(now_ps);
+
+    // Stretch one low phase of pclk. Each pclk period already moves the edge by 10 ns modulo the clk period,
+    // so the stretch leaves that part out.
+    pclk_stretch_ps = ((offset_ps - now_ps - PCLK_PS % period_ps) % period_ps + period_ps) % period_ps;
+
+    // Check the new phase
+    measure_pclk_offset(now_ps);
+    if (now_ps < offset_ps - 1 || now_ps > offset_ps + 1) begin
+      fail("pclk_phase", $sformatf("pclk edge %0d ps after clk, expected %0d ps", now_ps, offset_ps));
+    end
+  endtask
+
+  // Pick a pclk phase
+  function automatic int random_phase();
+    return PHASE_MARGIN_PS + rand_below(clk_high_ps + clk_low_ps - 2 * PHASE_MARGIN_PS);
+  endfunction
+
+  // Name a cycle after the write
+  function automatic string from_write(input longint offset);
+    return (offset < 0) ? $sformatf("w-%0d", -offset) : $sformatf("w+%0d", offset);
+  endfunction
+
+  // Wait out the planned pulse
+  task automatic wait_pulse(output longint release_cycle);
+    wait (cycle > pulse_rise_cycle);
+    release_cycle = rst_release_cycle;
+    if (rst_assert_cycle != pulse_fall_cycle || release_cycle != pulse_rise_cycle) begin
+      fail("arm_timing", $sformatf("rst_n low from cycle %0d and released in cycle %0d, planned %0d and %0d",
+                                   rst_assert_cycle, release_cycle, pulse_fall_cycle, pulse_rise_cycle));
+    end
+    pulse_fall_cycle = -1;
+    pulse_rise_cycle = -1;
+  endtask
+
+  // Wait for the first request credit of link 0
+  task automatic wait_first_credit(input longint release_cycle, output longint credit_cycle);
+    longint mark;
+    mark = credits_seen[0][0];
+    wait (credits_seen[0][0] > mark || cycle > release_cycle + INIT_CYCLES + 200);
+    credit_cycle = cycle;
+    if (credits_seen[0][0] == mark) begin
+      fail("first_credit", $sformatf("no request credit on link 0 by cycle r+%0d", cycle - release_cycle));
+    end
+  endtask
+
+  // Send RDU of core 2 in the next cycle and RDS of core 3 twenty cycles later
+  task automatic send_arm_pair(output longint rdu_cycle, output longint rds_cycle);
+    int first_id;
+    first_id = next_id;
+    enqueue(make_request(OP_RDU, 3'd2, 8'h00, ARM_LINE, 3'd0));
+    wait (next_id > first_id);
+    rdu_cycle = cycle;
+    enqueue_after(ARM_READ_GAP, make_request(OP_RDS, 3'd3, 8'h01, ARM_LINE, 3'd0));
+    wait (next_id > first_id + 1);
+    rds_cycle = cycle;
+    if (rds_cycle - rdu_cycle != ARM_READ_GAP) begin
+      fail("arm_timing", $sformatf("RDS sent %0d cycles after RDU, planned %0d", rds_cycle - rdu_cycle,
+                                   ARM_READ_GAP));
+    end
+    wait_quiet();
+  endtask
+
+  // Check the outputs of the pair. An armed injection puts a double error into the RDU's write, so the RDS
+  // misses and gets an ERROR result instead of a forward from core 2.
+  function automatic void check_arm_pair(input string label, input bit armed);
+    int forward;
+    int errors;
+    forward = probe_at(PROBE_FWD_S, ARM_LINE, 3);
+    errors = 0;
+    foreach (pin_log[index]) begin
+      if (pin_log[index].channel == HA && pin_log[index].flit[2:0] == RESULT_ERROR) begin
+        errors++;
+      end
+    end
+    pin_log_on = 1'b0;
+
+    // Expect a forward without an arming
+    if (!armed) begin
+      if (forward < 0 || pin_log[forward].flit[13:11] != 3'd2 || pin_log[forward].flit[10:3] != 8'h0C) begin
+        fail("arm_dropped", $sformatf("%s, RDS of core 3 got no FWD_S with forwarder 2 and targets {2, 3}", label));
+      end
+      if (errors != 0) begin
+        fail("arm_dropped", $sformatf("%s, %0d ERROR results, expected none", label, errors));
+      end
+      if (forward >= 0 && errors == 0) begin
+        note($sformatf("reset_arm: %s, RDS forwarded by core 2, no ERROR result", label));
+      end
+      return;
+    end
+
+    // Expect a miss and one error with it
+    if (forward >= 0) begin
+      fail("arm_used", $sformatf("%s, RDS of core 3 hit although the injection was armed", label));
+    end
+    if (errors != 1) begin
+      fail("arm_used", $sformatf("%s, %0d ERROR results, expected 1", label, errors));
+    end
+    if (forward < 0 && errors == 1) begin
+      note($sformatf("reset_arm: %s, RDS missed and got one ERROR result", label));
+    end
+  endfunction
+
+  // Write one arming around a pulse
+  task automatic arm_around_reset(input int delay, input string label, output int credit_offset);
+    int phase_ps;
+    longint write_cycle;
+    longint release_cycle;
+    longint credit_cycle;
+    longint rdu_cycle;
+    longint rds_cycle;
+
+    phase_ps = random_phase();
+    set_pclk_phase(phase_ps);
+
+    // Plan the pulse against the write. The APB master starts the setup phase at the next falling edge, so the
+    // access phase ends two pclk periods after this edge. A negative delay puts the write inside the pulse.
+    @(posedge pclk);
+    write_cycle = cycle + (phase_ps + 2 * PCLK_PS) / (clk_high_ps + clk_low_ps);
+    pulse_fall_cycle = write_cycle + delay;
+    pulse_rise_cycle = pulse_fall_cycle + ARM_PULSE;
+
+    // Write the arming
+    apb_write(REG_ERR_INJECT, inject_data(0, 3, 1'b1, 45, 1'b1));
+    shadow_inject = inject_data(0, 3, 1'b1, 45, 1'b1) & INJECT_FIELDS;
+    if (apb_done_cycle != write_cycle) begin
+      fail("arm_timing", $sformatf("%s, access phase ended in cycle %0d, planned %0d", label, apb_done_cycle,
+                                   write_cycle));
+    end
+
+    wait_pulse(release_cycle);
+    note($sformatf("reset_arm: %s, pclk %0d ps after clk, write in cycle %0d, rst_n low in cycles %0d to %0d, r = %0d",
+                   label, phase_ps, write_cycle, release_cycle - ARM_PULSE, release_cycle - 1, release_cycle));
+
+    // Read the kept fields
+    reg_expect(REG_ERR_INJECT, shadow_inject, "ERR_INJECT after rst_n");
+
+    // Send the pair after the first credit
+    wait_first_credit(release_cycle, credit_cycle);
+    credit_offset = int'(credit_cycle - release_cycle);
+    start_pin_log();
+    send_arm_pair(rdu_cycle, rds_cycle);
+    note($sformatf("reset_arm: %s, first request credit in cycle r+%0d, RDU in r+%0d, RDS in r+%0d", label,
+                   credit_offset, rdu_cycle - release_cycle, rds_cycle - release_cycle));
+    if (rdu_cycle != credit_cycle + 1) begin
+      fail("arm_timing", $sformatf("%s, RDU sent %0d cycles after the first credit", label, rdu_cycle - credit_cycle));
+    end
+
+    check_arm_pair(label, 1'b0);
+    check_counters();
+  endtask
+
+  // Arm after the first request credit
+  task automatic arm_after_reset();
+    logic [LINE_W-1:0] stream[ARM_STREAM];
+    longint sent[ARM_STREAM];
+    int phase_ps;
+    int period_ps;
+    int first_id;
+    int taken;
+    int set;
+    int way;
+    longint write_cycle;
+    longint release_cycle;
+    longint credit_cycle;
+    longint rdu_cycle;
+    longint rds_cycle;
+
+    // Pulse rst_n without an arming
+    period_ps = clk_high_ps + clk_low_ps;
+    note("reset_arm: control, arming written after the first request credit");
+    pulse_fall_cycle = cycle + 4;
+    pulse_rise_cycle = pulse_fall_cycle + ARM_PULSE;
+    wait_pulse(release_cycle);
+    wait_first_credit(release_cycle, credit_cycle);
+    note($sformatf("reset_arm: control, r = %0d, first request credit in cycle r+%0d", release_cycle,
+                   credit_cycle - release_cycle));
+
+    // Plan a lookup write to a new set of slice 0 every second cycle, from four cycles before the access phase
+    phase_ps = random_phase();
+    set_pclk_phase(phase_ps);
+    @(posedge pclk);
+    write_cycle = cycle + (phase_ps + 2 * PCLK_PS) / period_ps;
+    for (int index = 0; index < ARM_STREAM; index++) begin
+      stream[index] = make_line(0, 62 + 2 * index, 30'h0C00_0000 + index);
+      enqueue_after(int'(write_cycle - 4 + 2 * index - cycle),
+                    make_request(OP_RDU, 3'(index % 7), 8'(index), stream[index], 3'd0));
+    end
+
+    // Write the arming and log the lookups
+    first_id = next_id;
+    fork
+      apb_write(REG_ERR_INJECT, inject_data(0, 3, 1'b1, 45, 1'b1));
+      for (int index = 0; index < ARM_STREAM; index++) begin
+        wait (next_id > first_id + index);
+        sent[index] = cycle;
+      end
+    join
+    shadow_inject = inject_data(0, 3, 1'b1, 45, 1'b1) & INJECT_FIELDS;
+
+    // Check the plan
+    if (apb_done_cycle != write_cycle) begin
+      fail("arm_timing", $sformatf("control, access phase ended in cycle %0d, planned %0d", apb_done_cycle,
+                                   write_cycle));
+    end
+    for (int index = 0; index < ARM_STREAM; index++) begin
+      if (sent[index] != write_cycle - 4 + 2 * index) begin
+        fail("arm_timing", $sformatf("control, lookup %0d sent in cycle %s, planned %s", index,
+                                     from_write(sent[index] - write_cycle), from_write(2 * index - 4)));
+      end
+    end
+    note($sformatf("reset_arm: control, pclk %0d ps after clk, write in cycle w = %0d, %0d lookups from cycle %s",
+                   phase_ps, write_cycle, ARM_STREAM, from_write(sent[0] - write_cycle)));
+    wait_quiet();
+
+    // Read each set by a clean eviction that misses
+    accepted_errors.delete();
+    for (int index = 0; index < ARM_STREAM; index++) begin
+      accept_error_keys[key_of(stream[index])] = 1'b1;
+      enqueue_after(2 * index, make_request(OP_EVC, 3'd7, 8'(index), make_line(0, 62 + 2 * index,
+                                                                                30'h0C00_0100 + index), 3'd0));
+    end
+    wait_quiet();
+    accept_error_keys.delete();
+    if (accepted_errors.size() != 1) begin
+      fail("arm_used", $sformatf("control, %0d ERROR results from one arming written after the reset, expected 1",
+                                 accepted_errors.size()));
+    end
+
+    // Find the lookup that took the injection. A lookup sent in cycle s writes in cycle s+6, or in s+7 after a
+    // slot wait, so the arming came into use between the writes of that lookup and the one before it.
+    foreach (accepted_errors[index]) begin
+      set = (accepted_errors[index] / WAYS) % SETS;
+      way = accepted_errors[index] % WAYS;
+      taken = (set - 62) / 2;
+      model.entry[0][set][way] = '0;
+      model.count_error(2);
+      note($sformatf("reset_arm: control, injection taken by lookup %0d sent in cycle %s, set %0d way %0d", taken,
+                     from_write(sent[taken] - write_cycle), set, way));
+      if (taken == 0) begin
+        note("reset_arm: control, arming in use by the first lookup write after the access phase");
+      end else begin
+        note($sformatf("reset_arm: control, arming came into use %0d to %0d clk cycles after the access phase",
+                       sent[taken - 1] + 6 - write_cycle, sent[taken] + 7 - write_cycle));
+        note($sformatf("reset_arm: control, that is %0.1f to %0.1f pclk cycles",
+                       real'(sent[taken - 1] + 6 - write_cycle) * period_ps / PCLK_PS,
+                       real'(sent[taken] + 7 - write_cycle) * period_ps / PCLK_PS));
+      end
+    end
+    check_counters();
+
+    // Send the pair with the injection armed
+    note("reset_arm: control, the RDU and RDS pair with the injection armed");
+    inject(0, 3, 1'b1, 45, 1'b1);
+    start_pin_log();
+    send_arm_pair(rdu_cycle, rds_cycle);
+    check_arm_pair("control", 1'b1);
+    check_counters();
+  endtask
+
+  // Armings before and during an rst_n pulse
+  task automatic test_reset_arm();
+    int offset;
+    int offsets[$];
+
+    // Check the line of the pair
+    note($sformatf("reset_arm: arming word %08h, line %010h", inject_data(0, 3, 1'b1, 45, 1'b1), ARM_LINE));
+    if (line_slice(ARM_LINE) != 2'd0 || ARM_LINE[9:2] != 8'(ARM_SET) || link_of(ARM_LINE) != 0) begin
+      fail("arm_line", $sformatf("line %010h is in slice %0d set %0d on link %0d", ARM_LINE, line_slice(ARM_LINE),
+                                 ARM_LINE[9:2], link_of(ARM_LINE)));
+    end
+
+    // Pulse 0 to 18 cycles after the write
+    for (int delay = 0; delay <= ARM_DELAY_MAX; delay++) begin
+      arm_around_reset(delay, $sformatf("delay %0d", delay), offset);
+      offsets.push_back(offset);
+    end
+
+    // Write inside the pulse
+    foreach (ARM_INSIDE[index]) begin
+      arm_around_reset(-ARM_INSIDE[index], $sformatf("write in reset cycle %0d of %0d", ARM_INSIDE[index] + 1,
+                                                    ARM_PULSE), offset);
+      offsets.push_back(offset);
+    end
+
+    // Pulse after the arming is in use
+    arm_around_reset(CONFIG_PCLK * PCLK_PS / (clk_high_ps + clk_low_ps), "armed before the reset", offset);
+    offsets.push_back(offset);
+
+    // Report the credit figures
+    offsets.sort();
+    note($sformatf("reset_arm: first request credit from r+%0d to r+%0d over %0d cases", offsets[0],
+                   offsets[offsets.size() - 1], offsets.size()));
+
+    arm_after_reset();
   endtask
 
   // Review case "forwards without probe misses". Every forward probe reserves a result entry for the PMISS that
@@ -4340,6 +4684,10 @@ module sf_tb;
     reset_junk = 1'b0;
     junk_credit_cycle = -1;
     edge_credit = 1'b1;
+    pulse_fall_cycle = -1;
+    pulse_rise_cycle = -1;
+    pclk_stretch_ps = 0;
+    apb_done_cycle = -1;
     fill_delay = 3;
     ha_binv_next = 0;
     stale_ignored = 0;
@@ -4449,7 +4797,8 @@ module sf_tb;
     void'(next_random());
     clk_high_ps = int'(period_ns * 1000.0) / 2;
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
-    cycle_limit = (test_name == "errors") ? 200_000 : (test_name == "miss_stream") ? 60_000 : 40_000;
+    cycle_limit = (test_name == "errors") ? 200_000 :
+                  (test_name == "miss_stream" || test_name == "reset_arm") ? 60_000 : 40_000;
     $display("[0] test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     clocks_on = 1'b1;
 
@@ -4461,6 +4810,7 @@ module sf_tb;
       "errors": test_errors();
       "reset_clk": test_reset_clk();
       "reset_pclk": test_reset_pclk();
+      "reset_arm": test_reset_arm();
       "starve": test_starve();
       "binv": test_binv();
       "regs": test_regs();
