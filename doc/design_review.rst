@@ -745,3 +745,45 @@ each finding with the answer now in the method.
      - The run record names the frozen start's run and gives the start
        figures from it, with the per-net table and the splice counts.
      - run 021
+
+Register crossing review
+========================
+
+Two faults of the register crossings were found after release 1.1, each
+with a case at the ports or at the crossing, and fixed in the RTL. Both
+appear only when ``rst_n`` is asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An ``ERR_INJECT`` arming of slice 0 (bits 3 and 45) completes its
+       access phase 0 to 18 ``clk`` cycles before ``rst_n`` falls, or is
+       written during the reset. After the reset an ``RDU`` allocates way
+       0 of set 60 and its write takes both flips, so a later ``RDS`` of the
+       line misses and gets an ``ERROR`` result. The ``clk`` side's half of
+       the handshake was reset by ``rst_n``, so a request still high was
+       taken again with its event bits.
+     - serious
+     - Both ends of each handshake are reset by ``presetn`` alone, through
+       a synchronizer on each clock, and the ``clk`` side drops the events
+       of the first transfer that it takes after an ``rst_n`` reset.
+     - reset_arm, crossing bench
+   * - C2
+     - ``rst_n`` is held low for 8 to 17 cycles while a status copy is in
+       transfer. At the release the ``clk`` side loads a new snapshot while
+       the ``pclk`` side still has a capture pending, so ``ERR_CORRECTED``,
+       ``ERR_UNCORRECTED`` or ``STATUS`` can read a mix of two values. The
+       flag that cleared the copy during the reset was missed in short
+       resets.
+     - serious
+     - As for C1. No snapshot is started during either reset, and the
+       clearing flag is removed, so the copy keeps its value until a
+       snapshot from after the reset has crossed.
+     - crossing bench

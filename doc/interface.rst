@@ -689,7 +689,8 @@ with the clock running.
        from after the reset has crossed, the error counts read 0 and
        ``STATUS`` reads 0 until the slices have initialized again. An
        injection that was armed and not yet used is dropped, and the
-       transfer after the reset arms nothing.
+       transfer after the reset arms nothing. An arming written after the
+       first request credit is taken.
    * - ``presetn`` alone
      - Traffic continues. Once the default configuration has been
        transferred, ``CTRL.ENABLE`` is 1 and ``WAY_MASK`` is 0 for the

@@ -997,31 +997,45 @@ handshake. Each synchronizing flop pair is an ``sf_sync2``.
 The events are one-shot bits rather than toggles to avoid false events after
 a reset. A toggle that is reset on one side only differs from its copy on the
 other side, so a reset of ``pclk`` alone would arm an injection or clear a
-counter. A one-shot bit that a reset cuts short is lost, so a reset on either
-side can lose an event but never create one.
+counter. A one-shot bit that a ``presetn`` reset cuts short is lost, so that
+reset can lose an event but never create one.
 
-``rst_n`` and ``presetn`` are asynchronous and active low. Each passes
-through a two-flop synchronizer in its domain and is then used as a
-synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-reset. Behind the ``clk`` synchronizer the reset is registered once more, in
-three copies. The west copy (``core_reset_west_n``) serves T0, T1, the victim
-copies, the error counters and the ``clk`` side of the register crossings.
-The east copy (``core_reset_east_n``) serves T2, the queues and T3, and the
-third copy serves the slices. The reset therefore crosses the die between
-registers only, and every ``clk`` register of the top and the slices leaves
-reset at the same edge. ``test_mode`` makes both synchronizers pass the raw
-pin, and the copies then register the pin.
+Both ends of each handshake are reset by ``presetn`` alone, because a
+handshake that is reset at one end only leaves the other end in mid-transfer.
+The request, the acknowledge and their synchronizers on the ``clk`` side take
+a copy of ``presetn`` synchronized on ``clk`` (``u_apb_reset_clk``). A reset
+of ``rst_n`` alone therefore leaves both handshakes running, and a transfer
+in flight when it starts ends once, with the word that it started with. The
+``clk`` side drops the events of the first configuration transfer that it
+takes after an ``rst_n`` reset, because that transfer can carry armings
+written before or during the reset. It starts no status snapshot while
+either reset is asserted, so the status copy keeps its value until a snapshot
+from after the reset has crossed.
+
+``rst_n`` and ``presetn`` are asynchronous and active low. ``rst_n`` passes
+through a two-flop synchronizer on ``clk``, and ``presetn`` through one on
+``pclk`` and one on ``clk``. Each is then used as a synchronous reset,
+because no ASAP7 scan flip-flop has an asynchronous reset. Behind the
+``rst_n`` synchronizer the reset is registered once more, in three copies.
+The west copy (``core_reset_west_n``) serves T0, T1, the victim copies, the
+error counters and the received configuration. The east copy
+(``core_reset_east_n``) serves T2, the queues and T3, and the third copy
+serves the slices. The reset therefore crosses the die between registers
+only, and every ``clk`` register of the top and the slices leaves reset at
+the same edge. ``test_mode`` makes every reset synchronizer pass its raw pin,
+and the copies then register the pin.
 
 A reset of one domain alone leaves the other running:
 
 ``clk`` reset alone
    All ``clk`` state is lost, including queued and in-flight
-   requests, credits, counters, and the directory, which is initialized
-   again. The APB registers keep their values. When the ``clk`` side leaves
-   reset it asks for a transfer of the whole configuration, so the
-   configuration in use equals what the registers read back. It returns no
-   request credit until the slices have initialized and the configuration
-   has arrived.
+   requests, credits, counters, an armed injection, and the directory, which
+   is initialized again. The APB registers keep their values. When the
+   ``clk`` side leaves reset it asks for a transfer of the whole
+   configuration, so the configuration in use equals what the registers read
+   back. That transfer arms nothing. The ``clk`` side returns no request
+   credit until the slices have initialized and the configuration has
+   arrived.
 
 ``pclk`` reset alone
    The registers return to their reset values. After the reset the ``pclk``
@@ -1109,11 +1123,11 @@ outline, so they do not enter the sum.
 The top's own logic was estimated at 15,000 cells, and the flow synthesized
 it to 39,808 standard cells in run 011, about 2.7 times the estimate. The
 table below counts the cells by unit. It comes from
-``flow/scripts/unit_cells.sh``, run on the RTL of run 011. The script
-synthesizes the top as the flow does but keeps the hierarchy, with the slices
-as black boxes. Its 39,612 cells are 0.5% fewer than the flow's flat
-netlist, because the script maps each module on its own. Both have 9,819
-flip-flops, and the flat netlist, sorted by register name, has the same
+``flow/scripts/unit_cells.sh``, run on the RTL of commit ``11f9f7c``. The
+script synthesizes the top as the flow does but keeps the hierarchy, with the
+slices as black boxes. Its 39,580 cells are 0.4% fewer than the 39,751 of the
+flow's flat netlist in run 023, because the script maps each module on its
+own. Both have 9,818 flip-flops, and the flat netlist, sorted by register name, has the same
 number in each unit. You can repeat the count with the script in about
 80 seconds.
 
@@ -1131,7 +1145,7 @@ number in each unit. You can repeat the count with the script in about
    * - T0 ingress, two (``u_ingress0``, ``u_ingress1``)
      - 9,165
      - 1,292
-     - 23.1%
+     - 23.2%
    * - T1 victim copies, two (``g_pair[*].u_victim_copy``)
      - 6,101
      - 2,186
@@ -1155,9 +1169,9 @@ number in each unit. You can repeat the count with the script in about
      - 1.9%
    * - Configuration and status synchronizers (``u_config_sync``,
        ``u_status_sync``)
-     - 459
-     - 206
-     - 1.2%
+     - 450
+     - 203
+     - 1.1%
    * - Error counters (``u_error_counters``)
      - 443
      - 70
@@ -1170,17 +1184,18 @@ number in each unit. You can repeat the count with the script in about
      - 254
      - 0
      - 0.6%
-   * - Reset synchronizers (``u_core_reset``, ``u_apb_reset``)
-     - 20
-     - 4
+   * - Reset synchronizers (``u_core_reset``, ``u_apb_reset``,
+       ``u_apb_reset_clk``)
+     - 30
+     - 6
      - 0.1%
    * - Rest, the top module's own cells
-     - 192
+     - 159
      - 4
-     - 0.5%
+     - 0.4%
    * - Total
-     - 39,612
-     - 9,819
+     - 39,580
+     - 9,818
      - 100%
 
 Collect, ingress and the victim copies hold 82% of the cells and 88% of the
@@ -1188,8 +1203,8 @@ flip-flops, because their storage is built from flip-flops: each collect
 holds a probe FIFO of 8 entries and a result FIFO of 12 (1,302 flip-flops),
 each ingress the request and probe-response queues of its link (646), and
 each victim copy 64 entries (1,093). The flow then removes the 2,871 buffers
-of synthesis, puts 386 buffers on the ports and repairs timing, and the
-routed top has 49,631 standard cells, among them 10,325 timing-repair
+of synthesis, puts 386 buffers on the ports and repairs timing, and in run
+011 the routed top had 49,631 standard cells, among them 10,325 timing-repair
 buffers and 2,153 clock buffers and inverters. Scan replacement turns every
 flip-flop into an ``SDFHx1`` scan flip-flop, which raises the sequential area
 from 2,863 to 3,579 um2 without adding cells.

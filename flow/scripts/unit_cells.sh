@@ -88,7 +88,7 @@ home_agent_arbiter      1  ^u_ha_arb$
 apb_registers           1  ^u_regs$
 config_status_sync      2  ^u_(config|status)_sync$
 error_counters          1  ^u_error_counters$
-reset_synchronizers     2  ^u_(core|apb)_reset$
+reset_synchronizers     3  ^u_(core_reset|apb_reset|apb_reset_clk)$
 slices                  4  ^u_slice[0-9]+$
 EOF
 
