@@ -73,7 +73,6 @@
       "+test=errors",
       "+test=reset_clk",
       "+test=reset_pclk",
-      "+test=reset_arm",
       "+test=starve",
       "+test=binv",
       "+test=regs",

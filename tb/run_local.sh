@@ -15,7 +15,6 @@ runs=(
   "+test=errors"
   "+test=reset_clk"
   "+test=reset_pclk"
-  "+test=reset_arm"
   "+test=starve"
   "+test=binv"
   "+test=regs"

@@ -4798,7 +4798,7 @@ module sf_tb;
     clk_high_ps = int'(period_ns * 1000.0) / 2;
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     cycle_limit = (test_name == "errors") ? 200_000 :
-                  (test_name == "miss_stream" || test_name == "reset_arm") ? 60_000 : 40_000;
+                  (test_name == "miss_stream" || test_name == "reset_clk") ? 60_000 : 40_000;
     $display("[0] test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     clocks_on = 1'b1;
 
@@ -4808,9 +4808,18 @@ module sf_tb;
       "miss_stream": test_miss_stream();
       "same_set": test_same_set();
       "errors": test_errors();
-      "reset_clk": test_reset_clk();
+      "reset_clk": begin
+        test_reset_clk();
+
+        // Arm around further pulses from the default configuration
+        // The sign-off command takes at most twelve runs, so the armings share the clk reset's run.
+        wait_quiet();
+        pmiss_percent = 0;
+        pwb_percent = 0;
+        set_way_mask(32'h0);
+        test_reset_arm();
+      end
       "reset_pclk": test_reset_pclk();
-      "reset_arm": test_reset_arm();
       "starve": test_starve();
       "binv": test_binv();
       "regs": test_regs();
