@@ -35,6 +35,13 @@ module sf_tb;
   // Error counts and STATUS may lag by up to 64 pclk cycles
   localparam int SNAPSHOT_PCLK = 66;
 
+  // Register copy across resets of both domains
+  localparam int PRESETN_HOLD_PCLK = 80;
+  localparam int COPY_READS = 40;
+  localparam int STATUS_READS_MAX = 150;
+  localparam int RST_AFTER_PRESETN = 180;
+  localparam int PRESETN_AFTER_RST_PCLK = 10;
+
   // The victim copy reaches T1 within this many cycles of the evicting lookup's first output
   localparam int HOLD_MARGIN = 6;
 
@@ -2938,6 +2945,274 @@ module sf_tb;
     gen_mode = GEN_NONE;
   endtask
 
+  // Count the credits seen on both links
+  function automatic longint credits_total();
+    longint total;
+    total = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        total += credits_seen[link][cls];
+      end
+    end
+    return total;
+  endfunction
+
+  // Read one register with the setup phase in the current pclk cycle, called at a falling pclk edge. It returns
+  // at the falling edge where the next setup phase may start, so reads follow each other without an idle cycle.
+  task automatic read_back_to_back(input logic [11:0] addr, output logic [31:0] value);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #4.5;
+    if (apb_pready !== 1'b1) begin
+      fail("apb_pready", $sformatf("no ready in a back-to-back read of %03h after presetn", addr));
+    end
+    value = apb_prdata;
+    @(negedge pclk);
+  endtask
+
+  // End a series of reads
+  task automatic end_reads();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Return the register shadows to their reset values
+  function automatic void presetn_defaults();
+    shadow_ctrl = 32'h1;
+    shadow_mask = 32'h0;
+    shadow_inject = 32'h0;
+  endfunction
+
+  // Allocate a line for core 1 and arm one flip for its slice
+  task automatic arm_on_line(input logic [LINE_W-1:0] line, input int bit_a);
+    do_one(make_flit(OP_RDS, 1, link_of(line), line, 0));
+    inject(int'(line_slice(line)), bit_a, 1'b1, 0, 1'b0);
+  endtask
+
+  // Write the line's way, then read it back
+  task automatic write_then_read(input logic [LINE_W-1:0] line);
+    do_one(make_flit(OP_WB, 2, link_of(line), line, 0));
+    do_one(make_flit(OP_WB, 2, link_of(line), line, 0));
+  endtask
+
+  // presetn alone is held for longer than the copy may lag, and a correctable error is taken early in it. From
+  // the first access after the release the count must read 0 or the new value, never the one from before.
+  task automatic stale_count_after_presetn();
+    logic [LINE_W-1:0] early_line;
+    logic [LINE_W-1:0] reset_line;
+    logic [31:0] value;
+    longint count_before;
+    longint count_after;
+    int zeros;
+    int first_new;
+    int stale;
+
+    // Take one error before the reset
+    note("reset_pclk: one correctable error before a long presetn");
+    early_line = make_line(2, 54, 30'h0600_0400);
+    reset_line = make_line(2, 56, 30'h0600_0410);
+    arm_on_line(early_line, 19);
+    write_then_read(early_line);
+    check_counters();
+    count_before = model.corrected;
+
+    // Arm the next error well before the reset, so that the reset cannot lose the arming
+    note("reset_pclk: next injection armed, presetn low, error taken in the reset");
+    arm_on_line(reset_line, 23);
+    @(negedge pclk);
+    presetn = 1'b0;
+    presetn_defaults();
+    write_then_read(reset_line);
+    count_after = model.corrected;
+    if (count_after != count_before + 1 || count_before == 0) begin
+      fail("presetn_count", $sformatf("model counts %0d before the reset and %0d after its error, expected n > 0, n+1",
+                                      count_before, count_after));
+    end
+
+    // Hold the reset past the lag
+    note($sformatf("reset_pclk: ERR_CORRECTED %0d to %0d on the clk side, presetn held %0d pclk cycles more",
+                   count_before, count_after, PRESETN_HOLD_PCLK));
+    repeat (PRESETN_HOLD_PCLK) @(negedge pclk);
+    presetn = 1'b1;
+
+    // Read at every access from the setup phase in cycle r+2
+    note("reset_pclk: presetn high, ERR_CORRECTED read at every access from pclk cycle r+3");
+    repeat (2) @(negedge pclk);
+    zeros = 0;
+    first_new = -1;
+    stale = 0;
+    for (int access = 0; access < COPY_READS; access++) begin
+      read_back_to_back(REG_ERR_CORRECTED, value);
+      if (value == 32'(count_after)) begin
+        if (first_new < 0) begin
+          first_new = 3 + 2 * access;
+        end
+      end else if (value == 32'h0 && first_new < 0) begin
+        zeros++;
+      end else begin
+        stale++;
+        if (stale == 1) begin
+          fail("presetn_count", $sformatf("ERR_CORRECTED read %0d in pclk cycle r+%0d, expected 0 or %0d, not %0d",
+                                          value, 3 + 2 * access, count_after, count_before));
+        end
+      end
+    end
+    end_reads();
+
+    // Report the reads
+    if (first_new < 0) begin
+      fail("presetn_count", $sformatf("ERR_CORRECTED never read %0d in %0d pclk cycles after presetn", count_after,
+                                      2 * COPY_READS));
+    end else begin
+      note($sformatf("reset_pclk: ERR_CORRECTED read 0 %0d times, then %0d from pclk cycle r+%0d", zeros,
+                     count_after, first_new));
+    end
+    if (stale > 1) begin
+      note($sformatf("reset_pclk: %0d reads of %0d gave neither 0 nor %0d", stale, COPY_READS, count_after));
+    end
+  endtask
+
+  // Read STATUS at every second access and the two counts in between, from the first access after presetn, while
+  // the clk side comes out of rst_n. STATUS may read 1 only once a credit has come, and the counts read 0.
+  task automatic poll_status_after_resets(input string label, input longint credit_mark);
+    logic [11:0] addresses[4];
+    string names[4];
+    logic [31:0] value;
+    int access;
+    int credited_at;
+    int ready_at;
+    int early;
+    int counts_wrong;
+    bit done;
+
+    addresses = '{REG_STATUS, REG_ERR_CORRECTED, REG_STATUS, REG_ERR_UNCORRECTED};
+    names = '{"STATUS", "ERR_CORRECTED", "STATUS", "ERR_UNCORRECTED"};
+    access = 0;
+    credited_at = -1;
+    ready_at = -1;
+    early = 0;
+    counts_wrong = 0;
+    done = 1'b0;
+    repeat (2) @(negedge pclk);
+    while (!done) begin
+      int pclk_cycle;
+      logic [11:0] addr;
+      addr = addresses[access % 4];
+      pclk_cycle = 3 + 2 * access;
+      read_back_to_back(addr, value);
+      if (credited_at < 0 && credits_total() > credit_mark) begin
+        credited_at = pclk_cycle;
+      end
+
+      // Check STATUS against the first credit
+      if (addr == REG_STATUS) begin
+        if ((value & ~32'h1) != 32'h0) begin
+          fail("status_bits", $sformatf("%s, STATUS read %08h", label, value));
+        end
+        if (value[0] && credited_at < 0) begin
+          early++;
+          if (early == 1) begin
+            fail("status_before_init", $sformatf("%s, STATUS read 1 in pclk cycle r+%0d, before the first credit",
+                                                 label, pclk_cycle));
+          end
+        end else if (value[0] && ready_at < 0) begin
+          ready_at = access;
+        end else if (!value[0] && ready_at >= 0) begin
+          fail("status_after_init", $sformatf("%s, STATUS read 0 in pclk cycle r+%0d after reading 1", label,
+                                              pclk_cycle));
+        end
+      end else if (value != 32'h0) begin
+        counts_wrong++;
+        if (counts_wrong == 1) begin
+          fail("count_after_rst_n", $sformatf("%s, %s read %0d in pclk cycle r+%0d, expected 0", label,
+                                              names[access % 4], value, pclk_cycle));
+        end
+      end
+      access++;
+
+      // Stop four reads after STATUS reads 1, or when it is late
+      if (ready_at >= 0 && access >= ready_at + 4) begin
+        done = 1'b1;
+      end else if (credited_at >= 0 && pclk_cycle - credited_at > SNAPSHOT_PCLK) begin
+        fail("status_late", $sformatf("%s, STATUS still 0 in pclk cycle r+%0d, first credit seen by r+%0d", label,
+                                      pclk_cycle, credited_at));
+        done = 1'b1;
+      end else if (access >= STATUS_READS_MAX) begin
+        fail("status_late", $sformatf("%s, no credit and no STATUS 1 by pclk cycle r+%0d", label, pclk_cycle));
+        done = 1'b1;
+      end
+    end
+    end_reads();
+
+    // Report the reads
+    note($sformatf("reset_pclk: %s, %0d reads, first credit by pclk cycle r+%0d, STATUS 1 from r+%0d", label, access,
+                   credited_at, 3 + 2 * ready_at));
+    if (early > 1 || counts_wrong > 1) begin
+      note($sformatf("reset_pclk: %s, %0d early STATUS reads of 1 and %0d nonzero count reads", label, early,
+                     counts_wrong));
+    end
+  endtask
+
+  // STATUS and the counts after rst_n asserted inside a presetn reset, with either reset released first
+  task automatic status_with_both_resets();
+    logic [LINE_W-1:0] line;
+    longint credit_mark;
+
+    // Release presetn while rst_n is still low
+    note("reset_pclk: presetn low, then rst_n, presetn released while rst_n is still low");
+    @(negedge pclk);
+    presetn = 1'b0;
+    presetn_defaults();
+    repeat (4) @(negedge pclk);
+    rst_request = 1'b1;
+    wait (!rst_n);
+    credit_mark = credits_total();
+    repeat (6) @(negedge pclk);
+    pulse_rise_cycle = cycle + RST_AFTER_PRESETN;
+    presetn = 1'b1;
+    poll_status_after_resets("presetn released first", credit_mark);
+    if (!rst_n) begin
+      fail("reset_order", "rst_n still low after the reads");
+    end
+    pulse_rise_cycle = -1;
+    wait_credits();
+    note($sformatf("reset_pclk: rst_n released in cycle %0d, %0d clk cycles after presetn", rst_release_cycle,
+                   RST_AFTER_PRESETN));
+
+    // Take one error so that the counts are not 0 before the next pair
+    note("reset_pclk: one correctable error before the next pair of resets");
+    line = make_line(2, 58, 30'h0600_0420);
+    arm_on_line(line, 27);
+    write_then_read(line);
+    check_counters();
+
+    // Release rst_n first, then presetn while the slices initialize
+    note("reset_pclk: presetn low, then an rst_n pulse, presetn released while the slices initialize");
+    @(negedge pclk);
+    presetn = 1'b0;
+    presetn_defaults();
+    repeat (4) @(negedge pclk);
+    rst_request = 1'b1;
+    wait (!rst_n);
+    credit_mark = credits_total();
+    cycles(ARM_PULSE);
+    rst_request = 1'b0;
+    wait (rst_n);
+    repeat (PRESETN_AFTER_RST_PCLK) @(negedge pclk);
+    if (credits_total() != credit_mark) begin
+      fail("reset_order", "a credit came before presetn was released");
+    end
+    presetn = 1'b1;
+    note($sformatf("reset_pclk: rst_n released in cycle %0d, presetn %0d pclk cycles later", rst_release_cycle,
+                   PRESETN_AFTER_RST_PCLK));
+    poll_status_after_resets("rst_n released first", credit_mark);
+    wait_credits();
+  endtask
+
   // Measure the pclk phase
   task automatic measure_pclk_offset(output int offset_ps);
     realtime clk_edge;
@@ -4819,7 +5094,15 @@ module sf_tb;
         set_way_mask(32'h0);
         test_reset_arm();
       end
-      "reset_pclk": test_reset_pclk();
+      "reset_pclk": begin
+        test_reset_pclk();
+
+        // Read the status copy across resets of both domains
+        // The sign-off command takes at most twelve runs, so these cases share the pclk reset's run.
+        wait_quiet();
+        stale_count_after_presetn();
+        status_with_both_resets();
+      end
       "starve": test_starve();
       "binv": test_binv();
       "regs": test_regs();
