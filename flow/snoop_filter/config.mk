@@ -125,3 +125,10 @@ export ECO_HOLD_MARGIN = 10
 export MODE_TIMING_SH = $(TOP_FLOW)/mode_timing.sh
 export MODE_TIMING_TCL = $(TOP_FLOW)/mode_timing.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_corners.tcl
+
+# Reroute after the ECO stage
+# Nets that sign-off's routing check flags, and the detailed router passed, are
+# routed again by the held-net method with every other wire kept.
+export REROUTE_NETS = $(TOP_FLOW)/reroute_nets.txt
+export REROUTE_SCRIPTS = $(TOP_FLOW)/reroute.sh $(PROJECT_ROOT)/eco/held_route.sh \
+	$(PROJECT_ROOT)/eco/held_route.tcl $(PROJECT_ROOT)/eco/held_check.tcl

@@ -20,10 +20,10 @@ route_cores=${ROUTE_CORES:-$NUM_CORES}
 work=${TOP_WORK:-$root/build/snoop_filter}
 
 # Name the stages in flow order
-stages=(synth floorplan place_gp place cts grt route eco final gds)
+stages=(synth floorplan place_gp place cts grt route eco reroute final gds)
 declare -A aliases=(
   [1_synth]=synth [2_floorplan]=floorplan [3_3_place_gp]=place_gp [3_place]=place
-  [4_cts]=cts [5_1_grt]=grt [5_route]=route [5_4_eco]=eco [6_final]=final [finish]=gds
+  [4_cts]=cts [5_1_grt]=grt [5_route]=route [5_4_eco]=eco [5_5_reroute]=reroute [6_final]=final [finish]=gds
 )
 declare -A steps=(
   [synth]="do-yosys-canonicalize do-yosys do-1_synth"
@@ -34,6 +34,7 @@ declare -A steps=(
   [grt]="do-5_1_grt"
   [route]="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
   [eco]="run"
+  [reroute]="held_route"
   [final]="do-6_1_fill.sdc do-6_final.sdc do-6_report"
   [gds]="do-gds"
 )
@@ -45,13 +46,14 @@ declare -A products=(
   [cts]="4_cts.odb 4_cts.sdc"
   [grt]="5_1_grt.odb 5_1_grt.sdc"
   [route]="5_route.odb 5_route.sdc"
-  [eco]="6_1_fill.odb"
+  [eco]="5_4_eco.odb"
+  [reroute]="6_1_fill.odb"
   [final]="6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef"
   [gds]="6_final.gds"
 )
 declare -A settings_stage=(
   [synth]=synth [floorplan]=floorplan [place_gp]=place [place]=place
-  [cts]=cts [grt]=grt [route]=route [eco]="route final eco" [final]=final [gds]=final
+  [cts]=cts [grt]=grt [route]=route [eco]="route final eco" [reroute]=reroute [final]=final [gds]=final
 )
 target=${aliases[$target]:-$target}
 if [ -z "${steps[$target]:-}" ]; then
@@ -181,16 +183,24 @@ for stage in "${stages[@]}"; do
     rm -f "$stamps/$stage.sha256"
     start=$(date +%s)
     cores=$NUM_CORES
-    if [ "$stage" = route ] || [ "$stage" = eco ]; then
+    if [ "$stage" = route ] || [ "$stage" = eco ] || [ "$stage" = reroute ]; then
       cores=$route_cores
     fi
-    # Run the ECO's two scripts in the flow's setting
-    # The ECO writes the database that the final stage reads in place of the fill step.
+    # Run the ECO's two scripts in the flow's setting, then the reroute
+    # The ECO's database goes to the reroute, which writes the database that the
+    # final stage reads in place of the fill step.
     if [ "$stage" = eco ]; then
-      rm -f "$results/6_1_fill.odb"
+      rm -f "$results/6_1_fill.odb" "$results/5_4_eco.odb"
       "${orfs[@]}" NUM_CORES="$cores" RUN_SCRIPT="$root/flow/snoop_filter/eco_extract.tcl" \
         RUN_LOG_NAME_STEM=5_4_eco_extract run
       "${orfs[@]}" NUM_CORES="$cores" RUN_SCRIPT="$root/flow/snoop_filter/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE_CORES="$cores" run
+      mv "$results/6_1_fill.odb" "$results/5_4_eco.odb"
+    elif [ "$stage" = reroute ]; then
+      rm -f "$results/6_1_fill.odb"
+      ROUTE_CORES=$cores bash flow/snoop_filter/reroute.sh "$results/5_4_eco.odb" "$results/6_1_fill.odb" "$objects" \
+        > "$work/logs/asap7/snoop_filter/base/5_5_reroute.log" 2>&1 || {
+        tail -20 "$work/logs/asap7/snoop_filter/base/5_5_reroute.log"; exit 1; }
+      grep -E "^(reroute|held_route|held_check):" "$work/logs/asap7/snoop_filter/base/5_5_reroute.log"
     else
       # shellcheck disable=SC2086
       "${orfs[@]}" NUM_CORES="$cores" ${steps[$stage]}

@@ -45,6 +45,8 @@ STAGES = {
     "ECO_HOLD_MARGIN": ["eco"],
     "MODE_TIMING_SH": ["final"],
     "MODE_TIMING_TCL": ["final"],
+    "REROUTE_NETS": ["reroute"],
+    "REROUTE_SCRIPTS": ["reroute"],
 }
 
 
