@@ -12,7 +12,7 @@ CHECK_STAGE ?= final
 
 help:
 	@echo "make ci           checks that CI runs on every landing (about 20 minutes)"
-	@echo "make bench        the thirteen testbench runs with Verilator, outside signoff"
+	@echo "make bench        the twelve testbench runs with Verilator, outside signoff"
 	@echo "make crossing     the timing simulation of the pclk-clk crossings through resets (Icarus)"
 	@echo "make model        the Murphi protocol models (outside CI)"
 	@echo "make function     signoff lock, design, bench and mutants at both levels"

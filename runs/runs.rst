@@ -243,3 +243,13 @@ beside this table give the cause and fix behind each run.
      - 0
      - 0
      - 7,716 (standard cells)
+   * - 023 (023_reset_crossings)
+     - ``snoop_filter``
+     - ``11f9f7c``
+     - The reset-crossing RTL on a new machine from an empty build folder: the slice's sign-off figures equal run 022's; the top built again from synthesis; its first sign-off failed on one corner-spacing marker on M3 that the detailed router had passed; the new reroute stage routed the two nets again by the held-net method, and ``make signoff`` at ``252b11a`` gave SIGNOFF PASS at the first stepping (29: +18.0 ps, +3.2 ps, port skew 51.5 ps) and ``make checks`` 10 of 10; the second stepping was running
+     - +18.0 at sign-off
+     - 0
+     - +3.2 (fast corner, sign-off)
+     - 0
+     - 0
+     - 7,725 (standard cells)

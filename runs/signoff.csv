@@ -21,19 +21,19 @@ snoop_filter,bench_miss_lookups_per_cycle,1.002
 snoop_filter,bench_req_to_probe_cycles,10
 snoop_filter,bench_slice_lookups_per_cycle,0.5
 snoop_filter,bench_slice_req_to_probe_cycles,6
-snoop_filter,cell_area_um2,7715.56
+snoop_filter,cell_area_um2,7725.2
 snoop_filter,core_area_um2,126107
 snoop_filter,die_area_um2,129210
-snoop_filter,excepted_endpoints,640
+snoop_filter,excepted_endpoints,650
 snoop_filter,exceptions,13
-snoop_filter,hold_slack_ns,0.008474
+snoop_filter,hold_slack_ns,0.003163
 snoop_filter,max_delays_ns,11.111
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,210.224
-snoop_filter,setup_slack_ns,0.021696
-snoop_filter,synth_cells,39808
-snoop_filter,timed_endpoints,41591
-snoop_filter,wire_length_um,471531
+snoop_filter,power_mw,210.3
+snoop_filter,setup_slack_ns,0.018008
+snoop_filter,synth_cells,39751
+snoop_filter,timed_endpoints,41587
+snoop_filter,wire_length_um,465154
 snoop_filter_b,bench_lookups_per_cycle,2
 snoop_filter_b,bench_miss_lookups_per_cycle,1.002
 snoop_filter_b,bench_req_to_probe_cycles,10

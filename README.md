@@ -8,57 +8,55 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 
 ## Status
 
-**Release 1.1 (commit `3e9ca2e`, run 022) is the signed-off release: the slice and both steppings of the top, each with SIGNOFF PASS from one `make signoff` in a build folder that started empty.** In the same folder at the same commit, the release bars (`signoff run --release`) passed on each configuration: the slice (29 checks), the first stepping (30) and the second stepping (31).
+**Run 023 (RTL of commit `11f9f7c`, `make signoff` at commit `252b11a`) has SIGNOFF PASS at the slice and the first stepping; the second stepping's build and sign-off were still running when this was written.** That RTL mends two faults of the register crossings after a reset of `rst_n` alone (findings C1 and C2 of the review table): an `ERR_INJECT` arming written shortly before or during the reset was made after it, and the copy behind `ERR_CORRECTED`, `ERR_UNCORRECTED` and `STATUS` could be loaded while its held word changed. Releases 1.1 and 1.0 have both faults. Run 023 gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and `make checks` 10 of 10.
 
-**Release 1.0 (commit `6a904f7`, run 020) stays signed off beside it**, with SIGNOFF PASS and the release bars on each configuration. Release 1.0's commit stays buildable as it is.
+| Figure (sign-off) | Release 1.0 (run 020) | Release 1.1 (run 022) | Run 023 (RTL `11f9f7c`) |
+|---|---|---|---|
+| First stepping, setup at SS | +21.7 ps | +21.7 ps | +18.0 ps |
+| First stepping, hold at FF | +2.2 ps | +8.5 ps (`func` and `shift`) | +3.2 ps (`func` and `shift`) |
+| First stepping, port skew at SS; clock slew at TT | 41.4 ps; 29.0 ps | 41.4 ps; 29.0 ps | 51.5 ps; 44.3 ps |
+| First stepping, flat setup at SS and hold at FF | +21.73, +2.57 ps | +21.70, +6.76 ps | +18.01, +3.16 ps |
+| Second stepping, setup at SS and hold at FF | +24.1, +4.6 ps | +21.8, +8.5 ps | running |
+| Second stepping, cells added, removed, moved, resized | 0, 0, 0, 6 | 0, 0, 0, 0 | running |
+| Second stepping, nets routed again | 6,299 | 66 (goal at most 100) | running |
+| Second stepping, flat hold at FF | +0.88 ps | +6.76 ps | running |
 
-Release 1.1 makes the top's tree step repeatable, times the ECO stage and the final report as sign-off does, and builds the second stepping as a metal-only change on the first stepping's wires. In run 022, `make signoff` at `3e9ca2e` built every stage of both levels and both steppings in one call of 5 hours 8 minutes, with no stage run by hand, and gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and the second stepping (30); `make checks` passed 10 of 10 and `make checks-b` 11 of 11, and `make views` wrote every view of the three configurations.
+Run 023 built the top again from synthesis on the new RTL, on a new machine, in a build folder that started empty. The slice's RTL is unchanged, and its sign-off figures equal run 022's (its rows in `runs/signoff.csv` did not change). The top's first sign-off failed on one routing marker (corner spacing on M3 between two nets that the detailed router had passed), so the flow gained a reroute stage after the ECO stage, which routes the listed nets again by the second stepping's held-net method with every other wire kept (`flow/snoop_filter/reroute.sh`, two nets in 143 s). `make signoff` then reused every earlier stage and gave the verdicts above. The first stepping keeps less margin than in release 1.1 (setup 18.0 ps, hold 3.2 ps at FF, port skew 51.5 ps at SS against 55.6 ps), all within the limits. The release bars (`signoff run --release`) were not run on run 023's databases.
 
-| Figure (sign-off) | Release 1.0 (run 020) | Release 1.1 (run 022) |
-|---|---|---|
-| First stepping, setup at SS | +21.7 ps | +21.7 ps |
-| First stepping, hold at FF | +2.2 ps | +8.5 ps (`func` and `shift`) |
-| First stepping, port skew at SS, TT, FF | 41.4, 26.5, 19.6 ps | 41.4, 26.5, 19.6 ps |
-| First stepping, flat setup at SS and hold at FF | +21.73, +2.57 ps | +21.70, +6.76 ps |
-| Second stepping, setup at SS and hold at FF | +24.1, +4.6 ps | +21.8, +8.5 ps |
-| Second stepping, port skew at SS, TT, FF; clock slew | 41.2 ps at SS; 29.0 ps | 41.4, 26.5, 19.6 ps (each within 0.001 ps of the first stepping's); 29.0 ps |
-| Second stepping, cells added, removed, moved, resized | 0, 0, 0, 6 | 0, 0, 0, 0 (frozen netlist and base layers kept) |
-| Second stepping, nets routed again | 6,299 | 66 (goal at most 100) |
-| Second stepping, flat hold at FF | +0.88 ps | +6.76 ps |
+Release 1.1 (commit `3e9ca2e`, run 022) and release 1.0 (commit `6a904f7`, run 020) were each signed off from one `make signoff` in an empty build folder and passed the release bars, and both commits stay buildable; both carry C1 and C2. Release 1.1 made the top's tree step repeatable, timed the ECO stage and the final report as sign-off does, and built the second stepping as a metal-only change on the first stepping's wires; its whole build repeated byte for byte (runs 021 and 022).
 
-Release 1.0's figures come from run 020: `make signoff` at commit `6a904f7`, release 1.0's commit, in a build folder that started empty built every stage of both levels and both steppings and gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and the second stepping (30), and `make checks` (10 of 10) and `make checks-b` (11 of 11) passed, in two calls at that commit since the first was stopped with its working session. Its second stepping routed the whole top again after the pin move and mended hold and slew by six threshold-voltage swaps.
-
-Release 1.1's figures come from run 022. Every database, netlist and extraction that it built equals, byte for byte, those of development run 021, which had built the same scripts stage by stage on the same machine; only date stamps and the global route's database file differ (that file is 8 bytes shorter, with equal cells and equal route guides). So the top's build repeats from synthesis to the second stepping's GDS at the Makefile's thread counts, and every figure of run 021 is run 022's. The tree step repeats from one placed database too: two runs of it at 8 threads gave byte-identical databases (run 021). The ECO stage reads the constraints after the extracted wires, as sign-off does, and the first stepping's hold at FF rose from +2.2 to +8.5 ps. The final report times each sign-off mode and corner in a session of its own and agrees with sign-off to 0.1 ps in `func`; in `shift` it reads 6.1 ps more hold (see the weaknesses), and sign-off's FF hold is +8.5 ps in both modes for both steppings. The second stepping moves the 66 home-agent pins and routes only their nets, in a scratch session where every other net is held as special wiring, and keeps every cell, the fill and every other wire, the clock tree's included.
-
-Run 019 gave the same verdicts a few picoseconds apart, in a folder that started empty at `5d445b4` and was brought to `06b045d` by later calls. The release bars passed on run 019's databases (29, 30 and 31 checks), and again on run 020's (see its record).
-
-The RTL is frozen at commit `bba1512`, whose change registered the core reset per strip and put the probe-miss mark on home-agent flit bit 57. No run of this revision called for an RTL change, and the slice's RTL has not changed since commit `09555f0`. The second stepping is an ECO on the first stepping's database, with the frozen RTL and scripts left as they are.
+The RTL is frozen at commit `11f9f7c`. Its change resets both ends of each `pclk`-`clk` handshake by `presetn` alone, through a new `clk` synchronizer of `presetn`, and drops the events of the first configuration transfer after an `rst_n` reset; the reason is the pair of faults above. Before it the freeze stood at `bba1512`. The slice's RTL has not changed since commit `09555f0`. The second stepping is an ECO on the first stepping's database, with the frozen RTL and scripts left as they are, and it was built again on run 023's first stepping. No ECO or metal-change script became unneeded with the new layout: `eco/` serves the second stepping as before, and release 1.0's reroute method stays at commit `6a904f7`.
 
 Closed:
 
-- Specification, interface, integration notes and review table: the plan's findings R1 to R15, a review of the specification (S1 to S14), the protocol models' ten counterexamples, a second review of the plan (P1 to P6), each with its directed testbench case, the second stepping's plan review (B1 to B19), B20 (found when run 019's rerouted top missed hold by 0.9 ps, answered in release 1.1 by the metal-only method), and the reading of that method by a reviewer given only the requirements and its section (B21 to B37).
+- Specification, interface, integration notes and review table: the plan's findings R1 to R15, a review of the specification (S1 to S14), the protocol models' ten counterexamples, a second review of the plan (P1 to P6), each with its directed testbench case, the second stepping's plan review (B1 to B19), B20 (found when run 019's rerouted top missed hold by 0.9 ps, answered in release 1.1 by the metal-only method), the reading of that method by a reviewer given only the requirements and its section (B21 to B37), and the two register-crossing faults C1 and C2 with their tests. The interface states the forwarder's rule that a `FWD_U` ends its pending write-back, which the message model had assumed, and closes seven gaps (configuration and reset timing, errors of lookups without a main result, the meaning of dirty for `PWB`, the order of one slice's `BINV` probes).
 - Protocol models: `make model` passes both Murphi models (outside CI).
-- RTL at `WAYS` = 8, frozen as above. The top's own logic is 2.7 times its estimate because its FIFOs, queues and victim copies are flip-flops; `flow/scripts/unit_cells.sh` counts it by unit (39,612 cells, within 0.5% of the flow's netlist).
-- Testbench: twelve runs, all passing; the victim-window cases are paced by the probe pins and check that they hit their window. Coverage 100% of lines and 99.7% of branches at the top, 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
-- Slice: SIGNOFF PASS in the clean pass of run 013 and again in runs 016, 018, 019, 020, 021 and 022 with equal figures; runs 019, 020 and 022 also passed `signoff run --release` (29 checks): +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
-- Top, first stepping: SIGNOFF PASS in runs 019, 020, 021 and 022 (hold +8.5 ps at FF in runs 021 and 022), and `make checks` 10 of 10. Port skew (72.7 ps at SS in run 018) is closed by the tree step's delay of early clock gates (41.4 ps), flat hold at FF (-1.3 ps in run 018) by the ECO stage's 10 ps hold margin (+3.86 ps in run 019, +2.57 ps in run 020), and the IR drop by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
-- Second stepping: SIGNOFF PASS in runs 021 and 022 as a metal-only change (66 nets routed again, no cell changed, frozen netlist and base layers kept, clock figures those of the first stepping), and in runs 019 and 020 with release 1.0's method, and `make checks-b` 11 of 11, the pin check among them (66 pins 69.984 um south, 405 unchanged). Every port group has slack at the new budgets; the home-agent outputs keep 403 ps of setup after the 70 um move (run 020). The script reads the stepping's constraints after the extracted wires (run 018: read before, they counted the port budgets from a register 16 ps early), and repairs the rerouted top by threshold-voltage swaps (nine cells in run 019, six in run 020).
+- RTL at `WAYS` = 8, frozen as above. The top's own logic is 2.7 times its estimate because its FIFOs, queues and victim copies are flip-flops; `flow/scripts/unit_cells.sh` counts it by unit (39,580 cells on the RTL of `11f9f7c`, within 0.4% of the flow's netlist).
+- Testbench: twelve runs, all passing; the victim-window cases are paced by the probe pins and check that they hit their window. The `reset_clk` run also writes armings 0 to 18 cycles before an `rst_n` pulse and during it, which must be dropped, and one after the first credit, which must be taken; `reset_pclk` checks the counts and `STATUS` after `presetn` in three reset orders. Both fail on the RTL before `11f9f7c`. Coverage 100% of lines and 99.7% of branches at the top, 100% at the slice; mutants 28 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 at the slice. Coverage and mutants run in CI.
+- Crossing bench: `make crossing` (`tb/run_crossing.sh`, Icarus, in CI) runs both `pclk`-`clk` handshakes through 5,000 `rst_n` pulses and 1,500 `presetn` pulses at random phases and fails when a copy is loaded within 200 ps of a change of its held word or an event is delivered twice or after a reset that should drop it. On the RTL before `11f9f7c` it fails (46 status loads within 200 ps, closest 6 ps; 2,541 events delivered after the reset, 734 twice); on the current RTL the closest status load is 20 ns from a change of its word.
+- Slice: SIGNOFF PASS in the clean pass of run 013 and again in runs 016, 018, 019, 020, 021, 022 and 023 with equal figures; runs 019, 020 and 022 also passed `signoff run --release` (29 checks): +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
+- Top, first stepping: SIGNOFF PASS in run 023 on the new RTL (+18.0 ps setup, +3.2 ps hold at FF) and in runs 019, 020, 021 and 022 (hold +8.5 ps at FF in runs 021 and 022), and `make checks` 10 of 10. Port skew (72.7 ps at SS in run 018) is closed by the tree step's delay of early clock gates (41.4 ps), flat hold at FF (-1.3 ps in run 018) by the ECO stage's 10 ps hold margin (+3.86 ps in run 019, +2.57 ps in run 020), and the IR drop by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
+- Second stepping: SIGNOFF PASS in run 023 on the new first stepping and in runs 021 and 022 as a metal-only change (66 nets routed again, no cell changed, frozen netlist and base layers kept, clock figures those of the first stepping), and in runs 019 and 020 with release 1.0's method, and `make checks-b` 11 of 11, the pin check among them (66 pins 69.984 um south, 405 unchanged). Every port group has slack at the new budgets; the home-agent outputs keep 403 ps of setup after the 70 um move (run 020). The script reads the stepping's constraints after the extracted wires (run 018: read before, they counted the port budgets from a register 16 ps early), and repairs the rerouted top by threshold-voltage swaps (nine cells in run 019, six in run 020).
 - `make views` writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings (runs 016, 019, 020 and 022).
 - The project's own checks and their self-test (13 bad inputs caught, the pin check among them). CI also dry-runs the stepping's patch and validates its configuration.
 
 Open:
 
-- Nothing of release 1.1: its `make signoff`, checks, views and release bars all passed in run 022.
 - `signoff/pending` is empty, and no check fails.
+- Run 023's databases have not been through the release bars or `make views`.
+- The 1.0 GHz speed grade: its locked limits (`signoff/sf_slice_1ghz.limits.toml`, `signoff/snoop_filter_1ghz.limits.toml`) are in the tree, but no configuration uses them and no work toward that grade has started. At 1.0 ns the first stepping's paths would miss by about 93 ps (its setup slack is 18 ps at 1.111 ns).
 
-CI (`.ci/run` on a fresh clone of `c3eb5bc` with an empty HOME, with `CI_JOBS=3` beside a release run in place of the default 8) passed locally: 12 of 12, in 20 minutes. The commits after it change only the README, the run records and the integration notes.
+CI (`.ci/run` on a fresh clone of `2a99baa` with an empty HOME, with `CI_JOBS=3` beside the top's routing in place of the default 8) passed locally: 13 of 13, in 30 minutes. The later commits add the reroute stage, which CI does not reach, and change the README, the run records and the documents.
 
 Known weaknesses, which no check fails on:
 
 - The testbench's stalled victim-window cases are paced by the probe pins and fail unless V's BINV probe takes the slot after W's with core 3's probe queued behind it. The pins cannot show why it won that slot, so an arbiter that served the queue every second slot while a slice probe waits would pass them without testing the T2 history.
 - The reference model estimates when a scrub write lands, rather than following the slice's pipeline.
+- Mutants 6 (one probe-FIFO entry's clock gate inverted) and 23 (`init_write` ignoring a lookup write) survive at the top. The first loads its entry at the falling edge with data that changes only at rising edges, and no legal sequence writes and reads that entry in one cycle, so zero-delay simulation cannot tell it apart; timing analysis of the mutated netlist would. The second matters only if a lookup reaches a slice while it initializes, which no legal input at the top's ports allows; a bench at the slice's own ports or a formal proof would settle it.
+- The crossing bench simulates RTL with zero delays, so it checks the handshakes' logic against each reset at random phases but not metastability; the bound of 9 `pclk` cycles for a configuration write is worked out from the handshake, and a simulation shows only the shorter cases.
 - The four-state check reads two internal reset names, and the scan shift check runs in Verilator, which has no unknown values.
-- The build's repeatability rests on one repeat of the whole build (runs 021 and 022, equal byte for byte from synthesis to GDS) and one pair of tree steps from one placed database (run 021), all at the Makefile's thread counts on one machine; other thread counts and machines were not tried. Run 015 had seen 5 of 4,261 hold buffers differ before the tree step's lists were sorted by name.
+- The build's repeatability rests on one repeat of the whole build (runs 021 and 022, equal byte for byte from synthesis to GDS) and one pair of tree steps from one placed database (run 021), all at the Makefile's thread counts on one machine. On the new machine of run 023 the slice's sign-off figures equal run 022's; the top's RTL had changed, so its build was not compared. The reroute stage lists its nets by name, which holds only while the build repeats; a missing name stops it.
+- The detailed router passes some corner-spacing shapes that sign-off's routing check flags after reading the routes back (one in run 023); the reroute stage mends those listed, and a new one would show only at sign-off. Run 015 had seen 5 of 4,261 hold buffers differ before the tree step's lists were sorted by name.
 - The ECO stage repairs in the flow's own mode (the stepping's budgets, test controls free), not in the two sign-off modes, since one session with both modes needed clearing a record inside the sign-off command's SDC helper. Its hold checks cover both modes, and it times both modes before it repairs.
 - In `shift` the final report reads 6.1 ps more hold at FF than sign-off (runs 021 and 022: +14.6 against +8.5 ps). With `scan_en` held at 1, OpenSTA passes no clock edge through the clock gates, so the flow's mean clock arrival leaves out the gated registers and the input budgets count from another register. In `func` the two agree to 0.1 ps.
 - The second stepping's held-net method converts each held wire to special wiring from its segments, vias and patches, and its check compares the wires as the router read them, but no check compares the special shapes with the wires shape by shape; a short to a missed shape is left to sign-off's drc and lvs (finding B26). Its metal remedies (M4 and above, then double spacing) ran only on gcd, since no moved net missed on the top, and it has no metal remedy for a hold miss.
@@ -67,7 +65,7 @@ Known weaknesses, which no check fails on:
 - The ECO stage repairs on the routed top's extraction and then routes the whole top again in detail, so its repairs are judged on routing that differs from the one they were made on (run 014). Release 1.0's second stepping likewise routed the whole top again; release 1.1's routes only the 66 moved nets.
 - Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
 
-The functional figures come from commit `bba1512` (RTL) with the testbench of commit `8948f55`. Release 1.0's layout figures come from run 020 (`make signoff` at commit `6a904f7`, from an empty build folder) and release 1.1's from run 022 (`make signoff` at commit `3e9ca2e`, from an empty build folder, equal to development run 021 in every figure); the table below names the run of each figure.
+The functional figures come from commit `11f9f7c` (RTL) with the testbench of commit `2a99baa`; the throughput and latency figures equal those of `bba1512`. Release 1.0's layout figures come from run 020 (`make signoff` at commit `6a904f7`, from an empty build folder) and release 1.1's from run 022 (`make signoff` at commit `3e9ca2e`, from an empty build folder, equal to development run 021 in every figure); the table below names the run of each figure.
 
 ## Targets and measured results
 
