@@ -303,7 +303,7 @@ home-agent pins move, only their nets are routed again, and every cell, the
 fill and every other wire and via stay as they are, the clock tree's
 included. The second stepping therefore differs from the first only in the
 pin shapes on M4 and in the metal and via layers that the 66 nets use
-(M2 to M4 and the vias between them in runs 021 and 022). The base layers, M1 and
+(M2 to M4 and the vias between them in runs 021 to 023). The base layers, M1 and
 the clock tree's wiring are the first stepping's, so the clock figures are
 too. No register is added, so the latency is unchanged. The result is
 proved equivalent to the frozen RTL and signed off again against the same
@@ -326,30 +326,31 @@ Sign-off state
      - State
      - Run
    * - ``sf_slice``
-     - Signed off (SIGNOFF PASS), also with the release bars
-     - 013, 016, 018, 019, 020, 021 and 022
+     - Signed off (SIGNOFF PASS), also with the release bars in runs 019,
+       020 and 022
+     - 023, equal to 013 to 022
    * - ``snoop_filter``, first stepping
-     - Signed off (SIGNOFF PASS): +21.7 ps setup at SS and +8.5 ps hold at
-       FF, port skew 41.4 ps at SS against 55.6 ps, static IR drop 2.10% on
-       VDD and 1.89% on VSS against 2.5%. Flat timing across the hierarchy
-       reads +21.70 ps setup at SS and +6.76 ps hold at FF. Release 1.0
-       (run 020) read +2.2 ps hold and passed the release bars.
-     - 022, equal to 021 (release 1.0: 020)
+     - Signed off (SIGNOFF PASS) on the RTL of ``11f9f7c``: +18.0 ps setup
+       at SS and +3.2 ps hold at FF, port skew 51.5 ps at SS against
+       55.6 ps, static IR drop 2.10% on VDD and 1.89% on VSS against 2.5%.
+       Flat timing across the hierarchy reads +18.01 ps setup at SS and
+       +3.16 ps hold at FF.
+     - 023
    * - ``snoop_filter_b``, second stepping
-     - Signed off (SIGNOFF PASS) as a metal-only change: +21.8 ps setup at
-       SS and +8.5 ps hold at FF with the stepping's budgets, 66 nets routed
-       again, no cell added, removed, moved or resized, the frozen netlist
-       and base layers kept, and the first stepping's clock figures. Flat
-       timing reads +21.77 ps setup at SS and +6.76 ps hold at FF. Release
-       1.0 (run 020) routed the whole top again and resized six cells.
-     - 022, equal to 021 (release 1.0: 020)
+     - Signed off (SIGNOFF PASS) as a metal-only change on run 023's first
+       stepping: +18.2 ps setup at SS and +3.2 ps hold at FF with the
+       stepping's budgets, 66 nets routed again, no cell added, removed,
+       moved or resized, and the first stepping's clock figures. Flat
+       timing reads +18.17 ps setup at SS and +3.16 ps hold at FF.
+     - 023
 
-Release 1.1 holds both revisions, with the views that ``make views``
-writes from run 022's databases. Run 022 built every stage from an empty
-build folder at release 1.1's commit, ``3e9ca2e``, in one ``make
-signoff``. The release bars passed on each configuration in the same folder. Release 1.0 holds both revisions as well, with
-the views of run 020's databases; run 020 built every stage from an empty
-build folder at release 1.0's commit, ``6a904f7``.
+Run 023 built both steppings on the RTL of commit ``11f9f7c``, which mends
+two faults of the register crossings after a reset of ``rst_n`` alone
+(findings C1 and C2 of the *Cluster Snoop Filter Design Review*). Releases
+1.1 (commit ``3e9ca2e``, run 022) and 1.0 (commit ``6a904f7``, run 020)
+were signed off and passed the release bars, with the views of their own
+runs, but both carry those faults. The release bars and ``make views`` have
+not been run on run 023's databases.
 
 The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide
 every 6.3 um (run 018), where run 016 had M7 every 10.8 um and M8 and M9

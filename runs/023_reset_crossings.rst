@@ -99,8 +99,9 @@ reroute stage instead (``252b11a``): the ECO stage's database is kept as
    held_check: RESULT PASS
    snoop_filter: reroute done in 143 s
 
-``make signoff`` at ``252b11a`` then reused every stage up to the ECO
-stage and ran the rest:
+``make signoff`` at ``252b11a`` (22:53 to 00:23, exit status 0) then
+reused every stage up to the ECO stage and ran the rest, the second
+stepping included:
 
 .. code-block:: text
 
@@ -151,7 +152,75 @@ against a limit of 55.6 ps. The final report reads +18.0 ps setup and
 The second stepping
 ===================
 
-The second stepping's build and sign-off were running when this record was first written.
+``eco/stepping_b.sh`` (``make top-b``) ran in 747 s on run 023's first
+stepping, with the same method as in release 1.1:
+
+.. code-block:: text
+
+   stepping_b: 66 home-agent pins move 69.984 um south (1458 M4 tracks)
+   held_check: listed nets: 66, 0 not routed or not connected
+   held_check: listed nets' length by layer (um): M2 73.044, M3 4567.428, M4 391.230
+   held_check: rule spacing: 0 places where a rerouted net is closer to a held wire than either net's rule asks
+   held_check: antenna check: 0 nets in violation
+   held_check: RESULT PASS
+   SIGNOFF PASS snoop_filter_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: 11 passed, 0 failed
+
+No moved net missed slew or timing, so no metal remedy ran, and no cell
+changed. The port groups at the stepping's budgets (610 ps on the request
+inputs, 560 ps on the probe outputs), from the script's timing before the
+move (start) and after it (result):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS, start
+     - Setup at SS, result
+     - Hold at FF, start
+     - Hold at FF, result
+     - Hold at FF in ``shift``, result
+   * - Request inputs
+     - 139.4 ps
+     - 139.4 ps
+     - 24.6 ps
+     - 24.6 ps
+     - 39.1 ps
+   * - Request outputs
+     - 377.2 ps
+     - 377.2 ps
+     - 52.9 ps
+     - 52.9 ps
+     - 38.4 ps
+   * - Probe inputs
+     - 192.8 ps
+     - 192.8 ps
+     - 27.0 ps
+     - 27.0 ps
+     - 41.5 ps
+   * - Probe outputs
+     - 287.3 ps
+     - 287.3 ps
+     - 49.7 ps
+     - 49.7 ps
+     - 46.3 ps
+   * - ``ha_credit``
+     - 331.5 ps
+     - 306.0 ps
+     - 46.7 ps
+     - 61.3 ps
+     - 75.8 ps
+   * - ``ha_valid`` and ``ha_flit``
+     - 515.5 ps
+     - 459.9 ps
+     - 52.6 ps
+     - 72.4 ps
+     - 83.8 ps
+
+The 66 nets run 70.5 to 108.7 um after the move. The worst slew at a
+moved port is 228.6 ps at SS (``ha_flit[30]``) against 320 ps. The final
+report of the stepping reads +18.2 ps setup at SS and +3.2 ps hold at FF
+in ``func``.
 
 What was not run
 ================

@@ -39,17 +39,17 @@ snoop_filter_b,bench_miss_lookups_per_cycle,1.002
 snoop_filter_b,bench_req_to_probe_cycles,10
 snoop_filter_b,bench_slice_lookups_per_cycle,0.5
 snoop_filter_b,bench_slice_req_to_probe_cycles,6
-snoop_filter_b,cell_area_um2,7715.56
+snoop_filter_b,cell_area_um2,7725.2
 snoop_filter_b,cells_moved_or_resized,0
 snoop_filter_b,core_area_um2,126107
 snoop_filter_b,die_area_um2,129210
-snoop_filter_b,excepted_endpoints,640
+snoop_filter_b,excepted_endpoints,650
 snoop_filter_b,exceptions,13
-snoop_filter_b,hold_slack_ns,0.008458
+snoop_filter_b,hold_slack_ns,0.003163
 snoop_filter_b,max_delays_ns,11.111
 snoop_filter_b,period_ns,1.111
-snoop_filter_b,power_mw,210.23
-snoop_filter_b,setup_slack_ns,0.021769
-snoop_filter_b,synth_cells,39808
-snoop_filter_b,timed_endpoints,41591
-snoop_filter_b,wire_length_um,476048
+snoop_filter_b,power_mw,210.306
+snoop_filter_b,setup_slack_ns,0.018166
+snoop_filter_b,synth_cells,39751
+snoop_filter_b,timed_endpoints,41587
+snoop_filter_b,wire_length_um,469669

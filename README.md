@@ -4,11 +4,11 @@ The cluster snoop filter keeps an exact record of the lines that the eight cores
 
 The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (256 sets of 8 ways each, one `fakeram_256x64` per way) and two `fakeregfile_64x64` queue SRAMs. The specification is in [doc/specification.rst](doc/specification.rst), the ports, flits and registers in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
 
-![Top routed (run 021, first stepping; run 022 draws the same picture): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/021_top_final.png)
+![Top routed (run 023, first stepping): the four slices in a column, the two queue SRAMs in the east strip, the strips' logic west and east of the column](runs/images/023_top_final.png)
 
 ## Status
 
-**Run 023 (RTL of commit `11f9f7c`, `make signoff` at commit `252b11a`) has SIGNOFF PASS at the slice and the first stepping; the second stepping's build and sign-off were still running when this was written.** That RTL mends two faults of the register crossings after a reset of `rst_n` alone (findings C1 and C2 of the review table): an `ERR_INJECT` arming written shortly before or during the reset was made after it, and the copy behind `ERR_CORRECTED`, `ERR_UNCORRECTED` and `STATUS` could be loaded while its held word changed. Releases 1.1 and 1.0 have both faults. Run 023 gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and `make checks` 10 of 10.
+**The head of main is signed off in run 023: the slice and both steppings of the top, each with SIGNOFF PASS from `make signoff` at commit `252b11a`, on the RTL of commit `11f9f7c`.** That call reused the stages up to the top's ECO stage, which an earlier call at `016ab46` had built in the same build folder from empty. That RTL mends two faults of the register crossings after a reset of `rst_n` alone (findings C1 and C2 of the review table): an `ERR_INJECT` arming written shortly before or during the reset was made after it, and the copy behind `ERR_CORRECTED`, `ERR_UNCORRECTED` and `STATUS` could be loaded while its held word changed. Releases 1.1 and 1.0 have both faults. Run 023 gave SIGNOFF PASS at the slice (28 checks), the first stepping (29) and the second stepping (30), `make checks` 10 of 10 and `make checks-b` 11 of 11.
 
 | Figure (sign-off) | Release 1.0 (run 020) | Release 1.1 (run 022) | Run 023 (RTL `11f9f7c`) |
 |---|---|---|---|
@@ -16,10 +16,10 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 | First stepping, hold at FF | +2.2 ps | +8.5 ps (`func` and `shift`) | +3.2 ps (`func` and `shift`) |
 | First stepping, port skew at SS; clock slew at TT | 41.4 ps; 29.0 ps | 41.4 ps; 29.0 ps | 51.5 ps; 44.3 ps |
 | First stepping, flat setup at SS and hold at FF | +21.73, +2.57 ps | +21.70, +6.76 ps | +18.01, +3.16 ps |
-| Second stepping, setup at SS and hold at FF | +24.1, +4.6 ps | +21.8, +8.5 ps | running |
-| Second stepping, cells added, removed, moved, resized | 0, 0, 0, 6 | 0, 0, 0, 0 | running |
-| Second stepping, nets routed again | 6,299 | 66 (goal at most 100) | running |
-| Second stepping, flat hold at FF | +0.88 ps | +6.76 ps | running |
+| Second stepping, setup at SS and hold at FF | +24.1, +4.6 ps | +21.8, +8.5 ps | +18.2, +3.2 ps |
+| Second stepping, cells added, removed, moved, resized | 0, 0, 0, 6 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Second stepping, nets routed again | 6,299 | 66 (goal at most 100) | 66 |
+| Second stepping, flat hold at FF | +0.88 ps | +6.76 ps | +3.16 ps |
 
 Run 023 built the top again from synthesis on the new RTL, on a new machine, in a build folder that started empty. The slice's RTL is unchanged, and its sign-off figures equal run 022's (its rows in `runs/signoff.csv` did not change). The top's first sign-off failed on one routing marker (corner spacing on M3 between two nets that the detailed router had passed), so the flow gained a reroute stage after the ECO stage, which routes the listed nets again by the second stepping's held-net method with every other wire kept (`flow/snoop_filter/reroute.sh`, two nets in 143 s). `make signoff` then reused every earlier stage and gave the verdicts above. The first stepping keeps less margin than in release 1.1 (setup 18.0 ps, hold 3.2 ps at FF, port skew 51.5 ps at SS against 55.6 ps), all within the limits. The release bars (`signoff run --release`) were not run on run 023's databases.
 
@@ -60,7 +60,7 @@ Known weaknesses, which no check fails on:
 - The ECO stage repairs in the flow's own mode (the stepping's budgets, test controls free), not in the two sign-off modes, since one session with both modes needed clearing a record inside the sign-off command's SDC helper. Its hold checks cover both modes, and it times both modes before it repairs.
 - In `shift` the final report reads 6.1 ps more hold at FF than sign-off (runs 021 and 022: +14.6 against +8.5 ps). With `scan_en` held at 1, OpenSTA passes no clock edge through the clock gates, so the flow's mean clock arrival leaves out the gated registers and the input budgets count from another register. In `func` the two agree to 0.1 ps.
 - The second stepping's held-net method converts each held wire to special wiring from its segments, vias and patches, and its check compares the wires as the router read them, but no check compares the special shapes with the wires shape by shape; a short to a missed shape is left to sign-off's drc and lvs (finding B26). Its metal remedies (M4 and above, then double spacing) ran only on gcd, since no moved net missed on the top, and it has no metal remedy for a hold miss.
-- The 66 moved nets run mostly on M3 (4,568 of 4,939 um), and the worst moved port's slew is 249.5 ps at SS against 320 ps (runs 021 and 022).
+- The 66 moved nets run mostly on M3 (4,567 of 5,032 um), and the worst moved port's slew is 228.6 ps at SS against 320 ps (run 023; 249.5 ps in runs 021 and 022).
 - The DRC deck runs on a sample of windows (36 of 136 at the slice, 267 of 1,332 at the top).
 - The ECO stage repairs on the routed top's extraction and then routes the whole top again in detail, so its repairs are judged on routing that differs from the one they were made on (run 014). Release 1.0's second stepping likewise routed the whole top again; release 1.1's routes only the 66 moved nets.
 - Sign-off takes the slices' `result_type` pins into the top's result FIFOs on the stated reason alone, and the top's functional equivalence holds the slices' `scan_in` pins at 0, which rests on the slice's own equivalence run.
@@ -78,24 +78,24 @@ The functional figures come from commit `11f9f7c` (RTL) with the testbench of co
 | Miss-only stream (reported, no target) | | 1.002 lookups per cycle | bench run miss_stream |
 | Coverage, lines and branches | 90% per level | top 100% and 99.7%, slice 100% and 100% | signoff coverage |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 20 of 20 | signoff mutants |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (mutants 6 and 23 survive, see the weaknesses) | run 023, signoff mutants |
 | clk 0.9 GHz, slice | no negative slack, SS setup and FF hold | +17.1 ps setup, +6.7 ps hold, extracted | runs 010 and 013, signoff slack |
-| clk 0.9 GHz, top, first stepping | no negative slack | +21.7 ps setup, +8.5 ps hold, extracted (release 1.0: +21.7 and +2.2 ps in run 020; -31.0 and -3.7 ps in run 011) | runs 021 and 022, signoff slack |
-| clk 0.9 GHz, top, second stepping (610 ps request inputs, 560 ps probe outputs) | no negative slack | +21.8 ps setup, +8.5 ps hold, extracted; home-agent outputs +404.7 ps and `ha_credit` +282.9 ps after the 70 um move (release 1.0: +24.1 and +4.6 ps in run 020) | runs 021 and 022, signoff slack and the stepping's final timing |
-| Second stepping's changes | at most 300 cells added, 1,000 moved or resized, no register or clock cell; at most 100 nets routed again | 0 added, 0 removed, 0 moved, 0 resized, 66 nets routed again; frozen ports, netlist, logic, clock tree, placement, base layers, pin order and outline unchanged (release 1.0: 6 resized, 6,299 nets) | runs 021 and 022, signoff frozen and goals |
-| Flat timing across the hierarchy | no negative slack | first stepping +21.70 ps setup at SS, +6.76 ps hold at FF; second stepping +21.77 ps and +6.76 ps (release 1.0: +2.57 and +0.88 ps hold in run 020; -1.30 ps in run 018) | runs 021 and 022, `checks/flat_timing.sh` |
+| clk 0.9 GHz, top, first stepping | no negative slack | +18.0 ps setup, +3.2 ps hold, extracted (release 1.1: +21.7 and +8.5 ps in run 022; release 1.0: +21.7 and +2.2 ps in run 020; -31.0 and -3.7 ps in run 011) | run 023, signoff slack |
+| clk 0.9 GHz, top, second stepping (610 ps request inputs, 560 ps probe outputs) | no negative slack | +18.2 ps setup, +3.2 ps hold, extracted; home-agent outputs +459.9 ps and `ha_credit` +306.0 ps after the 70 um move (release 1.1: +21.8 and +8.5 ps in run 022; release 1.0: +24.1 and +4.6 ps in run 020) | run 023, signoff slack and the stepping's final timing |
+| Second stepping's changes | at most 300 cells added, 1,000 moved or resized, no register or clock cell; at most 100 nets routed again | 0 added, 0 removed, 0 moved, 0 resized, 66 nets routed again; frozen ports, netlist, logic, clock tree, placement, base layers, pin order and outline unchanged (release 1.0: 6 resized, 6,299 nets) | run 023, signoff frozen and goals |
+| Flat timing across the hierarchy | no negative slack | first stepping +18.01 ps setup at SS, +3.16 ps hold at FF; second stepping +18.17 ps and +3.16 ps (release 1.1: +6.76 ps hold on both in run 022; release 1.0: +2.57 and +0.88 ps in run 020; -1.30 ps in run 018) | run 023, `checks/flat_timing.sh` |
 | Slice utilization after macros and halos | 53% | 53.3% (53.6% in the flow's own count) | runs 010 and 013, `checks/utilization.tcl` |
 | Plain channels between slices | at most 12 um | 10.03 um | runs 016, 018, 019 and 020, `checks/slice_channels.tcl` |
 | Top outline | about square | 1.03:1 | runs 016, 018, 019 and 020, `checks/aspect_ratio.tcl` |
 | Slice outline | about 2:1 | 160.272 x 73.44 um (2.18:1) | runs 010 and 013, `checks/aspect_ratio.tcl` |
-| SLVT share | at most 25% of cells | slice 9.7%, top 6.0% | runs 013 (slice) and 020 (top), `checks/slvt_share.tcl` |
+| SLVT share | at most 25% of cells | slice 9.7%, top 5.9% | runs 013 (slice) and 023 (top), `checks/slvt_share.tcl` and the final report |
 | Cells, slice (estimate 24,000) | synthesized at most 1.5 x 48,000 | 13,054 synthesized, 16,353 routed | runs 010 and 013 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top 2.10% VDD and 1.89% VSS with the slices' 47 mW each (6.0% and 6.5% on run 016's grid) | runs 013 and 020 (equal in 018 and 019), signoff ir |
-| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 29.0 ps in both steppings | runs 013 (slice) and 021 and 022 (top; 29.0 ps in run 020), signoff clocks |
-| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | slice 41.8 ps; top 41.4 ps at SS, 26.5 ps at TT, 19.6 ps at FF in both steppings (72.7 ps at SS in run 018, a miss) | runs 013 (slice) and 021 and 022 (top; equal in run 020), signoff clocks |
-| Data slew | at most 320 ps | slice 311.1 ps, top 307.3 ps (307.2 ps in run 020) | runs 013 (slice) and 022 (top), signoff electrical |
-| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 020 (top) |
-| Power, sustained workload at TT | reported | slice 47.0 mW, top 210.2 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 020 (top), signoff power |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top 2.10% VDD and 1.89% VSS with the slices' 47 mW each (6.0% and 6.5% on run 016's grid) | runs 013 and 023 (equal in 018 to 020), signoff ir |
+| Clock slew at register pins, TT | at most 60 ps | slice 43.9 ps, top 44.3 ps (29.0 ps in runs 020 to 022) | runs 013 (slice) and 023 (top), signoff clocks |
+| Port registers from the mean clock arrival | at most 5% of the period (55.6 ps) | slice 41.8 ps; top 51.5 ps at SS, 30.9 ps at TT, 19.6 ps at FF (41.4 ps at SS in runs 020 to 022; 72.7 ps in run 018, a miss) | runs 013 (slice) and 023 (top), signoff clocks |
+| Data slew | at most 320 ps | slice 311.1 ps, top 310.3 ps (307.3 ps in run 022) | runs 013 (slice) and 023 (top), signoff electrical |
+| DRC, LVS | signoff | slice clean (the deck on 36 of 136 windows), top clean (the deck on 267 of 1,332 windows); LVS traced to the cells' pins, since the kit has no LVS deck | runs 013 (slice) and 023 (top) |
+| Power, sustained workload at TT | reported | slice 47.0 mW, top 210.3 mW with each slice counted at its own run's 47.0 mW | runs 013 (slice) and 023 (top), signoff power |
 
 Figures on typical-only SRAM views are estimates, as are slack figures at placement (placement parasitics, ideal clocks).
 
@@ -109,6 +109,7 @@ The project needs the tools of this machine image, used where they are installed
 |---|---|
 | `make ci` | the test command: what CI runs on every landing (signoff lock, design, bench, coverage and mutants at both levels, the slice flow through global placement with its floorplan and scan check, `signoff --early` on the placed slice and the synthesized top, the latency and four-state checks, and the checks' self-test) |
 | `make bench` | the twelve testbench runs with Verilator, with their figures |
+| `make crossing` | the timing simulation of the two `pclk`-`clk` crossings through thousands of one-sided resets (Icarus, about 45 s) |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make slice-place` | the slice flow through global placement into `build/sf_slice`, then its floorplan and scan check |
 | `make slice-final` | the slice flow to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in `build/sf_slice/views` |
