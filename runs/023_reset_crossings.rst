@@ -225,6 +225,8 @@ in ``func``.
 What was not run
 ================
 
-The release bars and ``make views`` were not run on run 023's databases.
+``make views`` wrote all views of the slice and both steppings from this
+run's databases (11, 15 and 15 files). The release bars were not run on
+them when this record was written.
 Whether the new top's build repeats byte for byte was not tried; the
 slice, built on a new machine, gave sign-off figures equal to run 022's.

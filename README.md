@@ -37,13 +37,13 @@ Closed:
 - Slice: SIGNOFF PASS in the clean pass of run 013 and again in runs 016, 018, 019, 020, 021, 022 and 023 with equal figures; runs 019, 020 and 022 also passed `signoff run --release` (29 checks): +17.1 ps setup, +6.7 ps hold, 43.9 ps clock slew, 41.8 ps port skew, 0.16% IR drop.
 - Top, first stepping: SIGNOFF PASS in run 023 on the new RTL (+18.0 ps setup, +3.2 ps hold at FF) and in runs 019, 020, 021 and 022 (hold +8.5 ps at FF in runs 021 and 022), and `make checks` 10 of 10. Port skew (72.7 ps at SS in run 018) is closed by the tree step's delay of early clock gates (41.4 ps), flat hold at FF (-1.3 ps in run 018) by the ECO stage's 10 ps hold margin (+3.86 ps in run 019, +2.57 ps in run 020), and the IR drop by the denser grid (run 018: 2.10% and 1.89%). Run 011's misses are closed at their causes: slew by the ECO stage's repair to 80% of the limit, the scan-out bound and the hold misses by the flow and by the ECO stage's repair on extracted wires, and the tree buffers' supply connection (run 014) by clearing the ECO's don't-touch marks.
 - Second stepping: SIGNOFF PASS in run 023 on the new first stepping and in runs 021 and 022 as a metal-only change (66 nets routed again, no cell changed, frozen netlist and base layers kept, clock figures those of the first stepping), and in runs 019 and 020 with release 1.0's method, and `make checks-b` 11 of 11, the pin check among them (66 pins 69.984 um south, 405 unchanged). Every port group has slack at the new budgets; the home-agent outputs keep 403 ps of setup after the 70 um move (run 020). The script reads the stepping's constraints after the extracted wires (run 018: read before, they counted the port budgets from a register 16 ps early), and repairs the rerouted top by threshold-voltage swaps (nine cells in run 019, six in run 020).
-- `make views` writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings (runs 016, 019, 020 and 022).
+- `make views` writes GDS, LEF, Liberty at SS, TT and FF (one session a corner, without port drivers), netlist, SPEF and the SDC of each mode for the slice and both steppings (runs 016, 019, 020, 022 and 023).
 - The project's own checks and their self-test (13 bad inputs caught, the pin check among them). CI also dry-runs the stepping's patch and validates its configuration.
 
 Open:
 
 - `signoff/pending` is empty, and no check fails.
-- Run 023's databases have not been through the release bars or `make views`.
+- Run 023's databases have not been through the release bars (`make views` wrote every view of the three configurations from them).
 - The 1.0 GHz speed grade: its locked limits (`signoff/sf_slice_1ghz.limits.toml`, `signoff/snoop_filter_1ghz.limits.toml`) are in the tree, but no configuration uses them and no work toward that grade has started. At 1.0 ns the first stepping's paths would miss by about 93 ps (its setup slack is 18 ps at 1.111 ns).
 
 CI (`.ci/run` on a fresh clone of `2a99baa` with an empty HOME, with `CI_JOBS=3` beside the top's routing in place of the default 8) passed locally: 13 of 13, in 30 minutes. The later commits add the reroute stage, which CI does not reach, and change the README, the run records and the documents.
