@@ -43,7 +43,7 @@ Closed:
 Open:
 
 - `signoff/pending` is empty, and no check fails.
-- Run 023's databases have not been through the release bars (`make views` wrote every view of the three configurations from them).
+- The release bars on run 023's databases: `signoff run --release` passed on the slice (29 checks) and the first stepping (30); the second stepping's was running when this was written. `make views` wrote every view of the three configurations from them.
 - The 1.0 GHz speed grade: its locked limits (`signoff/sf_slice_1ghz.limits.toml`, `signoff/snoop_filter_1ghz.limits.toml`) are in the tree, but no configuration uses them and no work toward that grade has started. At 1.0 ns the first stepping's paths would miss by about 93 ps (its setup slack is 18 ps at 1.111 ns).
 
 CI (`.ci/run` on a fresh clone of `2a99baa` with an empty HOME, with `CI_JOBS=3` beside the top's routing in place of the default 8) passed locally: 13 of 13, in 30 minutes. The later commits add the reroute stage, which CI does not reach, and change the README, the run records and the documents.
