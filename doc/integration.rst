@@ -350,8 +350,8 @@ two faults of the register crossings after a reset of ``rst_n`` alone
 1.1 (commit ``3e9ca2e``, run 022) and 1.0 (commit ``6a904f7``, run 020)
 were signed off and passed the release bars, with the views of their own
 runs, but both carry those faults. ``make views`` wrote the views of the
-three configurations from run 023's databases. The release bars have not
-been run on them.
+three configurations from run 023's databases. The release bars (``make
+release``) passed on the three configurations in the same build folder.
 
 The top's grid has M7 straps every 5.4 um and M8 and M9 straps 2.0 um wide
 every 6.3 um (run 018), where run 016 had M7 every 10.8 um and M8 and M9

@@ -226,7 +226,8 @@ What was not run
 ================
 
 ``make views`` wrote all views of the slice and both steppings from this
-run's databases (11, 15 and 15 files). The release bars were not run on
-them when this record was written.
+run's databases (11, 15 and 15 files). ``make release`` then passed the
+release bars in the same folder: the slice (29 checks), the first stepping
+(30) and the second stepping (31), 58 minutes in all.
 Whether the new top's build repeats byte for byte was not tried; the
 slice, built on a new machine, gave sign-off figures equal to run 022's.

@@ -246,7 +246,7 @@ beside this table give the cause and fix behind each run.
    * - 023 (023_reset_crossings)
      - ``snoop_filter``
      - ``11f9f7c``
-     - The reset-crossing RTL on a new machine from an empty build folder: the slice's sign-off figures equal run 022's; the top built again from synthesis; its first sign-off failed on one corner-spacing marker on M3 that the detailed router had passed; the new reroute stage routed the two nets again by the held-net method, and ``make signoff`` at ``252b11a`` gave SIGNOFF PASS at the slice (28), the first stepping (29: +18.0 ps, +3.2 ps, port skew 51.5 ps) and the second stepping (30: 66 nets routed again, no cell changed, +18.2 ps, +3.2 ps); ``make checks`` 10 of 10 and ``make checks-b`` 11 of 11 (flat hold +3.16 ps at FF on both)
+     - The reset-crossing RTL on a new machine from an empty build folder: the slice's sign-off figures equal run 022's; the top built again from synthesis; its first sign-off failed on one corner-spacing marker on M3 that the detailed router had passed; the new reroute stage routed the two nets again by the held-net method, and ``make signoff`` at ``252b11a`` gave SIGNOFF PASS at the slice (28), the first stepping (29: +18.0 ps, +3.2 ps, port skew 51.5 ps) and the second stepping (30: 66 nets routed again, no cell changed, +18.2 ps, +3.2 ps); ``make checks`` 10 of 10 and ``make checks-b`` 11 of 11 (flat hold +3.16 ps at FF on both); ``make views`` every view and ``make release`` 29, 30 and 31
      - +18.0 at sign-off
      - 0
      - +3.2 (fast corner, sign-off)

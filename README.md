@@ -21,7 +21,7 @@ The top `snoop_filter` holds four copies of the hardened partition `sf_slice` (2
 | Second stepping, nets routed again | 6,299 | 66 (goal at most 100) | 66 |
 | Second stepping, flat hold at FF | +0.88 ps | +6.76 ps | +3.16 ps |
 
-Run 023 built the top again from synthesis on the new RTL, on a new machine, in a build folder that started empty. The slice's RTL is unchanged, and its sign-off figures equal run 022's (its rows in `runs/signoff.csv` did not change). The top's first sign-off failed on one routing marker (corner spacing on M3 between two nets that the detailed router had passed), so the flow gained a reroute stage after the ECO stage, which routes the listed nets again by the second stepping's held-net method with every other wire kept (`flow/snoop_filter/reroute.sh`, two nets in 143 s). `make signoff` then reused every earlier stage and gave the verdicts above. The first stepping keeps less margin than in release 1.1 (setup 18.0 ps, hold 3.2 ps at FF, port skew 51.5 ps at SS against 55.6 ps), all within the limits. The release bars (`signoff run --release`) were not run on run 023's databases.
+Run 023 built the top again from synthesis on the new RTL, on a new machine, in a build folder that started empty. The slice's RTL is unchanged, and its sign-off figures equal run 022's (its rows in `runs/signoff.csv` did not change). The top's first sign-off failed on one routing marker (corner spacing on M3 between two nets that the detailed router had passed), so the flow gained a reroute stage after the ECO stage, which routes the listed nets again by the second stepping's held-net method with every other wire kept (`flow/snoop_filter/reroute.sh`, two nets in 143 s). `make signoff` then reused every earlier stage and gave the verdicts above. The first stepping keeps less margin than in release 1.1 (setup 18.0 ps, hold 3.2 ps at FF, port skew 51.5 ps at SS against 55.6 ps), all within the limits. In the same build folder `make release` then passed the release bars on the slice (29 checks), the first stepping (30) and the second stepping (31).
 
 Release 1.1 (commit `3e9ca2e`, run 022) and release 1.0 (commit `6a904f7`, run 020) were each signed off from one `make signoff` in an empty build folder and passed the release bars, and both commits stay buildable; both carry C1 and C2. Release 1.1 made the top's tree step repeatable, timed the ECO stage and the final report as sign-off does, and built the second stepping as a metal-only change on the first stepping's wires; its whole build repeated byte for byte (runs 021 and 022).
 
@@ -43,7 +43,7 @@ Closed:
 Open:
 
 - `signoff/pending` is empty, and no check fails.
-- The release bars on run 023's databases: `signoff run --release` passed on the slice (29 checks) and the first stepping (30); the second stepping's was running when this was written. `make views` wrote every view of the three configurations from them.
+- Nothing of run 023: `make release` (`signoff run --release` on each configuration) passed on its databases, the slice (29 checks), the first stepping (30) and the second stepping (31), and `make views` wrote every view of the three configurations.
 - The 1.0 GHz speed grade: its locked limits (`signoff/sf_slice_1ghz.limits.toml`, `signoff/snoop_filter_1ghz.limits.toml`) are in the tree, but no configuration uses them and no work toward that grade has started. At 1.0 ns the first stepping's paths would miss by about 93 ps (its setup slack is 18 ps at 1.111 ns).
 
 CI (`.ci/run` on a fresh clone of `2a99baa` with an empty HOME, with `CI_JOBS=3` beside the top's routing in place of the default 8) passed locally: 13 of 13, in 30 minutes. The later commits add the reroute stage, which CI does not reach, and change the README, the run records and the documents.
